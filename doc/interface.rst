@@ -1,0 +1,310 @@
+Interface
+=========
+
+souris_mrtt has two clocks, two reset inputs and five interfaces. Every signal
+is active high unless its name ends in ``_n``. Bit 0 is the least significant
+bit of every word. The data path and its arithmetic are given in the
+specification, and this chapter gives what is seen at the pins.
+
+Ports
+-----
+
+=================  =====  ======  ==========  ======================================
+Port               Dir    Width   Clock       Function
+=================  =====  ======  ==========  ======================================
+clk_core           in     1                   core clock, 1.0625 GHz
+rst_core_n         in     1       async       core reset, active low
+clk_ring           in     1                   register ring clock, 200 MHz
+rst_ring_n         in     1       async       ring reset, active low
+re_tdata           in     64      clk_core    two resource elements per beat
+re_tvalid          in     1       clk_core    RE stream valid
+re_tready          out    1       clk_core    RE stream ready
+re_tlast           in     1       clk_core    last beat of one symbol of one TRP
+re_tuser           in     5       clk_core    occasion tag and first-beat flag
+tev_data           in     64      clk_core    timing event word
+tev_valid          in     1       clk_core    timing event valid
+tev_ready          out    1       clk_core    timing event ready
+rpt_data           out    64      clk_core    report word
+rpt_valid          out    1       clk_core    report valid
+rpt_ready          in     1       clk_core    report ready
+ring_in_data       in     8       clk_ring    ring byte from the previous node
+ring_in_valid      in     1       clk_ring    ring byte valid
+ring_out_data      out    8       clk_ring    ring byte to the next node
+ring_out_valid     out    1       clk_ring    ring byte valid
+scan_en            in     1       static      scan shift enable
+test_mode          in     1       static      test mode, bypasses the reset synchronizers
+scan_in            in     20      shift       scan chain inputs
+scan_out           out    20      shift       scan chain outputs, 0 while scan_en is 0
+=================  =====  ======  ==========  ======================================
+
+The RE stream and the timing-event port are AXI4-Stream style slaves, and the
+report port is a master. A transfer takes place on a rising edge of clk_core
+at which valid and ready are both 1. Every data input is registered at the pin
+except rpt_ready, which selects the load of the report output registers. No
+output has logic after its flop.
+
+In functional mode scan_en and test_mode are 0. In shift mode both clock ports
+run at 100 MHz and scan_en and test_mode are 1.
+
+RE stream
+---------
+
+Each beat carries two resource elements (RE) of 16-bit signed I and Q.
+
+=============  =========================
+Bits           Field
+=============  =========================
+[15:0]         RE 0, I
+[31:16]        RE 0, Q
+[47:32]        RE 1, I
+[63:48]        RE 1, Q
+=============  =========================
+
+=============  ==============================================================
+re_tuser bit   Meaning
+=============  ==============================================================
+[3:0]          occasion tag
+[4]            first beat of a profile
+=============  ==============================================================
+
+A profile is sent as one block of beats. The enabled TRP rows come in
+ascending order. Each row sends its K symbols in the order i = 0 to K-1, where
+K is the row's comb size. Symbol i carries the REs m = 0, 1, 2 and so on, up
+to the last subcarrier below 2048, two per beat in ascending m. The REs of
+symbol i lie on subcarriers n = m K + r\ :sub:`i`, with the residue
+r\ :sub:`i` given in the specification. A symbol with an odd RE count ends
+with a beat whose RE 1 is ignored. re_tlast is 1 on the last beat of each
+symbol.
+
+The first beat of every profile has re_tuser[4] = 1 and every other beat has
+it 0. Every beat of a profile carries the occasion tag that was configured for
+its occasion.
+
+The RE stream is stalled (re_tready = 0) except while the ingest takes a
+profile. After START the ingest accepts beats and discards them until a beat
+arrives with re_tuser[4] = 1 and the configured occasion tag. That beat is the
+first beat of profile 0. Each later profile begins the same way, after the
+passes of the previous profile: beats before its first beat are discarded and
+set the sticky stream error flag. A re_tlast on a beat where the ingest does
+not expect the end of a symbol, or missing where it does, also sets the stream
+error flag. The ingest still counts beats by the configured comb sizes and
+ignores re_tlast for framing.
+
+re_tready can fall at any beat of a profile (for example while the ingest
+writes a row's tail words), and a source must hold re_tvalid, re_tdata,
+re_tlast and re_tuser until the beat is taken.
+
+Timing events
+-------------
+
+tev_ready is 1 at all times except while the core is in reset. Every event is
+taken in the cycle it is offered.
+
+==============  ============  ==================================================
+tev_data[63:60] Event         Fields
+==============  ============  ==================================================
+4'h1            slot start    [19:0] slot number
+4'h2            TA absolute   [19:0] slot at which it applies, [45:24] N_TA in Tc
+4'h3            TA relative   [19:0] slot at which it applies, [47:24] signed change of N_TA in Tc
+other           none          ignored
+==============  ============  ==================================================
+
+Bits not listed are ignored. A slot start makes its slot the current slot.
+A timing-advance (TA) command is placed in the eight-entry TA queue. A command
+that finds the queue full is dropped and sets the sticky TA overflow flag.
+
+Commands are applied in arrival order, one per cycle, from the head of the
+queue. The head is applied once it is due. It is due when a current slot
+exists and d = (current slot - apply slot) mod SLOT_COUNT is below
+SLOT_COUNT / 2, rounded down. A command for the current slot or for a slot
+already passed is therefore applied at once. An absolute command sets N_TA.
+A relative command adds its change to N_TA, and the sum is clamped to 0 and
+2\ :sup:`22` - 1. A slot start is recorded, with the N_TA in force, in the
+first cycle in which the head of the queue is not due, so every command due
+at that slot is applied before the record. A slot start that arrives while an
+earlier one waits for its record records the earlier one at once.
+
+The last four records (slot number, N_TA) are kept. The occasion's N_TA is the
+one recorded for its occasion slot. At START the records are searched for the
+occasion slot. When it is found, its N_TA is taken. When it is not found and
+the occasion slot is still ahead (no slot start since reset, or
+(occasion slot - current slot) mod SLOT_COUNT between 1 and SLOT_COUNT / 2 - 1),
+the N_TA is taken at the record of that slot. Otherwise the slot began too long
+ago: the core refuses the occasion, sets the sticky late-start flag and
+returns to idle without taking any RE. The result stage waits for the N_TA if
+the occasion slot has not yet been recorded.
+
+Report stream
+-------------
+
+A report is started by the REPORT command. For every TRP ID from the first to
+the last ID of REPORT_RANGE, in ascending order, whose results entry is valid,
+two words leave in this order. A range whose last ID is below its first sends
+nothing. A report leaves the entries unchanged.
+
+=======  =====================================================================
+Word     Fields
+=======  =====================================================================
+A        [63:62] 2'b10, [61:56] TRP ID, [55:40] count, [39:0] sum
+B        [63:62] 2'b01, [61:56] TRP ID, [55:48] misses, [47:24] minimum, [23:0] maximum
+=======  =====================================================================
+
+Count, sum, minimum and maximum describe the accumulated receive-minus-transmit
+values (Rx-Tx) of the TRP ID, in Tc/16, signed. Misses counts occasions in
+which the first-path unit found no lag above the threshold. An entry that has
+seen only misses reports count 0, sum 0, minimum 24'h7FFFFF and maximum
+24'h800000.
+
+rpt_valid and rpt_data come from registers. The registers load the next word
+when rpt_valid is 0 or rpt_ready is 1, so each word is held until it is taken,
+and a word is never repeated or lost.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes. ring_in_valid is 1 for every byte of a
+frame, and the eight bytes of a frame come on consecutive cycles of clk_ring.
+A cycle with ring_in_valid at 0 ends any partial frame, which is forwarded
+unchanged and not acted on. After eight valid bytes the next valid byte starts
+a new frame.
+
+======  ======================================================================
+Byte    Contents
+======  ======================================================================
+0       [7:6] command (2'b01 read, 2'b10 write, others none), [5:0] node ID
+1       address [15:8]
+2       address [7:0]
+3       data [31:24]
+4       data [23:16]
+5       data [15:8]
+6       data [7:0]
+7       status: [0] acknowledged, [1] refused, [2] error, [7:3] passed on
+======  ======================================================================
+
+Every byte leaves on ring_out_data exactly two clk_ring cycles after it
+arrived, with ring_out_valid equal to the arriving ring_in_valid. A frame is
+for this block when its node ID equals 6'h15 and its command is a read or a
+write. Other frames pass unchanged. For a read, bytes 3 to 6 leave carrying the
+register's value. For a write, the register is written when byte 6 has
+arrived. Byte 7 leaves with the incoming status ORed with this block's answer:
+acknowledged for a completed access, refused for a refused write, error for an
+address outside the map or a write to a read-only register. A refused or
+erroneous write changes nothing, and a read of an address outside the map
+returns 0.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the ring domain. Fields not listed
+read 0. Defaults apply after a ring reset. Configuration registers (lock "busy")
+refuse writes while the core is busy, while a START is pending, or while the
+core is in reset. REPORT_RANGE refuses writes while a report is pending.
+
+========  ==============  ======  =======  =====================================
+Address   Name            Access  Lock     Fields
+========  ==============  ======  =======  =====================================
+16'h0000  ID              RO               32'h4D525454
+16'h0004  COMMAND         WO               [0] START, [1] CLEAR, [2] REPORT
+16'h0008  STATUS          RO               see below
+16'h000C  PERF_PROFILE    RO               [15:0] profile cycles, [20:16] passes
+16'h0010  PERF_INGEST     RO               [15:0] ingest cycles
+16'h0014  PERF_OCCASION   RO               [23:0] occasion cycles
+16'h0018  REPORT_RANGE    RW      report   [5:0] first ID, [13:8] last ID
+16'h0020  OCC_CTRL        RW      busy     [3:0] row enables, [7:4] occasion tag, [11:8] profiles minus 1, [15:12] RE shift, [19:16] power shift
+16'h0024  OCC_SLOT        RW      busy     [19:0] occasion slot, [27:20] slot in frame
+16'h0028  SLOT_COUNT      RW      busy     [19:0] SLOT_COUNT, default 10240
+16'h002C  ZOOM            RW      busy     [15:0] lag phase base, [31:16] lag phase step
+16'h0030  THRESHOLD       RW      busy     [3:0] peak factor, [11:4] noise factor
+16'h0034  LAG_SCALE       RW      busy     [15:0] Tc/16 per lag
+16'h0038  RX_OFFSET       RW      busy     [23:0] receive offset, signed Tc/16
+16'h003C  TA_OFFSET       RW      busy     [21:0] N_TA,offset in Tc
+16'h0040  ROW0_CFG        RW      busy     [5:0] TRP ID, [7:6] comb, [11:8] comb offset, [15:12] first symbol
+16'h0044  ROW0_SEQ        RW      busy     [11:0] PRS sequence ID
+16'h0048  ROW1_CFG        RW      busy     as ROW0_CFG
+16'h004C  ROW1_SEQ        RW      busy     as ROW0_SEQ
+16'h0050  ROW2_CFG        RW      busy     as ROW0_CFG
+16'h0054  ROW2_SEQ        RW      busy     as ROW0_SEQ
+16'h0058  ROW3_CFG        RW      busy     as ROW0_CFG
+16'h005C  ROW3_SEQ        RW      busy     as ROW0_SEQ
+========  ==============  ======  =======  =====================================
+
+The comb field codes the comb size K: 0 for 2, 1 for 4, 2 for 6 and 3 for 12.
+A comb offset of K or more is taken modulo K. All other defaults are 0.
+
+COMMAND is a write that issues each command whose bit is 1. The write is
+refused, and issues nothing, when any command it asks for cannot be issued:
+START while the core is busy, in reset or with a START pending; CLEAR while a
+CLEAR is pending; REPORT while a REPORT is pending. A read of COMMAND returns 0.
+
+======  ===================================================================
+STATUS  Meaning
+======  ===================================================================
+[0]     busy: an occasion runs, a START is pending, or the core is in reset or has not yet sent its status since
+[1]     START pending
+[2]     CLEAR pending
+[3]     REPORT pending
+[4]     TA overflow (sticky)
+[5]     late start (sticky)
+[6]     stream error (sticky)
+[7]     core in reset
+[15:8]  occasions completed, modulo 256
+======  ===================================================================
+
+A command is pending from its COMMAND write until the core's status shows
+that the core has taken it. The sticky flags are set in the core, and cleared
+by a core reset and by CLEAR. The PERF registers are written by the core at the
+end of every occasion. Profile cycles run from the first RE-bank read of the
+last profile's first pass to the last profile-bank write of its drain. Ingest
+cycles run from the first beat taken of the last profile to its last RE-bank
+write. Occasion cycles run from the START taken by the core to the end of its
+last results-bank write.
+
+Commands
+--------
+
+START copies the configuration into the core and starts an occasion. CLEAR
+marks every results entry invalid and clears the sticky flags. REPORT sends the
+valid entries of REPORT_RANGE on the report stream.
+
+Requests that meet
+------------------
+
+======================================  ====================================================
+Requests                                Outcome
+======================================  ====================================================
+results accumulation and report drain   never overlap; whichever the result unit takes first runs to its end, and an accumulation wins a tie
+CLEAR and accumulation or report        CLEAR waits until the result unit is idle, then acts in one cycle
+profile-bank read-modify-write and      never overlap; the first-path unit starts only after the sequencer has drained the last pass
+first-path reads
+RE banks written and read               never overlap; the feeders read only after the ingest has written the last word of a profile
+TA command and slot start together      cannot happen, the port takes one event a cycle; a command due at a slot is applied before the slot is recorded
+configuration write and START           the write is refused once START is pending or the core is busy; a write before START is taken by that START
+START and a running occasion            refused in the ring; the STATUS busy bit is set while refused
+report request during an occasion       served by the result unit between accumulations
+======================================  ====================================================
+
+Resets
+------
+
+Each reset input is synchronized in its own domain and acts synchronously. A
+reset of either domain alone is answered by the other domain before it ends,
+so the two domains always agree on their handshakes.
+
+A core reset aborts the occasion, empties the TA queue, forgets the current
+slot and the slot records, marks every results entry invalid, clears the
+sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
+copy of the configuration returns to its defaults. The ring keeps its
+registers and reports the core as busy, in STATUS bit 0 and bit 7, until the
+core has left reset and sent its status. A START in that window is refused.
+
+A ring reset returns the ring registers to their defaults, holds
+ring_out_valid at 0 and drops any pending command. The core keeps its copy of
+the configuration and any running occasion runs to its end.
+
+The reset inputs may be asserted at any time and for any length of time of
+at least one cycle of their own clock. A core reset ends only once the ring
+domain has seen it and cleared its side of the handshakes, and a ring reset
+likewise ends only once the core has seen it. While the other domain is
+itself in reset, a reset is held until the other reset ends. After a reset
+ends, the ports accept transfers from the first cycle, and a ring access in
+the first frame after a ring reset is served.

@@ -1,0 +1,356 @@
+souris_mrtt specification
+=========================
+
+souris_mrtt measures the receive-minus-transmit time difference (Rx-Tx) of
+the UE for up to four TRPs of an NR positioning occasion. It takes PRS
+resource elements from the FFT, correlates them against a zoomed set of 64
+delay lags, finds the first path of each TRP, corrects it by the uplink
+timing advance in force at the occasion and accumulates the result per TRP ID.
+The block is one flat ASAP7 macro with ten SRAM macros, clocked at
+1.0625 GHz, and is configured over the modem's 8-bit register ring at 200 MHz.
+
+The pins, word formats and registers are given in the interface chapter. This
+chapter gives the units, the arithmetic and the physical plan.
+
+Occasion flow
+-------------
+
+An occasion runs in profiles. A profile is one antenna and one PRS repetition
+of one full comb set of symbols for every enabled TRP row. The ring's START
+command copies the configuration into the core, and the sequencer then runs:
+
+1. Ingest. The profile's REs are descrambled, rounded to 8-bit I/Q and written
+   into the RE banks of their rows.
+2. Correlation. PASSES = ceil(64 / LAG_COLS) passes run back to back. In each
+   pass every enabled row streams its 2,048 REs in subcarrier order and every
+   PE accumulates one lag.
+3. Power. Each pass's accumulators are copied to shadow registers and shifted
+   to the power unit during the next pass, which adds I\ :sup:`2` + Q\ :sup:`2`
+   into the profile bank. After the last pass the sequencer drains the shadows.
+4. Steps 1 to 3 repeat for every profile of the occasion.
+5. First path. For each enabled row the first-path unit reads the 64 lag
+   powers and finds the interpolated first path.
+6. Result. The result unit forms the corrected Rx-Tx value and accumulates it
+   into the results entry of the row's TRP ID.
+
+Reports leave on the report stream when the ring issues REPORT.
+
+Units
+-----
+
+================  =========  ====================================================
+Unit              Clock      Function
+================  =========  ====================================================
+ring node         clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
+ring CDC          both       reset handshake, command toggles, configuration copy, status transfer
+sequencer         clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
+ingest            clk_core   stream slave, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
+RE banks          clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
+row feeders       clk_core   one per row, one bank read per cycle, REs in subcarrier order
+lag NCOs          clk_core   one per lag column, phase accumulator and quarter-wave table
+correlator array  clk_core   TRP_ROWS x LAG_COLS output-stationary PEs
+power unit        clk_core   shadow unload, I\ :sup:`2` + Q\ :sup:`2`, profile bank read-modify-write
+first-path unit   clk_core   peak, noise floor, threshold, earliest lag, 1/16-lag interpolation
+transmit timeline clk_core   timing-event slave, TA queue, slot records, occasion N_TA
+result unit       clk_core   Rx-Tx correction, results bank, report master
+================  =========  ====================================================
+
+LAG_COLS is a parameter of the package (3 to 5). It sets the lag columns, the
+NCOs and so the PE count.
+
+Ingest
+------
+
+Gold sequence
+~~~~~~~~~~~~~
+
+Each symbol is descrambled with the PRS sequence of TS 38.211 clause 7.4.1.7.2,
+built on the pseudo-random sequence of clause 5.2.1. For row t and symbol i the
+OFDM symbol number is l = first symbol + i, and
+
+    c_init = (2^22 floor(n_ID / 1024) + 2^10 (14 n_sf + l + 1)(2 (n_ID mod 1024) + 1) + (n_ID mod 1024)) mod 2^31
+
+where n_ID is the row's PRS sequence ID and n_sf the slot in frame from
+OCC_SLOT. The sequence is c(n) = x1(n + 1600) XOR x2(n + 1600) with
+x1(n + 31) = x1(n + 3) XOR x1(n), x1 starting at 1, 0, 0, ... and
+x2(n + 31) = x2(n + 3) XOR x2(n + 2) XOR x2(n + 1) XOR x2(n), x2 starting at
+the bits of c_init. The ingest starts both registers 1,600 steps on, by a
+fixed state for x1 and a fixed GF(2) matrix for x2, so a symbol needs no
+warm-up. RE m of a symbol uses c(2m) and c(2m + 1), with m counted from the
+first RE of the symbol in the stream.
+
+Descrambling and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a = 1 - 2 c(2m) and b = 1 - 2 c(2m + 1), and I and Q the 16-bit signed
+input, the product with the conjugate sequence is taken without the
+1/sqrt(2) factor:
+
+    y_I = a I + b Q,    y_Q = a Q - b I      (18-bit signed)
+
+Each part is rounded by the RE shift s of OCC_CTRL, half up, and saturated:
+
+    v = (y + 2^(s-1)) >> s  for s > 0,  v = y  for s = 0   (arithmetic shift)
+    out = min(max(v, -128), 127)
+
+A stored RE is 16 bits, I in [7:0] and Q in [15:8].
+
+Comb and residues
+~~~~~~~~~~~~~~~~~
+
+Row t has comb size K (2, 4, 6 or 12) and sends K symbols. Symbol i covers the
+subcarriers n = m K + r\ :sub:`i` below 2048, with
+r\ :sub:`i` = (comb offset + k'(i)) mod K and k' from TS 38.211 table
+7.4.1.7.3-1 for K symbols:
+
+=====  =====================================
+K      k'(0) ... k'(K-1)
+=====  =====================================
+2      0 1
+4      0 2 1 3
+6      0 3 1 4 2 5
+12     0 6 3 9 1 7 4 10 2 8 5 11
+=====  =====================================
+
+Symbol i holds M\ :sub:`i` = ceil((2048 - r\ :sub:`i`) / K) REs, so every row
+holds exactly 2,048 REs.
+
+Destaggered bank layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Row t owns banks 2t and 2t + 1, 512 words of four REs. Word w is in bank
+2t + w[8] at address w[7:0]. Lane j of a word is bits [16j + 15:16j].
+
+The subcarriers fall into full groups of 4K and a tail. With
+F = floor(2048 / 4K) full groups, the tail begins at subcarrier
+n\ :sub:`T` = 4 F K.
+
+=====  ======  ==========  ===========
+K      F       n_T         tail words
+=====  ======  ==========  ===========
+2      256     2048        none
+4      128     2048        none
+6      85      2040        510 to 511
+12     42      2016        504 to 511
+=====  ======  ==========  ===========
+
+Subcarrier n = m K + r below n\ :sub:`T` is stored at word
+(m div 4) K + r, lane m mod 4, so one word holds four consecutive REs of one
+symbol and is written whole. Subcarrier n at or above n\ :sub:`T` is stored in
+subcarrier order, at word n\ :sub:`T` / 4 + (n - n\ :sub:`T`) div 4, lane
+n mod 4. A tail word holds REs of up to four symbols, so the ingest collects the
+tail REs of a row in a 32-RE tail buffer and writes the tail words after the
+row's last symbol, stalling the stream for up to eight cycles. The layout fills
+exactly words 0 to 511 for every comb size.
+
+Feeders and NCOs
+----------------
+
+Feeder t reads one word per cycle and presents RE n of its row in subcarrier
+order, picking lane (m mod 4) of word (m div 4) K + r for n below
+n\ :sub:`T` and the tail layout above. Every row therefore sees subcarrier k
+in its k-th cycle, and one twiddle sequence serves all rows.
+
+In pass p, column c computes lag L = p LAG_COLS + c. Its NCO keeps a 16-bit
+phase that starts at 0 for subcarrier 0 and grows by the increment
+
+    inc(L) = (lag phase base + L x lag phase step) mod 2^16
+
+per subcarrier, so subcarrier k has phase (k inc(L)) mod 2^16. The top eight
+phase bits p index the twiddle:
+
+    T[i] = round(31 sin(2 pi i / 256)),  i = 0 ... 64
+    S(p) = T[p mod 64] for quadrant 0,  T[64 - p mod 64] for 1,
+           -T[p mod 64] for 2,  -T[64 - p mod 64] for 3   (quadrant = p div 64)
+    C(p) = S((p + 64) mod 256)
+    w = (w_I, w_Q) = (C(p), S(p))   (6-bit signed, -31 to 31)
+
+The table is generated by scripts/twiddle_table.py.
+
+Correlator array
+----------------
+
+PE(t, c) sees RE k of row t and the twiddle of RE k of column c in cycle
+k + t + c after the pass starts. Samples enter each row at column 0 and move
+one column a cycle, and twiddles enter each column at row 0 and move one row a
+cycle. On the die, row t is a vertical strip above its bank pair, so samples
+move north and twiddles east.
+
+Each PE is pipelined as:
+
+1. operand registers, loaded with the isolated sample and twiddle (0 when the
+   PE's valid bit is 0),
+2. four 14-bit products x_I w_I, x_Q w_Q, x_I w_Q and x_Q w_I,
+3. the complex sum s_I = x_I w_I - x_Q w_Q and s_Q = x_I w_Q + x_Q w_I,
+   15 bits each,
+4. the 28-bit accumulators: acc = s for the first RE of a pass, acc + s
+   otherwise,
+5. the shadow registers, loaded from the accumulators one cycle after the
+   last RE has been accumulated.
+
+The sums are exact. A product is at most 128 x 31 in magnitude, a complex sum
+at most 7,936, and 2,048 of those fit in 24 bits plus sign, so the 28-bit
+accumulators never overflow.
+
+A row-valid bit and the first- and last-RE flags travel with the samples, and a
+column-valid bit travels with the twiddles, in registers on free-running
+clocks. They are decided in the sequencer one cycle before the first RE of a
+row and reach every PE skewed exactly as its data. No enable net fans out from
+the sequencer to all PEs in one cycle.
+
+Each PE has three clock gates:
+
+- the arithmetic gate (operand, product, sum and accumulator registers),
+  enabled by the OR of the stage valid bits up to the shadow copy, so the gate
+  stays open until the last RE is accumulated and copied,
+- the twiddle-forwarding gate, enabled by the column-valid bit alone, so
+  twiddles reach later rows through rows that are idle,
+- the shadow gate, enabled for a copy or a shift.
+
+The sample-forwarding registers of a row are gated by the row-valid bit.
+Every gate enable is ORed with the core's synchronized reset, and each gate's
+test enable is scan_en.
+
+Each row's shadows form an unload chain toward the north edge. A shadow
+carries its 56 accumulator bits and the column-valid bit of its pass.
+
+Power unit
+----------
+
+During pass p + 1 the power unit unloads the shadows of pass p, row by row
+in ascending order, column LAG_COLS - 1 first. For each shadow with its valid
+bit set and lag L = p LAG_COLS + c below 64:
+
+    I_s = sat16(acc_I >> power shift),  Q_s = sat16(acc_Q >> power shift)
+    q = I_s^2 + Q_s^2            (at most 2^31, 32 bits unsigned)
+
+where the shift is arithmetic and sat16 clamps to -32768 and 32767. The unit
+reads the profile bank at address t x 64 + L, and writes q for the first
+profile of an occasion, or min(old + q, 2^32 - 1) for later ones. Shadows of a
+disabled row or column, and lags of 64 or more (the last pass with 3 or
+5 columns), are dropped. An assertion in the profile-bank wrapper checks that
+no write has a lag of 64 or more.
+
+First-path unit
+---------------
+
+After the drain of the last profile, each enabled row t in ascending order is
+read out, P[L] for L = 0 to 63:
+
+    peak = max P[L],  mean = (sum of P[L]) >> 6
+    thr = max((peak >> 4) x peak factor, (mean x noise factor) >> 2)   (40 bits)
+
+The first path lag L0 is the smallest L with P[L] > thr. If there is none, the
+row is a miss. Otherwise the first path in 1/16 lag is
+
+    fp = 0                                        for L0 = 0
+    fp = 16 (L0 - 1) + floor(16 (thr - P[L0 - 1]) / (P[L0] - P[L0 - 1]))   otherwise
+
+The quotient lies between 0 and 15, and the unit forms it by four steps of
+restoring division.
+
+Rx-Tx arithmetic
+----------------
+
+All times are in Tc/16, where Tc = 1 / (480 kHz x 4096). For a row that is
+not a miss,
+
+    delay = (fp x lag scale + 8) >> 4
+    rxtx = sat24(receive offset + delay + 16 (N_TA + N_TA,offset))
+
+where lag scale is LAG_SCALE (Tc/16 per lag), the receive offset is RX_OFFSET
+(signed), N_TA is the occasion's timing advance from the transmit timeline and
+N_TA,offset is TA_OFFSET. sat24 clamps to -2^23 and 2^23 - 1. Adding the
+timing advance subtracts the uplink transmit time, which leads the downlink
+frame by (N_TA + N_TA,offset) Tc.
+
+Results
+-------
+
+The results bank holds two words per TRP ID, at addresses 2 ID and 2 ID + 1.
+
+=======  ===============================================================
+Word     Fields
+=======  ===============================================================
+0        [55:40] count, [39:0] sum
+1        [55:48] misses, [47:24] minimum, [23:0] maximum
+=======  ===============================================================
+
+One valid flop per TRP ID, cleared by a core reset and by CLEAR, tells
+whether the entry holds data, because the SRAM is not cleared. Each enabled
+row, in ascending order, updates the entry of its TRP ID (two rows with the
+same ID update it in turn):
+
+=========================  ============================================================
+Case                       New entry
+=========================  ============================================================
+hit, entry invalid         count 1, sum rxtx, minimum and maximum rxtx, misses 0
+hit, entry valid           count + 1 and sum + rxtx (both kept once count is 65535), minimum and maximum updated
+miss, entry invalid        count 0, sum 0, minimum 24'h7FFFFF, maximum 24'h800000, misses 1
+miss, entry valid          misses + 1, held at 255
+=========================  ============================================================
+
+The entry becomes valid in every case. The sum is 40 bits, which holds 65,535
+values of 24 bits without overflow.
+
+Sequencer and throughput
+------------------------
+
+START (taken from the ring CDC) loads the core configuration and asks the
+transmit timeline for the occasion's N_TA. A refused (late) occasion ends
+there. Otherwise the sequencer opens the ingest, runs PASSES passes, drains
+the shadows and repeats for each profile, then runs the first-path unit and
+the result unit. An occasion with no enabled row ends at once.
+
+The correlation sets the throughput: PASSES x 2,048 cycles, plus the array
+fill and the drain of the last pass. With LAG_COLS = 4 a profile takes 16
+passes, 32,768 cycles plus the drain, against the bound of 33,500 cycles for
+16 passes. With 3 columns it is 22 passes (45,056 cycles) and with 5 columns
+13 passes (26,624 cycles). The ingest is a separate phase paced by the stream,
+about 1,024 beats a row, because the RE banks hold exactly one profile. The
+sustained rate for four rows is therefore one profile every
+PASSES x 2,048 + 4,100 cycles or so. The testbench measures these figures
+through the PERF registers.
+
+Clocks and resets
+-----------------
+
+=========  =========  ============  ==================
+Clock      Port       Period        Uncertainty setup / hold
+=========  =========  ============  ==================
+clk_core   clk_core   0.941176 ns   28 / 8 ps
+clk_ring   clk_ring   5.0 ns        150 / 8 ps
+shift      both       10.0 ns       as above
+=========  =========  ============  ==================
+
+The two clocks are asynchronous. Every crossing is a two-flop synchronizer
+wrapper or held data qualified by a synchronized toggle.
+
+Each reset pin is synchronized in its own domain by a two-flop synchronizer
+and applied synchronously, because no ASAP7 scan flop has an asynchronous
+reset. In test mode the synchronizer is bypassed so that the reset pin acts
+directly. Clocks run during reset.
+
+The two domains answer each other's resets by a four-phase handshake:
+
+1. The domain in reset raises its in-reset flag and holds it until it sees the
+   other domain's answer.
+2. The other domain synchronizes the flag, clears its own toggles and its
+   received copies while the flag is seen, and returns the flag as its answer.
+3. The domain in reset stays in reset, after its pin is released, until it has
+   seen its answer rise and fall again.
+
+So neither side leaves reset while a toggle of the other side is still
+unsettled, whatever the reset length or clock phase. The core sends its
+status in the first cycle after either reset ends, and the ring reads the core
+as busy from the core reset until that status arrives.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Chains are stitched after placement: per clock
+domain, at most about 500 flops each, never ending on a synchronizer's first
+stage. Each scan_out is scan_in of its chain passed through the chain and
+ANDed with scan_en, so it is 0 in functional mode. Clock gates are
+ICGx*_ASAP7_75t_* behind the clock-gate wrapper, with the test enable from
+scan_en. In test mode the reset synchronizers are bypassed.
