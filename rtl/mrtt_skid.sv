@@ -1,0 +1,76 @@
+module mrtt_skid #(
+  parameter int WIDTH = 64
+) (
+  input logic clk,
+  input logic rst,
+  input logic [WIDTH-1:0] in_data,
+  input logic in_valid,
+  output logic in_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic out_valid,
+  input logic out_ready,
+  input logic open_gate
+);
+
+  // pin register, loaded every cycle
+  logic [WIDTH-1:0] pin_data;
+  logic pin_valid;
+  logic pin_taken;
+  logic pin_full;
+
+  always_ff @(posedge clk) begin
+    pin_data <= in_data;
+    pin_valid <= in_valid;
+  end
+
+  assign pin_full = pin_valid & pin_taken;
+
+  // two entries behind the pin register
+  logic [WIDTH-1:0] entry_data [2];
+  logic read_index;
+  logic write_index;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic entries_empty;
+  logic push;
+  logic pop;
+
+  assign entries_empty = count == 2'd0;
+  assign out_valid = ~entries_empty | pin_full;
+  assign out_data = entries_empty ? pin_data : entry_data[read_index];
+
+  // the pin register feeds the unit directly while the entries are empty
+  assign pop = out_ready & ~entries_empty;
+  assign push = pin_full & (~entries_empty | ~out_ready);
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // ready control
+  // A beat may still arrive in the pin register and another one behind it, so ready
+  // stays 1 only while both fit into the entries without any further pop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_taken <= 1'b0;
+      in_ready <= 1'b0;
+      count <= 2'd0;
+      read_index <= 1'b0;
+      write_index <= 1'b0;
+    end else begin
+      pin_taken <= in_ready;
+      in_ready <= open_gate & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
+      count <= count_next;
+      if (push) begin
+        write_index <= ~write_index;
+      end
+      if (pop) begin
+        read_index <= ~read_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[write_index] <= pin_data;
+    end
+  end
+
+endmodule
