@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+
+import copy
+import sys
+from pathlib import Path
+
+import numpy as np
+
+CASES = Path(__file__).resolve().parent
+ROOT = CASES.parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import mrtt_model as model  # noqa: E402
+
+SEED = 5417
+SLOT_COUNT = 10240
+TA_OFFSET_TDD = 25600
+SLOTS_PER_FRAME = 20
+COMB_CODE = {2: 0, 4: 1, 6: 2, 12: 3}
+
+
+# timing events
+
+def slot_start(slot):
+    return (model.EVENT_SLOT_START << 60) | slot
+
+
+def ta_absolute(slot, nta):
+    return (model.EVENT_TA_ABSOLUTE << 60) | (nta << 24) | slot
+
+
+def ta_relative(slot, change):
+    return (model.EVENT_TA_RELATIVE << 60) | ((change & 0xFFFFFF) << 24) | slot
+
+
+# Ignored words after every slot start and after commands that apply at once. They give the timeline
+# time to apply up to eight due commands and make its record before the next event, whatever the spacing
+# of the bench.
+SETTLE = [0] * 12
+
+
+def begin_slot(slot):
+    return [slot_start(slot)] + SETTLE
+
+
+def enter_slot(slot, nta=None):
+    """slot starts that leave the occasion slot recorded, with an absolute command applied at it"""
+    previous = (slot - 1) % SLOT_COUNT
+    words = begin_slot(previous)
+    if nta is not None:
+        words.append(ta_absolute(slot, nta))
+    return words + begin_slot(slot)
+
+
+# stimulus
+
+def channel_response(paths, base, step):
+    n = np.arange(model.SUBCARRIERS)
+    response = np.zeros(model.SUBCARRIERS, dtype=complex)
+    for lag, amplitude, phase in paths:
+        delay = base + lag * step
+        response += amplitude * np.exp(1j * phase) * np.exp(-2j * np.pi * n * delay / 65536.0)
+    return response
+
+
+def row_profile_beats(rng, occasion, row, profile):
+    """beats of one row in one profile: channel times PRS plus noise, scaled to 16-bit I/Q"""
+    comb = row["comb"]
+    offset = row["offset"] % comb
+    if row["paths"]:
+        paths = []
+        for lag, amplitude, phase in row["paths"]:
+            if profile:
+                amplitude *= 10 ** (rng.normal(0, 1.0) / 20)
+                phase += rng.uniform(0, 2 * np.pi)
+            paths.append((lag, amplitude, phase))
+        response = channel_response(paths, occasion["lag_base"], occasion["lag_step"])
+        signal_power = np.mean(np.abs(response) ** 2)
+    else:
+        response = np.zeros(model.SUBCARRIERS, dtype=complex)
+        signal_power = 1.0
+    noise_power = signal_power / 10 ** (row["snr_db"] / 10)
+    noise = np.sqrt(noise_power / 2) * (rng.standard_normal(model.SUBCARRIERS)
+                                        + 1j * rng.standard_normal(model.SUBCARRIERS))
+    total = response + noise
+
+    # scale so that the rounded parts of the descrambled REs clip at the wanted fraction
+    parts = np.abs(np.concatenate([2 * total.real, 2 * total.imag]))
+    level = np.percentile(parts, row["clip_percentile"])
+    scale = row["gain"] * 127.5 * (1 << occasion["re_shift"]) / level
+
+    beats = []
+    for index, residue in enumerate(model.residues(comb, offset)):
+        count = model.symbol_re_count(comb, residue)
+        initial = model.c_init(row["sequence_id"], occasion["slot"] % SLOTS_PER_FRAME, row["first_symbol"] + index)
+        c = model.gold(initial, 2 * count)
+        prs = (1 - 2 * c[0::2]) + 1j * (1 - 2 * c[1::2])
+        subcarriers = np.arange(count) * comb + residue
+        received = scale * prs * total[subcarriers]
+        re_i = np.rint(received.real).astype(np.int64)
+        re_q = np.rint(received.imag).astype(np.int64)
+        if np.any(np.abs(re_i) > 32767) or np.any(np.abs(re_q) > 32767):
+            raise ValueError(f"input clips in row {row['row']}")
+        if count % 2:
+            # beyond the last subcarrier the FFT output is noise only
+            spare = scale * np.sqrt(noise_power / 2) * rng.standard_normal(2)
+            re_i = np.append(re_i, int(np.rint(spare[0])))
+            re_q = np.append(re_q, int(np.rint(spare[1])))
+        beat_count = len(re_i) // 2
+        for beat in range(beat_count):
+            tdata = 0
+            for lane in range(2):
+                tdata |= (int(re_i[2 * beat + lane]) & 0xFFFF) << (32 * lane)
+                tdata |= (int(re_q[2 * beat + lane]) & 0xFFFF) << (32 * lane + 16)
+            beats.append([tdata, int(beat == beat_count - 1), occasion["tag"]])
+    return beats
+
+
+def occasion_beats(rng, occasion):
+    beats = []
+    for profile in range(occasion["profiles"]):
+        first = len(beats)
+        for row in occasion["rows"]:
+            beats += row_profile_beats(rng, occasion, row, profile)
+        beats[first][2] |= 0x10
+    return [tuple(beat) for beat in beats]
+
+
+# configuration writes
+
+def configuration_writes(occasion):
+    address = model.ADDRESS
+    enables = 0
+    for row in occasion["rows"]:
+        enables |= 1 << row["row"]
+    ctrl = (enables | (occasion["tag"] << 4) | ((occasion["profiles"] - 1) << 8)
+            | (occasion["re_shift"] << 12) | (occasion["power_shift"] << 16))
+    slot = occasion["slot"]
+    writes = [
+        (address["OCC_CTRL"], ctrl),
+        (address["OCC_SLOT"], slot | ((slot % SLOTS_PER_FRAME) << 20)),
+        (address["SLOT_COUNT"], SLOT_COUNT),
+        (address["ZOOM"], occasion["lag_base"] | (occasion["lag_step"] << 16)),
+        (address["THRESHOLD"], occasion["peak_factor"] | (occasion["noise_factor"] << 4)),
+        (address["LAG_SCALE"], occasion["lag_scale"]),
+        (address["RX_OFFSET"], occasion["rx_offset"] & 0xFFFFFF),
+        (address["TA_OFFSET"], occasion["ta_offset"]),
+    ]
+    rows = {row["row"]: row for row in occasion["rows"]}
+    for index in range(model.TRP_ROWS):
+        row = rows.get(index, occasion["idle_rows"][index])
+        cfg = row["trp_id"] | (COMB_CODE[row["comb"]] << 6) | (row["offset"] << 8) | (row["first_symbol"] << 12)
+        writes.append((address[f"ROW{index}_CFG"], cfg))
+        writes.append((address[f"ROW{index}_SEQ"], row["sequence_id"]))
+    first, last = occasion["report_range"]
+    writes.append((address["REPORT_RANGE"], first | (last << 8)))
+    return writes
+
+
+# occasions
+
+def idle_rows():
+    # disabled rows keep settings that must not matter
+    return [
+        {"trp_id": 63, "comb": 2, "offset": 1, "first_symbol": 15, "sequence_id": 0xFFF},
+        {"trp_id": 62, "comb": 12, "offset": 13, "first_symbol": 0, "sequence_id": 0x800},
+        {"trp_id": 61, "comb": 6, "offset": 6, "first_symbol": 7, "sequence_id": 0x123},
+        {"trp_id": 60, "comb": 4, "offset": 2, "first_symbol": 3, "sequence_id": 0x3FF},
+    ]
+
+
+def make_row(row, comb, offset, first_symbol, trp_id, sequence_id, first_lag=None, snr_db=8.0,
+             later=((7.0, 0.5),), gain=1.0, clip_percentile=99.4, rng=None):
+    paths = []
+    if first_lag is not None:
+        phase = rng.uniform(0, 2 * np.pi)
+        paths.append((first_lag, 1.0, phase))
+        for spacing, amplitude in later:
+            paths.append((first_lag + spacing, amplitude, rng.uniform(0, 2 * np.pi)))
+    return {"row": row, "comb": comb, "offset": offset, "first_symbol": first_symbol, "trp_id": trp_id,
+            "sequence_id": sequence_id, "paths": paths, "first_lag": first_lag, "snr_db": snr_db,
+            "gain": gain, "clip_percentile": clip_percentile}
+
+
+def make_occasion(rows, slot, events_before, events_after=(), profiles=1, tag=0x5, re_shift=6,
+                  power_shift=None, lag_base=320, lag_step=8, peak_factor=3, noise_factor=12,
+                  rx_offset_window=-1500, ta_offset=TA_OFFSET_TDD, report_range=(0, 63), clear=False,
+                  refused=False, power_headroom=0, lag_range=(5, 50)):
+    return {"rows": rows, "slot": slot, "events_before": list(events_before), "events_after": list(events_after),
+            "profiles": profiles, "tag": tag, "re_shift": re_shift, "power_shift": power_shift,
+            "lag_base": lag_base, "lag_step": lag_step, "peak_factor": peak_factor,
+            "noise_factor": noise_factor, "lag_scale": 16 * lag_step,
+            "rx_offset": 16 * lag_base + rx_offset_window, "ta_offset": ta_offset,
+            "report_range": report_range, "clear": clear, "refused": refused,
+            "power_headroom": power_headroom, "lag_range": lag_range, "idle_rows": idle_rows()}
+
+
+def check_rows(name, occasion, detail):
+    for row in occasion["rows"]:
+        result = detail["rows"][row["row"]]
+        where = f"{name}: row {row['row']}"
+        if row["first_lag"] is None:
+            if result["fp"] is not None:
+                raise ValueError(f"{where} expected a miss, first path at lag {result['lag0']}")
+            continue
+        if result["fp"] is None:
+            raise ValueError(f"{where} expected a hit")
+        low, high = occasion["lag_range"]
+        if not low <= result["lag0"] <= high:
+            raise ValueError(f"{where} first path at lag {result['lag0']} outside {low} to {high}")
+        if not row["first_lag"] - 4 <= result["fp"] / 16 <= row["first_lag"] + 1:
+            raise ValueError(f"{where} first path {result['fp'] / 16} far from {row['first_lag']}")
+
+
+def run_case(name, rng, occasions):
+    engine = model.Engine()
+    records = []
+    for index, occasion in enumerate(occasions):
+        where = f"{name} occasion {index}"
+        beats = [] if occasion["refused"] else occasion_beats(rng, occasion)
+
+        if occasion["power_shift"] is None:
+            occasion["power_shift"] = 0
+            trial = copy.deepcopy(engine)
+            if occasion["clear"]:
+                trial.clear()
+            for address, data in configuration_writes(occasion):
+                trial.write(address, data)
+            for word in occasion["events_before"]:
+                trial.event(word)
+            detail = trial.start(beats, occasion["events_after"])
+            largest = 0
+            for result in detail["rows"].values():
+                for acc_i, acc_q in result["accumulators"]:
+                    largest = max(largest, int(np.max(np.abs(acc_i))), int(np.max(np.abs(acc_q))))
+            occasion["power_shift"] = max(0, largest.bit_length() - 15 - occasion["power_headroom"])
+
+        if occasion["clear"]:
+            engine.clear()
+        writes = configuration_writes(occasion)
+        for address, data in writes:
+            engine.write(address, data)
+        for word in occasion["events_before"]:
+            engine.event(word)
+        detail = engine.start(beats, occasion["events_after"])
+        if detail["refused"] != occasion["refused"]:
+            raise ValueError(f"{where}: refusal is {detail['refused']}")
+        if not detail["refused"]:
+            check_rows(where, occasion, detail)
+        records.append({"writes": writes, "events_before": occasion["events_before"], "beats": beats,
+                        "events_after": occasion["events_after"], "report": engine.report(),
+                        "flags": int(occasion["clear"]) | (int(occasion["refused"]) << 1), "detail": detail})
+    return records
+
+
+# files
+
+def write_hex(path, words, digits):
+    lines = [f"{word:0{digits}x}" for word in words] or ["0" * digits]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(name, records):
+    folder = CASES / name
+    folder.mkdir(exist_ok=True)
+    for stale in list(folder.glob("occ*_*.hex")) + list(folder.glob("meta.hex")):
+        stale.unlink()
+    meta = [len(records)]
+    for index, record in enumerate(records):
+        meta += [len(record["writes"]), len(record["events_before"]), len(record["beats"]),
+                 len(record["events_after"]), len(record["report"]), record["flags"]]
+        write_hex(folder / f"occ{index}_config.hex", [(address << 32) | data for address, data in record["writes"]], 12)
+        write_hex(folder / f"occ{index}_events_before.hex", record["events_before"], 16)
+        write_hex(folder / f"occ{index}_beats.hex",
+                  [(tuser << 65) | (tlast << 64) | tdata for tdata, tlast, tuser in record["beats"]], 18)
+        write_hex(folder / f"occ{index}_events_after.hex", record["events_after"], 16)
+        write_hex(folder / f"occ{index}_report.hex", record["report"], 16)
+    write_hex(folder / "meta.hex", meta, 8)
+    beats = sum(len(record["beats"]) for record in records)
+    words = sum(len(record["report"]) for record in records)
+    hits = sum(1 for record in records for row in record["detail"]["rows"].values() if row["fp"] is not None)
+    misses = sum(1 for record in records for row in record["detail"]["rows"].values() if row["fp"] is None)
+    rows = [row for record in records for row in record["detail"]["rows"].values()]
+    clipped = sum(row["saturated_res"] for row in rows)
+    saturated_lags = sum(row["saturated_lags"] for row in rows)
+    held = sum(row["held_sums"] for row in rows)
+    print(f"{name:12s} {len(records):2d} occasions {beats:6d} beats {words:3d} report words "
+          f"({hits} hits, {misses} misses, saturated: {clipped} RE parts, {saturated_lags} lag parts, {held} sums)")
+
+
+# cases
+
+def workload(rng):
+    rows = [
+        make_row(0, 2, 1, 12, 3, 3071, 11.3, snr_db=6.0, rng=rng),
+        make_row(1, 4, 3, 4, 17, 2650, 23.7, snr_db=9.0, later=((6.0, 0.6), (13.0, 0.3)), rng=rng),
+        make_row(2, 6, 5, 6, 42, 517, 34.2, snr_db=4.0, rng=rng),
+        make_row(3, 12, 7, 2, 58, 4095, 44.6, snr_db=12.0, later=((9.0, 0.45),), rng=rng),
+    ]
+    slot = 1234
+    occasion = make_occasion(rows, slot, enter_slot(slot, 512 * 27), profiles=2, tag=0x9, re_shift=6,
+                             report_range=(3, 58), clear=True)
+    return [occasion]
+
+
+def one_trp(rng):
+    first = make_occasion([make_row(0, 4, 2, 8, 9, 1200, 17.4, snr_db=7.0, rng=rng)], 402,
+                          enter_slot(402, 512 * 41), tag=0x3, re_shift=5, lag_base=1184, lag_step=12,
+                          report_range=(9, 45), clear=True)
+    rows = [
+        make_row(0, 12, 0, 1, 9, 1200, 21.9, snr_db=10.0, rng=rng),
+        make_row(1, 6, 8, 3, 21, 88, 8.2, snr_db=5.0, rng=rng),
+        make_row(2, 4, 1, 9, 33, 3333, 30.5, snr_db=8.0, later=((5.0, 0.7),), rng=rng),
+        make_row(3, 2, 0, 10, 45, 1023, 47.1, snr_db=6.0, later=((8.0, 0.4),), rng=rng),
+    ]
+    second = make_occasion(rows, 422, enter_slot(422), tag=0x4, re_shift=5, lag_base=1184, lag_step=12,
+                           report_range=(9, 45))
+    return [first, second]
+
+
+def sparse_rows(rng):
+    rows = [
+        make_row(0, 6, 4, 5, 11, 1500, 19.8, snr_db=8.0, rng=rng),
+        make_row(2, 12, 9, 2, 50, 2222, 36.4, snr_db=6.0, later=((6.0, 0.5), (11.0, 0.35)), rng=rng),
+    ]
+    occasion = make_occasion(rows, 7001, enter_slot(7001, 512 * 12), tag=0xE, re_shift=7, lag_base=640,
+                             lag_step=16, peak_factor=4, noise_factor=10, report_range=(11, 50), clear=True)
+    return [occasion]
+
+
+def results(rng):
+    occasions = []
+    slot = 3000
+    nta = 512 * 33
+
+    def add(rows, clear=False, **settings):
+        nonlocal slot
+        slot += 10
+        events = settings.pop("events", None)
+        if events is None:
+            events = enter_slot(slot, settings.pop("nta", nta))
+        occasions.append(make_occasion(rows, slot, events, clear=clear, **settings))
+
+    add([make_row(0, 4, 1, 2, 5, 300, 14.2, rng=rng)], clear=True, tag=0x1)
+    # RE shift 0 with a small input
+    add([make_row(0, 12, 3, 0, 5, 300, 26.6, snr_db=10.0, rng=rng)], tag=0x2, re_shift=0)
+    # no TRP heard: the noise rule of the threshold keeps every lag below it
+    add([make_row(0, 2, 0, 6, 9, 301, None, rng=rng)], tag=0x3, noise_factor=40)
+    add([make_row(0, 4, 0, 6, 5, 300, None, rng=rng)], tag=0x4, noise_factor=40)
+    add([make_row(0, 6, 1, 3, 5, 300, 39.0, rng=rng)], clear=True, tag=0x5)
+    add([make_row(0, 12, 5, 1, 7, 777, 12.5, rng=rng), make_row(1, 6, 3, 4, 7, 778, 31.8, rng=rng)], tag=0x6)
+    add([make_row(0, 4, 3, 4, 12, 1900, 20.3, rng=rng)], tag=0x7, rx_offset_window=-3000000, ta_offset=0, nta=0)
+    add([make_row(0, 4, 3, 4, 12, 1900, 28.9, rng=rng)], tag=0x8, nta=3000000)
+    add([make_row(0, 2, 1, 8, 20, 2047, None, rng=rng)], tag=0x9, noise_factor=40)
+    # power unit saturation: sat16 on the peak lags and a profile sum held at 2^32 - 1
+    add([make_row(0, 12, 11, 2, 20, 2047, 24.4, snr_db=15.0, rng=rng)], tag=0xA, profiles=3, power_headroom=2,
+        peak_factor=4, noise_factor=8)
+    return occasions
+
+
+def ta_queue(rng):
+    occasions = []
+
+    def row(trp_id, lag, comb=4):
+        return [make_row(0, comb, 1, 4, trp_id, 640 + trp_id, lag, rng=rng)]
+
+    def add(rows, slot, before, after=(), **settings):
+        occasions.append(make_occasion(rows, slot, before, after, report_range=(30, 31), **settings))
+
+    # records: the occasion slot is found behind two later ones
+    before = [ta_absolute(200, 30000)]
+    before += begin_slot(198) + begin_slot(199) + begin_slot(200) + begin_slot(201)
+    before += [ta_relative(202, 1024)] + begin_slot(202)
+    add(row(30, 12.0), 200, before, clear=True, tag=0x1)
+
+    # ten relative commands for one slot: eight queued, two dropped; a command for a passed slot after it
+    before = [ta_relative(210, 100 * (index + 1)) for index in range(10)]
+    before += begin_slot(205) + begin_slot(210)
+    before += [ta_absolute(207, 25000)] + SETTLE + begin_slot(211)
+    add(row(31, 25.5, comb=12), 210, before, tag=0x2)
+
+    # occasion slot still ahead, with a command for its own slot
+    before = begin_slot(215) + [0xF000_0000_0000_00DC, 0x4123_4567_89AB_CDEF]
+    after = [ta_relative(220, -3000)] + begin_slot(218) + begin_slot(220) + begin_slot(221)
+    after += [ta_absolute(221, 26000)] + SETTLE
+    add(row(30, 33.3), 220, before, after, tag=0x3)
+
+    # slot 215 has left the last four records: late
+    add(row(31, 20.0), 215, begin_slot(222), tag=0x4, refused=True)
+
+    # slot numbers wrap at SLOT_COUNT
+    before = begin_slot(10230) + [ta_absolute(10239, 40000), ta_relative(0, 2048)]
+    before += begin_slot(10238) + begin_slot(10239) + begin_slot(0) + begin_slot(1)
+    before += [ta_relative(10200, -1000)] + SETTLE
+    add(row(30, 15.6, comb=6), 10239, before, tag=0x5)
+
+    # ahead by SLOT_COUNT / 2 - 1, N_TA clamped at 0 before the change
+    after = [ta_relative(5120, -(1 << 23)), ta_relative(5120, 5000)] + begin_slot(5120)
+    add(row(31, 41.2), 5120, [], after, tag=0x6)
+
+    # N_TA clamped at 2^22 - 1, Rx-Tx saturated
+    before = [ta_absolute(5125, 4194000), ta_relative(5125, (1 << 23) - 1)] + begin_slot(5125)
+    add(row(30, 9.9, comb=2), 5125, before, tag=0x7)
+    return occasions
+
+
+def reset(rng):
+    occasions = []
+    for index, (slot, comb, lag) in enumerate(((40, 4, 18.2), (60, 6, 27.5), (80, 12, 36.8))):
+        rows = [make_row(0, comb, index, 3, 2 + index, 900 + index, lag, rng=rng)]
+        occasions.append(make_occasion(rows, slot, enter_slot(slot, 512 * (20 + index)), tag=0xA + index,
+                                       report_range=(2, 4), clear=True))
+    return occasions
+
+
+CASE_BUILDERS = {
+    "workload": workload,
+    "one_trp": one_trp,
+    "sparse_rows": sparse_rows,
+    "results": results,
+    "ta_queue": ta_queue,
+    "reset": reset,
+}
+
+
+def main():
+    for index, (name, builder) in enumerate(CASE_BUILDERS.items()):
+        rng = np.random.default_rng([SEED, index])
+        write_case(name, run_case(name, rng, builder(rng)))
+
+
+if __name__ == "__main__":
+    main()
