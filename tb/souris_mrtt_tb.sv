@@ -1,0 +1,1564 @@
+`timescale 1ns/1ps
+
+module souris_mrtt_tb;
+
+  localparam int SCAN_CHAINS = 20;
+  localparam int PASSES = mrtt_pkg::PASSES;
+  localparam logic [5:0] NODE_ID = 6'h15;
+  localparam logic [31:0] ID_VALUE = 32'h4D525454;
+  localparam int HISTORY = 1024;
+  localparam int CORE_ENTRY_CYCLES = 8;
+  localparam int CORE_RESET_LIMIT = 400;
+  localparam int RING_ENTRY_CYCLES = 5;
+  localparam int RING_RESET_LIMIT = 64;
+  localparam int MAX_OCCASIONS = 32;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_COMMAND = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_PERF_PROFILE = 16'h000C;
+  localparam logic [15:0] REG_PERF_INGEST = 16'h0010;
+  localparam logic [15:0] REG_PERF_OCCASION = 16'h0014;
+  localparam logic [15:0] REG_REPORT_RANGE = 16'h0018;
+  localparam logic [15:0] REG_OCC_CTRL = 16'h0020;
+  localparam logic [15:0] REG_ROW0_CFG = 16'h0040;
+
+  localparam int RW_COUNT = 17;
+  localparam logic [15:0] RW_ADDRESS [RW_COUNT] = '{
+    16'h0018, 16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h003C,
+    16'h0040, 16'h0044, 16'h0048, 16'h004C, 16'h0050, 16'h0054, 16'h0058, 16'h005C};
+  localparam logic [31:0] RW_MASK [RW_COUNT] = '{
+    32'h00003F3F, 32'h000FFFFF, 32'h0FFFFFFF, 32'h000FFFFF, 32'hFFFFFFFF, 32'h00000FFF, 32'h0000FFFF,
+    32'h00FFFFFF, 32'h003FFFFF, 32'h0000FFFF, 32'h00000FFF, 32'h0000FFFF, 32'h00000FFF, 32'h0000FFFF,
+    32'h00000FFF, 32'h0000FFFF, 32'h00000FFF};
+  localparam logic [31:0] RW_DEFAULT [RW_COUNT] = '{
+    32'h0, 32'h0, 32'h0, 32'd10240, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  localparam logic [31:0] COMMAND_START = 32'h1;
+  localparam logic [31:0] COMMAND_CLEAR = 32'h2;
+  localparam logic [31:0] COMMAND_REPORT = 32'h4;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h01;
+  localparam logic [31:0] STATUS_START_PENDING = 32'h02;
+  localparam logic [31:0] STATUS_CLEAR_PENDING = 32'h04;
+  localparam logic [31:0] STATUS_REPORT_PENDING = 32'h08;
+  localparam logic [31:0] STATUS_TA_OVERFLOW = 32'h10;
+  localparam logic [31:0] STATUS_LATE = 32'h20;
+  localparam logic [31:0] STATUS_STREAM_ERROR = 32'h40;
+  localparam logic [31:0] STATUS_IN_RESET = 32'h80;
+
+  typedef enum int {ANSWER_ACK, ANSWER_REFUSED, ANSWER_ERROR} answer_t;
+  typedef enum int {DOMAIN_UP, DOMAIN_ENTERING, DOMAIN_HELD} domain_state_t;
+  typedef enum int {FRAME_OTHER, FRAME_READ, FRAME_WRITE} frame_kind_t;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic [63:0] re_tdata = '0;
+  logic re_tvalid = 1'b0;
+  logic re_tready;
+  logic re_tlast = 1'b0;
+  logic [4:0] re_tuser = '0;
+  logic [63:0] tev_data = '0;
+  logic tev_valid = 1'b0;
+  logic tev_ready;
+  logic [63:0] rpt_data;
+  logic rpt_valid;
+  logic rpt_ready = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  souris_mrtt dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
+    .re_tdata(re_tdata),
+    .re_tvalid(re_tvalid),
+    .re_tready(re_tready),
+    .re_tlast(re_tlast),
+    .re_tuser(re_tuser),
+    .tev_data(tev_data),
+    .tev_valid(tev_valid),
+    .tev_ready(tev_ready),
+    .rpt_data(rpt_data),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "";
+  string case_name = "";
+  bit failed = 1'b0;
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL at %0t (%s): %s", $time, test_name, message);
+      $error("%s", message);
+    end
+    $finish;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // clocks
+  real core_period_ns = 0.941176;
+
+  /* verilator lint_off ZERODLY */
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.941176;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  initial begin
+    #1.3;
+    forever begin
+      clk_ring = 1'b1;
+      #2.5;
+      clk_ring = 1'b0;
+      #2.5;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // ring domain: history, driver, pass-through check, reset state
+
+  int unsigned ring_cycle = 0;
+  logic [8:0] ring_in_history [HISTORY];
+  logic [8:0] ring_out_history [HISTORY];
+  int ring_position_history [HISTORY];
+  frame_kind_t ring_kind_history [HISTORY];
+  int ring_next_position = 0;
+  frame_kind_t ring_kind = FRAME_OTHER;
+  int unsigned ring_check_from = 32'hFFFF_FFFF;
+
+  logic [8:0] ring_tx_queue [$];
+  int unsigned ring_tx_sent = 0;
+  int unsigned ring_entry_cycle [HISTORY];
+
+  domain_state_t ring_state = DOMAIN_ENTERING;
+  int ring_state_cycles = 0;
+  bit ring_reset_effect = 1'b0;
+  bit ring_probing = 1'b0;
+
+  initial begin
+    for (int k = 0; k < HISTORY; k++) begin
+      ring_in_history[k] = '0;
+      ring_out_history[k] = '0;
+      ring_position_history[k] = -1;
+      ring_kind_history[k] = FRAME_OTHER;
+      ring_entry_cycle[k] = 0;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    int position;
+    logic [8:0] sent;
+    logic [8:0] seen;
+    int index;
+
+    ring_cycle = ring_cycle + 1;
+    index = int'(ring_cycle % HISTORY);
+
+    // frame position of the arriving byte
+    position = -1;
+    if (ring_in_valid === 1'b1) begin
+      position = ring_next_position;
+      if (position == 0) begin
+        if (ring_in_data[5:0] == NODE_ID && ring_in_data[7:6] == 2'b01) ring_kind = FRAME_READ;
+        else if (ring_in_data[5:0] == NODE_ID && ring_in_data[7:6] == 2'b10) ring_kind = FRAME_WRITE;
+        else ring_kind = FRAME_OTHER;
+      end
+      ring_next_position = (position + 1) % 8;
+    end else begin
+      ring_next_position = 0;
+    end
+    ring_in_history[index] = {ring_in_valid, ring_in_data};
+    ring_position_history[index] = position;
+    ring_kind_history[index] = ring_kind;
+
+    // every byte leaves two cycles after it arrived
+    if (ring_state == DOMAIN_UP && ring_cycle >= ring_check_from + 2 && ring_check_from != 32'hFFFF_FFFF) begin
+      index = int'((ring_cycle - 2) % HISTORY);
+      sent = ring_in_history[index];
+      seen = ring_out_history[int'((ring_cycle - 1) % HISTORY)];
+      position = ring_position_history[index];
+      if (seen[8] !== sent[8]) begin
+        fail($sformatf("ring_out_valid is %b two ring cycles after a byte with ring_in_valid %b", seen[8], sent[8]));
+      end else if (sent[8] == 1'b0 || ring_kind_history[index] == FRAME_OTHER || position < 3
+                   || (ring_kind_history[index] == FRAME_WRITE && position < 7)) begin
+        if (seen[7:0] !== sent[7:0]) begin
+          fail($sformatf("ring byte %0d (valid %b) left as %h, arrived as %h", position, sent[8], seen[7:0], sent[7:0]));
+        end
+      end else if (position == 7) begin
+        if (seen[7:3] !== sent[7:3] || (seen[2:0] & sent[2:0]) !== sent[2:0]) begin
+          fail($sformatf("status byte left as %h, arrived as %h", seen[7:0], sent[7:0]));
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    logic [8:0] entry;
+    logic [8:0] arrived;
+    int index;
+
+    index = int'(ring_cycle % HISTORY);
+    ring_out_history[index] = {ring_out_valid, ring_out_data};
+    arrived = ring_in_history[int'((ring_cycle - 1) % HISTORY)];
+
+    // ring reset tracking: ring_out_valid stays 0 until the ring is out of reset
+    case (ring_state)
+      DOMAIN_UP: begin
+        if (rst_ring_n !== 1'b1) begin
+          ring_state = DOMAIN_ENTERING;
+          ring_state_cycles = 0;
+          ring_reset_effect = 1'b0;
+          ring_check_from = 32'hFFFF_FFFF;
+        end
+      end
+      DOMAIN_ENTERING: begin
+        ring_state_cycles++;
+        if (arrived[8] === 1'b1 && ring_out_valid === 1'b0) ring_reset_effect = 1'b1;
+        if (ring_state_cycles >= RING_ENTRY_CYCLES) begin
+          ring_state = DOMAIN_HELD;
+          ring_state_cycles = 0;
+        end
+      end
+      default: begin
+        if (ring_out_valid === 1'b1) begin
+          if (rst_ring_n !== 1'b1) fail("ring_out_valid is 1 while rst_ring_n is low");
+          if (!ring_reset_effect) fail("ring reset had no visible effect on ring_out_valid");
+          ring_state = DOMAIN_UP;
+          ring_check_from = ring_cycle - 1;
+        end else begin
+          if (ring_out_valid !== 1'b0) fail("ring_out_valid is unknown in ring reset");
+          if (arrived[8] === 1'b1) ring_reset_effect = 1'b1;
+          if (rst_ring_n === 1'b1) begin
+            ring_state_cycles++;
+            if (ring_state_cycles > RING_RESET_LIMIT) fail("ring does not return a byte after its reset");
+          end else begin
+            ring_state_cycles = 0;
+          end
+        end
+      end
+    endcase
+
+    // next input byte
+    if (ring_probing && ring_tx_queue.size() == 0) begin
+      ring_tx_queue.push_back({1'b1, 8'h00});
+      ring_tx_queue.push_back({1'b0, 8'h00});
+    end
+    if (ring_tx_queue.size() > 0) begin
+      entry = ring_tx_queue.pop_front();
+      ring_entry_cycle[int'(ring_tx_sent % HISTORY)] = ring_cycle + 1;
+      ring_tx_sent++;
+      ring_in_valid = entry[8];
+      ring_in_data = entry[7:0];
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random_word());
+    end
+    scan_in = SCAN_CHAINS'(random_word());
+  end
+
+  // ------------------------------------------------------------------
+  // core domain: cycle count, reset state, port checks
+
+  longint core_cycle = 0;
+  domain_state_t core_state = DOMAIN_ENTERING;
+  int core_state_cycles = 0;
+  bit core_reset_effect = 1'b0;
+  longint core_up_cycle = 0;
+  bit stream_open = 1'b0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  always @(negedge clk_core) begin
+    if (scan_out !== '0) fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
+    case (core_state)
+      DOMAIN_UP: begin
+        if (rst_core_n !== 1'b1) begin
+          core_state = DOMAIN_ENTERING;
+          core_state_cycles = 0;
+          core_reset_effect = 1'b0;
+        end else begin
+          if (tev_ready !== 1'b1) fail("tev_ready is not 1 outside core reset");
+          if (re_tready !== 1'b0 && !(stream_open && re_tready === 1'b1)) fail("re_tready is not 0 while no occasion runs");
+          if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1) fail("rpt_valid is unknown");
+        end
+      end
+      DOMAIN_ENTERING: begin
+        core_state_cycles++;
+        if (tev_ready === 1'b0) core_reset_effect = 1'b1;
+        if (core_state_cycles >= CORE_ENTRY_CYCLES) begin
+          core_state = DOMAIN_HELD;
+          core_state_cycles = 0;
+        end
+      end
+      default: begin
+        if (re_tready !== 1'b0 || rpt_valid !== 1'b0) begin
+          fail($sformatf("re_tready %b, rpt_valid %b while the core is in reset", re_tready, rpt_valid));
+        end
+        if (tev_ready === 1'b1 && rst_core_n === 1'b1) begin
+          if (!core_reset_effect) fail("core reset had no visible effect on tev_ready");
+          core_state = DOMAIN_UP;
+          core_up_cycle = core_cycle;
+        end else begin
+          if (tev_ready !== 1'b0) fail($sformatf("tev_ready is %b while the core is in reset", tev_ready));
+          core_reset_effect = 1'b1;
+          if (rst_core_n === 1'b1) begin
+            core_state_cycles++;
+            if (core_state_cycles > CORE_RESET_LIMIT) fail("core reset does not end after rst_core_n rises");
+          end else begin
+            core_state_cycles = 0;
+          end
+        end
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // RE stream source
+
+  logic [71:0] beat_queue [$];
+  bit stream_offering = 1'b0;
+  bit stream_taken = 1'b0;
+  int unsigned beats_taken = 0;
+  int stream_gap_percent = 0;
+  bit random_idle_data = 1'b0;
+
+  always @(negedge clk_core) begin
+    logic [71:0] beat;
+    if (stream_offering && stream_taken) begin
+      beats_taken++;
+      stream_offering = 1'b0;
+    end
+    if (!stream_offering && beat_queue.size() > 0 && random_below(100) >= stream_gap_percent) begin
+      beat = beat_queue.pop_front();
+      re_tdata = beat[63:0];
+      re_tlast = beat[64];
+      re_tuser = beat[69:65];
+      stream_offering = 1'b1;
+    end
+    if (!stream_offering && random_idle_data) begin
+      re_tdata = {random_word(), random_word()};
+      re_tlast = 1'(random_word());
+      re_tuser = 5'(random_word());
+    end
+    re_tvalid = stream_offering;
+    stream_taken = stream_offering && re_tready === 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // timing event source
+
+  logic [63:0] event_queue [$];
+  bit event_offering = 1'b0;
+  bit event_is_noise = 1'b0;
+  bit event_taken = 1'b0;
+  int unsigned events_taken = 0;
+  int event_gap_percent = 0;
+  int event_noise_percent = 0;
+
+  function automatic logic [63:0] ignored_event();
+    logic [3:0] kind;
+    kind = 4'(4 + random_below(13));
+    return {kind, 28'(random_word()), random_word()};
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (event_offering && event_taken) begin
+      if (!event_is_noise) events_taken++;
+      event_offering = 1'b0;
+    end
+    if (!event_offering) begin
+      if (event_queue.size() > 0 && random_below(100) >= event_gap_percent) begin
+        tev_data = event_queue.pop_front();
+        event_offering = 1'b1;
+        event_is_noise = 1'b0;
+      end else if (event_noise_percent > 0 && random_below(100) < event_noise_percent) begin
+        tev_data = ignored_event();
+        event_offering = 1'b1;
+        event_is_noise = 1'b1;
+      end
+    end
+    tev_valid = event_offering;
+    event_taken = event_offering && tev_ready === 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // report sink and monitor
+
+  logic [63:0] report_expected [$];
+  logic [63:0] report_captured [$];
+  bit report_capture = 1'b0;
+  int unsigned report_words = 0;
+  int report_ready_percent = 100;
+  bit report_hold = 1'b0;
+  bit report_stalled = 1'b0;
+  logic [63:0] report_stalled_data = '0;
+
+  always @(negedge clk_core) begin
+    logic [63:0] expected;
+    bit up;
+    up = core_state == DOMAIN_UP && rst_core_n === 1'b1;
+
+    if (report_stalled && up) begin
+      if (rpt_valid !== 1'b1 || rpt_data !== report_stalled_data) begin
+        fail($sformatf("report word %h withdrawn or changed while rpt_ready was 0 (now valid %b, %h)",
+                       report_stalled_data, rpt_valid, rpt_data));
+      end
+    end
+
+    if (report_hold) rpt_ready = 1'b0;
+    else rpt_ready = random_below(100) < report_ready_percent;
+
+    if (up && rpt_valid === 1'b1 && rpt_ready) begin
+      report_words++;
+      if (report_capture) begin
+        report_captured.push_back(rpt_data);
+      end else if (report_expected.size() == 0) begin
+        fail($sformatf("unexpected report word %h", rpt_data));
+      end else begin
+        expected = report_expected.pop_front();
+        if (rpt_data !== expected) fail($sformatf("report word %h, expected %h", rpt_data, expected));
+      end
+    end
+    report_stalled = up && rpt_valid === 1'b1 && !rpt_ready;
+    report_stalled_data = rpt_data;
+  end
+
+  // ------------------------------------------------------------------
+  // waiting
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  task automatic wait_core_up();
+    longint limit;
+    limit = core_cycle + 20 * CORE_RESET_LIMIT;
+    while (core_state != DOMAIN_UP) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("core did not leave reset");
+    end
+  endtask
+
+  task automatic wait_ring_up();
+    ring_probing = 1'b1;
+    while (ring_state != DOMAIN_UP) @(negedge clk_ring);
+    ring_probing = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // ring frames
+
+  function automatic void frame_bytes(input logic [1:0] command, input logic [5:0] node, input logic [15:0] address,
+                                      input logic [31:0] data, input logic [7:0] status, inout logic [7:0] bytes [$]);
+    bytes.push_back({command, node});
+    bytes.push_back(address[15:8]);
+    bytes.push_back(address[7:0]);
+    bytes.push_back(data[31:24]);
+    bytes.push_back(data[23:16]);
+    bytes.push_back(data[15:8]);
+    bytes.push_back(data[7:0]);
+    bytes.push_back(status);
+  endfunction
+
+  function automatic string answer_name(input logic [7:0] status);
+    return $sformatf("ack %b refused %b error %b", status[0], status[1], status[2]);
+  endfunction
+
+  function automatic answer_t answer_of(input logic [7:0] status);
+    if (status[2]) return ANSWER_ERROR;
+    if (status[1]) return ANSWER_REFUSED;
+    return ANSWER_ACK;
+  endfunction
+
+  function automatic bit same_bytes(input logic [7:0] left [$], input logic [7:0] right [$]);
+    if (left.size() != right.size()) return 1'b0;
+    foreach (left[k]) if (left[k] !== right[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit same_words(input logic [63:0] left [$], input logic [63:0] right [$]);
+    if (left.size() != right.size()) return 1'b0;
+    foreach (left[k]) if (left[k] !== right[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void enter_core_reset();
+    core_state = DOMAIN_ENTERING;
+    core_state_cycles = 0;
+    core_reset_effect = 1'b0;
+  endfunction
+
+  function automatic void enter_ring_reset();
+    ring_state = DOMAIN_ENTERING;
+    ring_state_cycles = 0;
+    ring_reset_effect = 1'b0;
+    ring_check_from = 32'hFFFF_FFFF;
+  endfunction
+
+  // One process serves every ring request, so a call site only posts it. An access is one frame to this
+  // node with random passed-on status bits. A burst is raw bytes on consecutive cycles.
+  bit ring_request = 1'b0;
+  bit request_is_access = 1'b0;
+  logic [7:0] request_bytes [$];
+  logic [7:0] reply_bytes [$];
+  logic [1:0] request_command = '0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  int request_expected = 0;
+  bit request_compare = 1'b0;
+  logic [31:0] request_value = '0;
+  logic [31:0] reply_data = '0;
+  logic [7:0] reply_status = '0;
+  int unsigned ring_requests = 0;
+
+  initial begin
+    int unsigned base;
+    int unsigned last;
+    logic [8:0] seen;
+    logic [7:0] status_in;
+    int count;
+    bit good;
+    string what;
+
+    forever begin
+      @(negedge clk_ring);
+      if (ring_request) begin
+        if (request_is_access) begin
+          request_bytes.delete();
+          status_in = {5'(random_word()), 3'b000};
+          frame_bytes(request_command, NODE_ID, request_address, request_data, status_in, request_bytes);
+        end
+
+        // bytes on consecutive cycles, each returned two cycles after it arrived
+        count = request_bytes.size();
+        base = ring_tx_sent + ring_tx_queue.size();
+        foreach (request_bytes[k]) ring_tx_queue.push_back({1'b1, request_bytes[k]});
+        while (ring_tx_sent < base + count) @(negedge clk_ring);
+        last = ring_entry_cycle[int'((base + count - 1) % HISTORY)];
+        while (ring_cycle < last + 2) @(negedge clk_ring);
+        reply_bytes.delete();
+        for (int k = 0; k < count; k++) begin
+          seen = ring_out_history[int'((ring_entry_cycle[int'((base + k) % HISTORY)] + 1) % HISTORY)];
+          if (seen[8] !== 1'b1) fail($sformatf("ring byte %0d of a burst did not come back two cycles later", k));
+          reply_bytes.push_back(seen[7:0]);
+        end
+
+        if (request_is_access) begin
+          reply_data = {reply_bytes[3], reply_bytes[4], reply_bytes[5], reply_bytes[6]};
+          reply_status = reply_bytes[7];
+          what = request_command == 2'b10 ? $sformatf("write %h to %h", request_data, request_address)
+                                          : $sformatf("read of %h", request_address);
+          case (request_expected)
+            ANSWER_ACK: good = reply_status[0] && reply_status[2:1] == status_in[2:1];
+            ANSWER_REFUSED: good = reply_status[1] && reply_status[2] == status_in[2];
+            ANSWER_ERROR: good = reply_status[2] && reply_status[1] == status_in[1];
+            default: good = reply_status[2:0] != 3'b000;
+          endcase
+          if (!good) fail($sformatf("%s answered %s, expected %0d (0 ack, 1 refused, 2 error)", what,
+                                    answer_name(reply_status), request_expected));
+          if (request_command == 2'b01 && request_expected == ANSWER_ERROR && reply_data !== 32'h0) begin
+            fail($sformatf("%s outside the map returned %h", what, reply_data));
+          end
+          if (request_compare && reply_data !== request_value) begin
+            fail($sformatf("register %h reads %h, expected %h", request_address, reply_data, request_value));
+          end
+        end
+        ring_requests++;
+        ring_request = 1'b0;
+      end
+    end
+  end
+
+  task automatic ring_post();
+    ring_request = 1'b1;
+    while (ring_request) @(negedge clk_ring);
+  endtask
+
+  task automatic ring_burst(input logic [7:0] bytes [$], output logic [7:0] returned [$]);
+    request_is_access = 1'b0;
+    request_bytes = bytes;
+    ring_post();
+    returned = reply_bytes;
+  endtask
+
+  task automatic ring_transfer(input logic [1:0] command, input logic [15:0] address, input logic [31:0] data,
+                               input int expected, input bit compare, input logic [31:0] value);
+    request_is_access = 1'b1;
+    request_command = command;
+    request_address = address;
+    request_data = data;
+    request_expected = expected;
+    request_compare = compare;
+    request_value = value;
+    ring_post();
+  endtask
+
+  task automatic ring_access(input logic [1:0] command, input logic [15:0] address, input logic [31:0] data,
+                             input logic [7:0] status_in, output logic [31:0] data_out, output logic [7:0] status_out);
+    logic [7:0] bytes [$];
+    logic [7:0] returned [$];
+    frame_bytes(command, NODE_ID, address, data, status_in, bytes);
+    ring_burst(bytes, returned);
+    data_out = {returned[3], returned[4], returned[5], returned[6]};
+    status_out = returned[7];
+  endtask
+
+  task automatic ring_write_answer(input logic [15:0] address, input logic [31:0] data, output answer_t answer);
+    ring_transfer(2'b10, address, data, -1, 1'b0, '0);
+    answer = answer_of(reply_status);
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data, input answer_t expected);
+    ring_transfer(2'b10, address, data, int'(expected), 1'b0, '0);
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data, input answer_t expected);
+    ring_transfer(2'b01, address, random_word(), int'(expected), 1'b0, '0);
+    data = reply_data;
+  endtask
+
+  task automatic ring_expect(input logic [15:0] address, input logic [31:0] value);
+    ring_transfer(2'b01, address, random_word(), int'(ANSWER_ACK), 1'b1, value);
+  endtask
+
+  task automatic ring_command(input logic [31:0] bits, input answer_t expected);
+    ring_transfer(2'b10, REG_COMMAND, bits, int'(expected), 1'b0, '0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // status
+
+  logic [7:0] expected_count = '0;
+  bit expected_late = 1'b0;
+
+  task automatic read_status(output logic [31:0] value);
+    ring_read(REG_STATUS, value, ANSWER_ACK);
+    if (value[31:16] !== 16'h0) fail($sformatf("STATUS %h has bits above 15 set", value));
+    if ((value[7] || value[1]) && !value[0]) fail($sformatf("STATUS %h shows reset or START pending without busy", value));
+  endtask
+
+  task automatic wait_status_clear(input logic [31:0] bits, input int limit_cycles, input string what,
+                                   output logic [31:0] value);
+    longint limit;
+    limit = core_cycle + limit_cycles;
+    read_status(value);
+    while ((value & bits) != 0) begin
+      if (core_cycle > limit) fail($sformatf("%s: STATUS stays %h", what, value));
+      ring_cycles(40);
+      read_status(value);
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] value;
+    wait_status_clear(STATUS_BUSY | STATUS_START_PENDING | STATUS_CLEAR_PENDING | STATUS_REPORT_PENDING, 20000, what, value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // case files
+
+  logic [31:0] case_meta [0:1 + 6 * MAX_OCCASIONS];
+  logic [47:0] case_config [0:255];
+  logic [63:0] case_events_before [0:1023];
+  logic [71:0] case_beats [0:32767];
+  logic [63:0] case_events_after [0:1023];
+  logic [63:0] case_report [0:255];
+  int occasion_total = 0;
+  int config_count = 0;
+  int before_count = 0;
+  int beat_count = 0;
+  int after_count = 0;
+  int report_count = 0;
+  logic [31:0] occasion_flags = '0;
+  int profile_count = 0;
+  int last_profile_beats = 0;
+  logic [31:0] occ_ctrl_value = '0;
+  logic [5:0] row_trp_id [4] = '{6'h0, 6'h0, 6'h0, 6'h0};
+  logic [31:0] report_range_value = '0;
+  bit report_range_written = 1'b0;
+  bit overflow_expected = 1'b0;
+  bit stream_error_expected = 1'b0;
+  bit stream_faults = 1'b0;
+  int occasion_index = 0;
+  bit overflow_seen = 1'b0;
+
+  task automatic load_meta(input string name);
+    case_name = name;
+    for (int k = 0; k <= 6 * MAX_OCCASIONS; k++) case_meta[k] = '0;
+    $readmemh($sformatf("tests/cases/%s/meta.hex", name), case_meta);
+    occasion_total = int'(case_meta[0]);
+    if (occasion_total < 1 || occasion_total > MAX_OCCASIONS) fail($sformatf("case %s has %0d occasions", name, occasion_total));
+  endtask
+
+  task automatic load_occasion(input int j);
+    string folder;
+    occasion_index = j;
+    folder = $sformatf("tests/cases/%s/occ%0d", case_name, j);
+    config_count = int'(case_meta[1 + 6 * j]);
+    before_count = int'(case_meta[2 + 6 * j]);
+    beat_count = int'(case_meta[3 + 6 * j]);
+    after_count = int'(case_meta[4 + 6 * j]);
+    report_count = int'(case_meta[5 + 6 * j]);
+    occasion_flags = case_meta[6 + 6 * j];
+    if (config_count > 256 || before_count > 1024 || beat_count > 32768 || after_count > 1024 || report_count > 256) begin
+      fail($sformatf("%s occasion %0d: counts out of range", case_name, j));
+    end
+    if (config_count > 0) $readmemh({folder, "_config.hex"}, case_config);
+    if (before_count > 0) $readmemh({folder, "_events_before.hex"}, case_events_before);
+    if (beat_count > 0) $readmemh({folder, "_beats.hex"}, case_beats);
+    if (after_count > 0) $readmemh({folder, "_events_after.hex"}, case_events_after);
+    if (report_count > 0) $readmemh({folder, "_report.hex"}, case_report);
+
+    profile_count = 0;
+    last_profile_beats = 0;
+    for (int k = 0; k < beat_count; k++) begin
+      if (case_beats[k][69]) begin
+        profile_count++;
+        last_profile_beats = 0;
+      end
+      last_profile_beats++;
+    end
+    report_range_written = 1'b0;
+    for (int k = 0; k < config_count; k++) begin
+      if (case_config[k][47:32] == REG_OCC_CTRL) occ_ctrl_value = case_config[k][31:0];
+      for (int t = 0; t < 4; t++) begin
+        if (case_config[k][47:32] == REG_ROW0_CFG + 16'(8 * t)) row_trp_id[t] = case_config[k][5:0];
+      end
+      if (case_config[k][47:32] == REG_REPORT_RANGE) begin
+        report_range_value = case_config[k][31:0];
+        report_range_written = 1'b1;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // occasion steps
+
+  task automatic clear_results();
+    logic [31:0] value;
+    ring_command(COMMAND_CLEAR, ANSWER_ACK);
+    wait_status_clear(STATUS_CLEAR_PENDING, 20000, "CLEAR", value);
+    if ((value & (STATUS_TA_OVERFLOW | STATUS_LATE | STATUS_STREAM_ERROR)) != 0) begin
+      fail($sformatf("sticky flags remain after CLEAR: STATUS %h", value));
+    end
+    expected_late = 1'b0;
+    overflow_expected = 1'b0;
+    stream_error_expected = 1'b0;
+  endtask
+
+  task automatic configure_occasion();
+    if (occasion_flags[0]) clear_results();
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+  endtask
+
+  task automatic wait_events_sent();
+    longint limit;
+    limit = core_cycle + 100000;
+    while (event_queue.size() > 0 || (event_offering && !event_is_noise)) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("timing events are not taken");
+    end
+  endtask
+
+  task automatic send_events_before();
+    for (int k = 0; k < before_count; k++) event_queue.push_back(case_events_before[k]);
+    wait_events_sent();
+  endtask
+
+  // Stream faults leave the data intact: stray beats ahead of a first beat are discarded (an error only
+  // ahead of a later profile), and a wrong re_tlast is flagged but ignored for framing.
+  task automatic queue_beats();
+    logic [71:0] beat;
+    int profile;
+    profile = -1;
+    for (int k = 0; k < beat_count; k++) begin
+      beat = case_beats[k];
+      if (stream_faults && beat[69]) begin
+        profile++;
+        if (profile > 0 || occasion_index % 2 == 0) begin
+          beat_queue.push_back({3'b000, beat[68:65], 1'b0, random_word(), random_word()});
+          beat_queue.push_back({3'b001, beat[68:65] ^ 4'h1, 1'b1, random_word(), random_word()});
+          if (profile > 0) stream_error_expected = 1'b1;
+        end
+      end
+      if (stream_faults && occasion_index % 2 == 1 && k == beat_count / 2) begin
+        beat[64] = ~beat[64];
+        stream_error_expected = 1'b1;
+      end
+      beat_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic queue_events_after();
+    for (int k = 0; k < after_count; k++) event_queue.push_back(case_events_after[k]);
+  endtask
+
+  task automatic start_occasion(input logic [31:0] extra_commands);
+    logic [31:0] value;
+    if (!occasion_flags[1]) stream_open = 1'b1;
+    start_begin_cycle = core_cycle;
+    ring_command(COMMAND_START | extra_commands, ANSWER_ACK);
+    start_end_cycle = core_cycle;
+    wait_status_clear(STATUS_START_PENDING, 20000, "START not taken", value);
+    if (!occasion_flags[1]) queue_beats();
+    queue_events_after();
+  endtask
+
+  longint start_begin_cycle = 0;
+  longint start_end_cycle = 0;
+  longint busy_seen_cycle = 0;
+  longint idle_seen_cycle = 0;
+  int unsigned perf_profile_cycles = 0;
+  int unsigned perf_passes = 0;
+  int unsigned perf_ingest_cycles = 0;
+  int unsigned perf_occasion_cycles = 0;
+
+  task automatic check_perf();
+    logic [31:0] profile;
+    logic [31:0] ingest;
+    logic [31:0] occasion;
+    ring_read(REG_PERF_PROFILE, profile, ANSWER_ACK);
+    ring_read(REG_PERF_INGEST, ingest, ANSWER_ACK);
+    ring_read(REG_PERF_OCCASION, occasion, ANSWER_ACK);
+    perf_profile_cycles = profile[15:0];
+    perf_passes = profile[20:16];
+    perf_ingest_cycles = ingest[15:0];
+    perf_occasion_cycles = occasion[23:0];
+    if (profile[31:21] != 0 || ingest[31:16] != 0 || occasion[31:24] != 0) begin
+      fail($sformatf("PERF registers have bits set outside their fields: %h %h %h", profile, ingest, occasion));
+    end
+    if (perf_passes != PASSES) fail($sformatf("PERF_PROFILE passes %0d, expected %0d", perf_passes, PASSES));
+    if (perf_profile_cycles < PASSES * 2048) begin
+      fail($sformatf("PERF_PROFILE %0d cycles is below %0d passes of 2048 REs", perf_profile_cycles, PASSES));
+    end
+    if (perf_ingest_cycles + 1 < last_profile_beats) begin
+      fail($sformatf("PERF_INGEST %0d cycles for %0d beats", perf_ingest_cycles, last_profile_beats));
+    end
+    if (perf_occasion_cycles < profile_count * PASSES * 2048 + perf_ingest_cycles) begin
+      fail($sformatf("PERF_OCCASION %0d cycles for %0d profiles", perf_occasion_cycles, profile_count));
+    end
+
+    // upper bounds: one pass of slack for fill and drain, and the occasion inside the STATUS polls
+    if (perf_profile_cycles > (PASSES + 1) * 2048) begin
+      fail($sformatf("PERF_PROFILE %0d cycles for %0d passes", perf_profile_cycles, PASSES));
+    end
+    if (perf_ingest_cycles > (stream_gap_percent > 0 ? 3 : 1) * last_profile_beats + 300) begin
+      fail($sformatf("PERF_INGEST %0d cycles for %0d beats", perf_ingest_cycles, last_profile_beats));
+    end
+    if (longint'(perf_occasion_cycles) > idle_seen_cycle - start_begin_cycle
+        || longint'(perf_occasion_cycles) + 300 < busy_seen_cycle - start_end_cycle) begin
+      fail($sformatf("PERF_OCCASION %0d cycles, but STATUS showed the occasion busy %0d and idle %0d cycles after START",
+                     perf_occasion_cycles, busy_seen_cycle - start_end_cycle, idle_seen_cycle - start_begin_cycle));
+    end
+  endtask
+
+  task automatic finish_occasion();
+    logic [31:0] value;
+    longint limit;
+    int rows;
+    rows = 0;
+    for (int t = 0; t < 4; t++) if (occ_ctrl_value[t]) rows++;
+    limit = core_cycle + longint'(profile_count) * (PASSES * 2048 * 2) + longint'(beat_count) * 8 + 60000;
+    read_status(value);
+    while (value[0]) begin
+      busy_seen_cycle = core_cycle;
+      if (core_cycle > limit) fail($sformatf("occasion does not end: STATUS %h, %0d beats left", value, beat_queue.size()));
+      ring_cycles(100);
+      read_status(value);
+    end
+    idle_seen_cycle = core_cycle;
+    stream_open = 1'b0;
+    if (value[3:1] != 0) fail($sformatf("STATUS %h shows a pending command after the occasion", value));
+    if (occasion_flags[1]) begin
+      if (!value[5]) fail($sformatf("late occasion: STATUS %h has no late-start flag", value));
+      expected_late = 1'b1;
+      expected_count = value[15:8];
+    end else begin
+      if (value[15:8] != expected_count + 8'd1) begin
+        fail($sformatf("occasions completed %0d, expected %0d", value[15:8], expected_count + 8'd1));
+      end
+      expected_count = value[15:8];
+      if (value[5] != expected_late) fail($sformatf("STATUS %h: late-start flag is not %b", value, expected_late));
+      if (beat_queue.size() != 0 || stream_offering) fail($sformatf("occasion ended with %0d beats not taken", beat_queue.size()));
+      if (rows > 0) check_perf();
+    end
+    if (value[6] != stream_error_expected) fail($sformatf("STATUS %h: stream error flag is not %b", value, stream_error_expected));
+    if (overflow_expected && !value[4]) fail($sformatf("STATUS %h: TA overflow flag lost without CLEAR", value));
+    overflow_expected = value[4];
+    overflow_seen |= value[4];
+  endtask
+
+  // ------------------------------------------------------------------
+  // reports
+
+  task automatic wait_report_drained(input string what);
+    longint limit;
+    logic [31:0] value;
+    limit = core_cycle + 40000;
+    while (report_expected.size() > 0) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail($sformatf("%s: %0d report words missing", what, report_expected.size()));
+    end
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, what, value);
+    core_cycles(200);
+  endtask
+
+  task automatic expect_file_report();
+    for (int k = 0; k < report_count; k++) report_expected.push_back(case_report[k]);
+  endtask
+
+  task automatic run_report();
+    expect_file_report();
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT");
+  endtask
+
+  task automatic run_occasion(input int j);
+    load_occasion(j);
+    configure_occasion();
+    send_events_before();
+    start_occasion('0);
+    finish_occasion();
+    run_report();
+  endtask
+
+  task automatic run_case(input string name);
+    load_meta(name);
+    for (int j = 0; j < occasion_total; j++) run_occasion(j);
+  endtask
+
+  // A REPORT during the accumulation may fall between two rows. Each entry then shows its state before the
+  // occasion or after it, and the rows already accumulated are the first enabled rows in ascending order.
+  function automatic int find_entry(input logic [63:0] words [$], input logic [5:0] id);
+    for (int k = 0; k + 1 < words.size(); k += 2) if (words[k][61:56] == id) return k;
+    return -1;
+  endfunction
+
+  task automatic capture_report(input logic [63:0] earlier [$], input logic [63:0] later [$], output int rows_done);
+    longint limit;
+    int previous;
+    logic [31:0] value;
+    int position;
+    int state [64];
+    int users [64];
+    bit waiting;
+    logic [5:0] id;
+
+    report_captured.delete();
+    report_capture = 1'b1;
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT", value);
+    limit = core_cycle + 40000;
+    previous = -1;
+    while (previous != report_captured.size() || report_captured.size() < earlier.size()) begin
+      previous = report_captured.size();
+      core_cycles(120);
+      if (core_cycle > limit) fail("report does not complete");
+    end
+    report_capture = 1'b0;
+
+    // each entry as before or after
+    for (int k = 0; k < 64; k++) begin
+      state[k] = 0;
+      users[k] = 0;
+    end
+    if (report_captured.size() % 2 != 0) fail($sformatf("report of %0d words", report_captured.size()));
+    for (int k = 0; k + 1 < report_captured.size(); k += 2) begin
+      id = report_captured[k][61:56];
+      if (report_captured[k][63:62] != 2'b10 || report_captured[k + 1][63:62] != 2'b01 || report_captured[k + 1][61:56] != id) begin
+        fail($sformatf("report words %h %h do not form one entry", report_captured[k], report_captured[k + 1]));
+      end
+      if (k > 0 && id <= report_captured[k - 2][61:56]) fail("report entries are not in ascending TRP ID order");
+      position = find_entry(later, id);
+      if (position >= 0 && report_captured[k] === later[position] && report_captured[k + 1] === later[position + 1]) begin
+        state[id] = 2;
+      end else begin
+        position = find_entry(earlier, id);
+        if (position >= 0 && report_captured[k] === earlier[position] && report_captured[k + 1] === earlier[position + 1]) begin
+          state[id] = 1;
+        end else begin
+          fail($sformatf("report entry %h %h is neither its state before nor after the occasion",
+                         report_captured[k], report_captured[k + 1]));
+        end
+      end
+    end
+    for (int k = 0; k + 1 < earlier.size(); k += 2) begin
+      if (state[earlier[k][61:56]] == 0) fail($sformatf("valid entry of TRP ID %0d missing from the report", earlier[k][61:56]));
+    end
+
+    // accumulated rows form a prefix
+    for (int t = 0; t < 4; t++) if (occ_ctrl_value[t]) users[row_trp_id[t]]++;
+    rows_done = 0;
+    waiting = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      if (occ_ctrl_value[t] && users[row_trp_id[t]] == 1) begin
+        if (state[row_trp_id[t]] == 2) begin
+          if (waiting) fail($sformatf("report shows row %0d accumulated ahead of an earlier row", t));
+          rows_done++;
+        end else begin
+          waiting = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    core_cycles(cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(negedge clk_ring);
+    ring_probing = 1'b1;
+    rst_ring_n = 1'b0;
+    enter_ring_reset();
+    ring_cycles(cycles);
+    rst_ring_n = 1'b1;
+    wait_ring_up();
+  endtask
+
+  task automatic after_core_reset();
+    logic [31:0] value;
+    wait_idle("core reset");
+    read_status(value);
+    if ((value & (STATUS_TA_OVERFLOW | STATUS_LATE | STATUS_STREAM_ERROR | STATUS_IN_RESET)) != 0) begin
+      fail($sformatf("STATUS %h after core reset", value));
+    end
+    expected_count = value[15:8];
+    expected_late = 1'b0;
+    overflow_expected = 1'b0;
+    stream_error_expected = 1'b0;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] value;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    ring_probing = 1'b1;
+    ring_cycles(12);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    wait_core_up();
+    wait_ring_up();
+    ring_expect(REG_ID, ID_VALUE);
+    wait_idle("power-up");
+    read_status(value);
+    if (value !== 32'h0) fail($sformatf("STATUS %h after power-up, expected 0", value));
+    expected_count = '0;
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    core_cycles(300);
+    if (report_expected.size() != 0) fail($sformatf("%0d report words never arrived", report_expected.size()));
+    wait_events_sent();
+    read_status(value);
+    if (value[3:1] != 0) fail($sformatf("STATUS %h: a command is still pending at the end", value));
+    $display("checked %0d report words, %0d beats, %0d timing events, %0d ring requests",
+             report_words, beats_taken, events_taken, ring_requests);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // events
+
+  function automatic logic [63:0] slot_start(input logic [19:0] slot);
+    return {4'h1, 40'h0, slot};
+  endfunction
+
+  function automatic logic [63:0] ta_absolute(input logic [19:0] slot, input logic [21:0] value);
+    return {4'h2, 14'h0, value, 4'h0, slot};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic test_workload();
+    run_case("workload");
+    $display("FIGURE profile_cycles %0d", perf_profile_cycles);
+    $display("FIGURE profile_passes %0d", perf_passes);
+    $display("FIGURE ingest_cycles %0d", perf_ingest_cycles);
+    $display("FIGURE occasion_cycles %0d", perf_occasion_cycles);
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] value;
+    logic [7:0] bytes [$];
+    logic [7:0] returned [$];
+    logic [7:0] status_out;
+
+    // a first beat of tag 0 waits on the stream the whole run and must never be taken
+    beat_queue.push_back({2'b00, 5'h10, 1'b0, 64'h0123_4567_89AB_CDEF});
+
+    ring_expect(REG_ID, ID_VALUE);
+    ring_expect(REG_COMMAND, 32'h0);
+    ring_expect(REG_STATUS, 32'h0);
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+
+    // read-only and unmapped addresses
+    ring_write(REG_ID, 32'hFFFF_FFFF, ANSWER_ERROR);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF, ANSWER_ERROR);
+    ring_write(REG_PERF_PROFILE, 32'hFFFF_FFFF, ANSWER_ERROR);
+    ring_write(REG_PERF_INGEST, 32'hFFFF_FFFF, ANSWER_ERROR);
+    ring_write(REG_PERF_OCCASION, 32'hFFFF_FFFF, ANSWER_ERROR);
+    ring_write(16'h001C, 32'h1234_5678, ANSWER_ERROR);
+    ring_write(16'h0060, 32'h1234_5678, ANSWER_ERROR);
+    ring_read(16'h001C, value, ANSWER_ERROR);
+    ring_read(16'h0060, value, ANSWER_ERROR);
+    ring_read(16'h0001, value, ANSWER_ERROR);
+    ring_read(16'h8020, value, ANSWER_ERROR);
+    ring_read(16'hFFFC, value, ANSWER_ERROR);
+    ring_expect(REG_ID, ID_VALUE);
+    ring_expect(REG_STATUS, 32'h0);
+    ring_expect(REG_PERF_PROFILE, 32'h0);
+
+    // every field writable, bits outside the fields read 0
+    for (int k = 0; k < RW_COUNT; k++) ring_write(RW_ADDRESS[k], 32'hFFFF_FFFF, ANSWER_ACK);
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_MASK[k]);
+    for (int k = 0; k < RW_COUNT; k++) ring_write(RW_ADDRESS[k], 32'hA5C3_5A3C ^ 32'(k), ANSWER_ACK);
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], (32'hA5C3_5A3C ^ 32'(k)) & RW_MASK[k]);
+    for (int k = 0; k < RW_COUNT; k++) ring_write(RW_ADDRESS[k], RW_DEFAULT[k], ANSWER_ACK);
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+
+    // frames for other nodes and other commands pass unchanged and act on nothing
+    bytes.delete();
+    frame_bytes(2'b10, 6'h14, REG_REPORT_RANGE, 32'h0000_0505, 8'h00, bytes);
+    frame_bytes(2'b01, 6'h16, REG_ID, 32'h1111_2222, 8'h00, bytes);
+    frame_bytes(2'b00, NODE_ID, REG_REPORT_RANGE, 32'h0000_0606, 8'h00, bytes);
+    frame_bytes(2'b11, NODE_ID, REG_REPORT_RANGE, 32'h0000_0707, 8'h00, bytes);
+    ring_burst(bytes, returned);
+    if (!same_bytes(returned, bytes)) fail("frames not for this node were changed");
+
+    // a partial write frame is forwarded and not acted on
+    bytes.delete();
+    frame_bytes(2'b10, NODE_ID, REG_REPORT_RANGE, 32'h0000_0909, 8'h00, bytes);
+    while (bytes.size() > 6) void'(bytes.pop_back());
+    ring_burst(bytes, returned);
+    if (!same_bytes(returned, bytes)) fail("a partial frame was changed");
+    ring_expect(REG_REPORT_RANGE, 32'h0);
+
+    // back-to-back frames, write then read
+    bytes.delete();
+    frame_bytes(2'b10, NODE_ID, REG_REPORT_RANGE, 32'h0000_2A15, 8'h00, bytes);
+    frame_bytes(2'b01, NODE_ID, REG_REPORT_RANGE, 32'h0, 8'h00, bytes);
+    ring_burst(bytes, returned);
+    if (returned[7][2:0] != 3'b001 || returned[15][2:0] != 3'b001) fail("back-to-back frames not acknowledged");
+    if ({returned[11], returned[12], returned[13], returned[14]} != 32'h0000_2A15) begin
+      fail("read right after a write in back-to-back frames returned the old value");
+    end
+    ring_write(REG_REPORT_RANGE, 32'h0, ANSWER_ACK);
+
+    // incoming status bits are passed on and ORed
+    ring_access(2'b01, REG_ID, 32'h0, 8'hFE, value, status_out);
+    if (status_out != 8'hFF || value != ID_VALUE) fail($sformatf("read with incoming status FE answered %h", status_out));
+    ring_access(2'b10, 16'h0060, 32'h0, 8'h03, value, status_out);
+    if (status_out[2:0] != 3'b111) fail($sformatf("write outside the map with incoming status 03 answered %h", status_out));
+
+    // timing events: eight commands fit in the queue, the ninth is dropped
+    event_queue.push_back(slot_start(20'd100));
+    event_queue.push_back(ta_absolute(20'd100, 22'd1000));
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd200, 22'(2000 + k)));
+    event_queue.push_back(ignored_event());
+    wait_events_sent();
+    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, "TA overflow after nine commands");
+    clear_results();
+    event_queue.push_back(slot_start(20'd200));
+    core_cycles(40);
+    for (int k = 0; k < 8; k++) event_queue.push_back(ta_absolute(20'd300, 22'(3000 + k)));
+    wait_events_sent();
+    ring_cycles(20);
+    read_status(value);
+    if (value != 32'h0) fail($sformatf("STATUS %h after eight commands into an empty queue", value));
+    event_queue.push_back(slot_start(20'd300));
+    wait_events_sent();
+
+    // commands with nothing to act on
+    ring_command(32'h0, ANSWER_ACK);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT with no valid entry");
+    ring_write(REG_REPORT_RANGE, 32'h0000_003F, ANSWER_ACK);
+    ring_command(COMMAND_CLEAR | COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("CLEAR and REPORT");
+    ring_write(REG_REPORT_RANGE, 32'h0, ANSWER_ACK);
+
+    // quiet ports
+    core_cycles(2000);
+    wait_idle("idle");
+    read_status(value);
+    if (value != 32'h0) fail($sformatf("STATUS %h at the end of idle", value));
+    if (beats_taken != 0) fail("a beat was taken with no occasion");
+    beat_queue.delete();
+  endtask
+
+  task automatic wait_status_check(input logic [31:0] bits, input logic [31:0] value_expected, input string what);
+    logic [31:0] value;
+    longint limit;
+    limit = core_cycle + 2000;
+    read_status(value);
+    while ((value & bits) != value_expected) begin
+      if (core_cycle > limit) fail($sformatf("%s: STATUS %h", what, value));
+      ring_cycles(4);
+      read_status(value);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [7:0] bytes [$];
+    logic [7:0] returned [$];
+    longint limit;
+    int unsigned taken_before;
+    int unsigned release_after;
+    answer_t answer;
+
+    load_meta("reset");
+    if (occasion_total < 2) fail("case reset needs two occasions");
+
+    // occasion 0 is cut by a core reset in mid-ingest
+    load_occasion(0);
+    configure_occasion();
+    send_events_before();
+    taken_before = beats_taken;
+    start_occasion('0);
+    limit = core_cycle + 200000;
+    while (beats_taken < taken_before + 400 && beats_taken < taken_before + beat_count / 2) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("occasion 0 takes no beats");
+    end
+    core_reset(40);
+    event_queue.push_back(ignored_event());
+    stream_open = 1'b0;
+    wait_core_up();
+    ring_read(REG_STATUS, value, ANSWER_ACK);
+    if (value[7] && !value[0]) fail($sformatf("STATUS %h right after core reset", value));
+    ring_write(REG_REPORT_RANGE, report_range_value, ANSWER_ACK);
+    after_core_reset();
+    ring_expect(REG_OCC_CTRL, occ_ctrl_value);
+
+    // occasion 1 under a new tag, while the source still offers the rest of occasion 0
+    load_occasion(1);
+    configure_occasion();
+    send_events_before();
+    start_occasion('0);
+    finish_occasion();
+    run_report();
+
+    // one-cycle core resets at several phases of clk_ring, after an odd number of STARTs
+    for (int phase = 0; phase < 5; phase++) begin
+      if (phase > 0) begin
+        ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
+        ring_command(COMMAND_START, ANSWER_ACK);
+        wait_idle("START with no row enabled");
+        ring_write(REG_OCC_CTRL, occ_ctrl_value, ANSWER_ACK);
+      end
+      @(posedge clk_ring);
+      repeat (phase) @(negedge clk_core);
+      core_reset(1);
+      wait_core_up();
+      after_core_reset();
+      count = {24'h0, expected_count};
+      for (int k = 0; k < 8; k++) begin
+        ring_cycles(30);
+        read_status(value);
+        if (value[0] || value[15:8] != count[7:0]) begin
+          fail($sformatf("an occasion started by itself after a core reset at phase %0d: STATUS %h", phase, value));
+        end
+      end
+    end
+
+    // results are gone after a core reset
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT after core reset");
+
+    // long core reset: STATUS shows it, configuration writes and START are refused
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    ring_cycles(4);
+    read_status(value);
+    if (!value[0] || !value[7]) fail($sformatf("STATUS %h during core reset", value));
+    ring_command(COMMAND_START, ANSWER_REFUSED);
+    ring_write(REG_OCC_CTRL, 32'h0, ANSWER_REFUSED);
+    ring_expect(REG_OCC_CTRL, occ_ctrl_value);
+
+    // a REPORT cannot be taken by a core in reset, and REPORT_RANGE follows its pending bit
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    read_status(value);
+    ring_write_answer(REG_REPORT_RANGE, report_range_value ^ 32'h0000_0101, answer);
+    $display("REPORT issued in core reset: STATUS %h, REPORT_RANGE write %s", value, answer.name());
+    if (value[3] && answer != ANSWER_REFUSED) fail("REPORT_RANGE write taken while STATUS shows REPORT pending");
+    if (!value[3] && answer != ANSWER_ACK) fail("REPORT_RANGE write refused while STATUS shows no REPORT pending");
+
+    // START whose last data byte arrives as rst_core_n rises
+    bytes.delete();
+    frame_bytes(2'b10, NODE_ID, REG_COMMAND, COMMAND_START, 8'h00, bytes);
+    release_after = ring_tx_sent + ring_tx_queue.size() + 7;
+    fork
+      ring_burst(bytes, returned);
+      begin
+        while (ring_tx_sent < release_after) @(negedge clk_ring);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (!returned[7][1]) fail($sformatf("START at the end of core reset answered %s", answer_name(returned[7])));
+    wait_core_up();
+    after_core_reset();
+    for (int k = 0; k < 4; k++) begin
+      ring_cycles(40);
+      read_status(value);
+      if (value[0] || value[15:8] != expected_count) fail($sformatf("occasion started after a refused START: STATUS %h", value));
+    end
+
+    // START is taken again once the status has arrived
+    ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
+    ring_write_answer(REG_COMMAND, COMMAND_START, answer);
+    if (answer != ANSWER_ACK) fail("START refused after the core status arrived");
+    wait_idle("START with no row enabled");
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    int unsigned taken_before;
+    longint limit;
+
+    load_meta("reset");
+    load_occasion(0);
+    configure_occasion();
+    send_events_before();
+    taken_before = beats_taken;
+    start_occasion('0);
+    read_status(status_before);
+    limit = core_cycle + 200000;
+    while (beats_taken < taken_before + 300) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("occasion takes no beats");
+    end
+
+    // ring reset in mid-ingest, then the first frame after it
+    ring_reset(4);
+    read_status(value);
+    if (!value[0] || value[3:1] != 0) fail($sformatf("STATUS %h right after ring reset during an occasion", value));
+    ring_write(REG_OCC_CTRL, 32'h0, ANSWER_REFUSED);
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+    ring_expect(REG_ID, ID_VALUE);
+
+    // one-cycle ring reset during the correlation
+    core_cycles(4000);
+    ring_write(REG_REPORT_RANGE, 32'h0000_0101, ANSWER_ACK);
+    ring_reset(1);
+    ring_expect(REG_REPORT_RANGE, 32'h0);
+
+    expected_count = status_before[15:8];
+    finish_occasion();
+    if (report_range_written) ring_write(REG_REPORT_RANGE, report_range_value, ANSWER_ACK);
+    run_report();
+  endtask
+
+  task automatic test_backpressure();
+    report_ready_percent = 50;
+    stream_gap_percent = 30;
+    event_gap_percent = 30;
+    event_noise_percent = 10;
+    random_idle_data = 1'b1;
+    stream_faults = 1'b1;
+    if (case_name == "") case_name = "results";
+    load_meta(case_name);
+    for (int j = 0; j < occasion_total; j++) begin
+      run_occasion(j);
+      run_report();
+    end
+  endtask
+
+  task automatic test_ta_queue();
+    logic [31:0] value;
+    run_case("ta_queue");
+    read_status(value);
+    if (overflow_expected && !value[4]) fail($sformatf("STATUS %h: TA overflow flag lost without CLEAR", value));
+    if (!overflow_seen && !value[4]) fail("STATUS never showed TA overflow, although the case fills the queue");
+  endtask
+
+  task automatic test_collisions();
+    logic [63:0] report_before [$];
+    logic [63:0] report_after [$];
+    logic [7:0] bytes [$];
+    logic [7:0] returned [$];
+    logic [31:0] value;
+    logic [31:0] range_old;
+    logic [31:0] range_new;
+    longint start_cycle;
+    longint estimate;
+    int rows_done;
+    int last_rows_done;
+    int unsigned first_occasion_cycles;
+    int first_beats;
+
+    load_meta("one_trp");
+    if (occasion_total < 2) fail("case one_trp needs two occasions");
+    run_occasion(0);
+    first_occasion_cycles = perf_occasion_cycles;
+    first_beats = beat_count;
+    for (int k = 0; k < report_count; k++) report_before.push_back(case_report[k]);
+
+    load_occasion(1);
+    if (occasion_flags[0]) report_before.delete();
+    for (int k = 0; k < report_count; k++) report_after.push_back(case_report[k]);
+    configure_occasion();
+    send_events_before();
+
+    // START and REPORT in one write: the report leaves before the occasion accumulates
+    foreach (report_before[k]) report_expected.push_back(report_before[k]);
+    start_occasion(COMMAND_REPORT);
+    start_cycle = core_cycle;
+    wait_report_drained("REPORT issued with START");
+
+    // configuration writes and START while busy
+    ring_write(REG_OCC_CTRL, ~occ_ctrl_value, ANSWER_REFUSED);
+    ring_write(REG_ROW0_CFG, 32'h0000_FFFF, ANSWER_REFUSED);
+    ring_expect(REG_OCC_CTRL, occ_ctrl_value);
+    ring_command(COMMAND_START, ANSWER_REFUSED);
+    read_status(value);
+    if (!value[0]) fail($sformatf("STATUS %h: not busy while START is refused", value));
+    ring_command(COMMAND_START | COMMAND_CLEAR, ANSWER_REFUSED);
+    range_old = report_range_value;
+    ring_write(REG_REPORT_RANGE, range_old, ANSWER_ACK);
+
+    // REPORT while the occasion runs, with the refused CLEAR having done nothing
+    foreach (report_before[k]) report_expected.push_back(report_before[k]);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT during an occasion");
+
+    // REPORT_RANGE written in the frame right behind REPORT: the report keeps the old range
+    range_new = range_old == 32'h0000_003F ? 32'h0000_3F3F : 32'h0000_003F;
+    foreach (report_before[k]) report_expected.push_back(report_before[k]);
+    bytes.delete();
+    frame_bytes(2'b10, NODE_ID, REG_COMMAND, COMMAND_REPORT, 8'h00, bytes);
+    frame_bytes(2'b10, NODE_ID, REG_REPORT_RANGE, range_new, 8'h00, bytes);
+    ring_burst(bytes, returned);
+    if (returned[7][2:0] != 3'b001) fail($sformatf("REPORT answered %s", answer_name(returned[7])));
+    wait_report_drained("REPORT followed by a REPORT_RANGE write");
+    $display("REPORT_RANGE write one frame behind REPORT: %s", answer_name(returned[15]));
+    if (returned[15][2:0] == 3'b001) ring_expect(REG_REPORT_RANGE, range_new);
+    else if (returned[15][2:0] == 3'b010) ring_expect(REG_REPORT_RANGE, range_old);
+    else fail($sformatf("REPORT_RANGE write behind REPORT answered %s", answer_name(returned[15])));
+    ring_write(REG_REPORT_RANGE, range_old, ANSWER_ACK);
+
+    // REPORTs around the accumulation: each leaves whole, before or after it
+    estimate = start_cycle + first_occasion_cycles + (beat_count - first_beats) + 600;
+    while (core_cycle < estimate - 1000) core_cycles(16);
+    last_rows_done = 0;
+    for (int k = 0; k < 14; k++) begin
+      capture_report(report_before, report_after, rows_done);
+      if (rows_done < last_rows_done) fail("a REPORT shows fewer accumulated rows than the REPORT before it");
+      $display("REPORT at core cycle %0d (accumulation expected near %0d) shows %0d rows accumulated",
+               core_cycle, estimate, rows_done);
+      last_rows_done = rows_done;
+    end
+    finish_occasion();
+
+    // CLEAR while a report is held by rpt_ready
+    report_hold = 1'b1;
+    foreach (report_after[k]) report_expected.push_back(report_after[k]);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    core_cycles(300);
+    if (report_after.size() > 0 && rpt_valid !== 1'b1) fail("no report word offered");
+    ring_command(COMMAND_CLEAR, ANSWER_ACK);
+    core_cycles(600);
+    report_hold = 1'b0;
+    wait_report_drained("REPORT held during CLEAR");
+    wait_status_clear(STATUS_CLEAR_PENDING, 20000, "CLEAR after a report", value);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT after CLEAR");
+    ring_command(COMMAND_CLEAR | COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("CLEAR and REPORT together");
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    /* verilator lint_off ZERODLY */
+    real watchdog_ns;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "";
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    watchdog_ns = 1.5e6;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog");
+      end
+    join_none
+    /* verilator lint_on ZERODLY */
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "one_trp": run_case("one_trp");
+      "idle": test_idle();
+      "sparse_rows": run_case("sparse_rows");
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "backpressure": test_backpressure();
+      "ta_queue": test_ta_queue();
+      "collisions": test_collisions();
+      "results": run_case("results");
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
