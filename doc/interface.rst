@@ -114,7 +114,8 @@ A timing-advance (TA) command is placed in the eight-entry TA queue. A command
 that finds the queue full is dropped and sets the sticky TA overflow flag.
 
 Commands are applied in arrival order, one per cycle, from the head of the
-queue. The head is applied once it is due. It is due when a current slot
+queue. The queue is full when it holds eight commands as a command arrives,
+even if the head leaves in that cycle. Slot numbers are below SLOT_COUNT. The head is applied once it is due. It is due when a current slot
 exists and d = (current slot - apply slot) mod SLOT_COUNT is below
 SLOT_COUNT / 2, rounded down. A command for the current slot or for a slot
 already passed is therefore applied at once. An absolute command sets N_TA.
@@ -129,9 +130,11 @@ one recorded for its occasion slot. At START the records are searched for the
 occasion slot. When it is found, its N_TA is taken. When it is not found and
 the occasion slot is still ahead (no slot start since reset, or
 (occasion slot - current slot) mod SLOT_COUNT between 1 and SLOT_COUNT / 2 - 1),
-the N_TA is taken at the record of that slot. Otherwise the slot began too long
-ago: the core refuses the occasion, sets the sticky late-start flag and
-returns to idle without taking any RE. The result stage waits for the N_TA if
+the N_TA is taken at the record of that slot. A slot that has started but is
+not yet recorded counts as ahead. Otherwise the slot began too long ago: the
+core refuses the occasion, sets the sticky late-start flag and returns to idle
+without taking any RE. A refused occasion is not counted in STATUS and leaves
+the PERF registers unchanged. The result stage waits for the N_TA if
 the occasion slot has not yet been recorded.
 
 Report stream
@@ -233,8 +236,9 @@ A comb offset of K or more is taken modulo K. All other defaults are 0.
 
 COMMAND is a write that issues each command whose bit is 1. The write is
 refused, and issues nothing, when any command it asks for cannot be issued:
-START while the core is busy, in reset or with a START pending; CLEAR while a
-CLEAR is pending; REPORT while a REPORT is pending. A read of COMMAND returns 0.
+START while the core is busy, in reset or with a START pending; CLEAR while the
+core is in reset or a CLEAR is pending; REPORT while the core is in reset or a
+REPORT is pending. A read of COMMAND returns 0.
 
 ======  ===================================================================
 STATUS  Meaning
@@ -252,12 +256,14 @@ STATUS  Meaning
 
 A command is pending from its COMMAND write until the core's status shows
 that the core has taken it. The sticky flags are set in the core, and cleared
-by a core reset and by CLEAR. The PERF registers are written by the core at the
-end of every occasion. Profile cycles run from the first RE-bank read of the
-last profile's first pass to the last profile-bank write of its drain. Ingest
-cycles run from the first beat taken of the last profile to its last RE-bank
-write. Occasion cycles run from the START taken by the core to the end of its
-last results-bank write.
+by a core reset and by CLEAR. An occasion with no enabled row completes at
+once and is counted, with profile and ingest cycles of 0. The PERF registers are written by the core at the
+end of every occasion. Profile cycles run from the start of the last profile's
+first pass, one cycle before its first RE-bank read, to the end of its drain,
+two cycles after the last profile-bank write. Ingest cycles run from the first
+beat taken of the last profile to the cycle after its last RE-bank write.
+Occasion cycles run from the START taken by the core to the end of its last
+results-bank write. Each counter holds at its largest value.
 
 Commands
 --------
@@ -290,8 +296,8 @@ Each reset input is synchronized in its own domain and acts synchronously. A
 reset of either domain alone is answered by the other domain before it ends,
 so the two domains always agree on their handshakes.
 
-A core reset aborts the occasion, empties the TA queue, forgets the current
-slot and the slot records, marks every results entry invalid, clears the
+A core reset aborts the occasion, empties the TA queue, sets N_TA to 0, forgets
+the current slot and the slot records, marks every results entry invalid, clears the
 sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults. The ring keeps its
 registers and reports the core as busy, in STATUS bit 0 and bit 7, until the

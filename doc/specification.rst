@@ -176,6 +176,14 @@ one column a cycle, and twiddles enter each column at row 0 and move one row a
 cycle. On the die, row t is a vertical strip above its bank pair, so samples
 move north and twiddles east.
 
+The array follows the output-stationary dataflow described in the article
+"Heterogeneous systolic array design: a hardware acceleration scheme that
+efficiently supports depthwise separable convolution" (section 2.1): partial
+sums stay in the PEs while the two operand streams move across them. The same
+article (section 2.3) shows why PEs sit idle when one dimension of the work is
+small. Here that dimension is the number of TRPs, so with fewer than four TRPs
+whole rows idle, and each row is clock-gated and isolated as a unit.
+
 Each PE is pipelined as:
 
 1. operand registers, loaded with the isolated sample and twiddle (0 when the
@@ -228,7 +236,7 @@ where the shift is arithmetic and sat16 clamps to -32768 and 32767. The unit
 reads the profile bank at address t x 64 + L, and writes q for the first
 profile of an occasion, or min(old + q, 2^32 - 1) for later ones. Shadows of a
 disabled row or column, and lags of 64 or more (the last pass with 3 or
-5 columns), are dropped. An assertion in the profile-bank wrapper checks that
+5 columns), are dropped. An assertion in the power unit checks that
 no write has a lag of 64 or more.
 
 First-path unit

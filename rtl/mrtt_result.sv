@@ -3,6 +3,7 @@ module mrtt_result
 (
   input logic clk,
   input logic rst,
+  input logic rst_next,
   input logic scan_en,
   input config_t cfg,
   input logic fp_valid,
@@ -459,8 +460,9 @@ module mrtt_result
   assign stage_fill = ((state == SEND_FIRST) || (state == SEND_SECOND)) && !stage_valid;
   assign rpt_load = !rpt_valid || rpt_ready;
 
+  // rpt_valid falls at the edge where the reset starts
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       stage_valid <= 1'b0;
       rpt_valid <= 1'b0;
     end else begin

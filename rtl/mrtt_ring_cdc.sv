@@ -6,6 +6,7 @@ module mrtt_ring_cdc
   input logic core_rst_pin,
   input logic ring_rst_pin,
   output logic core_rst,
+  output logic core_rst_next,
   output logic ring_rst,
   input logic test_mode,
   input config_t ring_cfg,
@@ -58,6 +59,9 @@ module mrtt_ring_cdc
   end
 
   assign core_rst = test_mode ? core_rst_pin : core_hold;
+
+  // the value core_rst takes at the next edge, so that port handshakes close as the reset starts
+  assign core_rst_next = test_mode ? core_rst_pin : core_rst_pin || core_flag || core_answer_seen;
   assign ring_rst = test_mode ? ring_rst_pin : ring_hold;
   assign core_in_reset = core_flag_seen;
 

@@ -149,8 +149,8 @@ module mrtt_ring_node
                      address == 16'h0014;
   assign config_register = address >= 16'h0020;
   assign command_refused = (data[0] && (core_busy || core_in_reset || start_pending)) ||
-                           (data[1] && clear_pending) ||
-                           (data[2] && report_pending);
+                           (data[1] && (clear_pending || core_in_reset)) ||
+                           (data[2] && (report_pending || core_in_reset));
   assign config_refused = core_busy || start_pending || core_in_reset;
   assign range_refused = report_pending;
 

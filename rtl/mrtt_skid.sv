@@ -3,6 +3,7 @@ module mrtt_skid #(
 ) (
   input logic clk,
   input logic rst,
+  input logic rst_next,
   input logic [WIDTH-1:0] in_data,
   input logic in_valid,
   output logic in_ready,
@@ -46,17 +47,24 @@ module mrtt_skid #(
 
   // ready control
   // A beat may still arrive in the pin register and another one behind it, so ready
-  // stays 1 only while both fit into the entries without any further pop.
+  // stays 1 only while both fit into the entries without any further pop. Ready falls
+  // at the edge where the reset starts, so no beat is taken while the unit is in reset.
+  always_ff @(posedge clk) begin
+    if (rst_next) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= open_gate & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_taken <= 1'b0;
-      in_ready <= 1'b0;
       count <= 2'd0;
       read_index <= 1'b0;
       write_index <= 1'b0;
     end else begin
       pin_taken <= in_ready;
-      in_ready <= open_gate & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
       count <= count_next;
       if (push) begin
         write_index <= ~write_index;

@@ -30,6 +30,7 @@ module souris_mrtt
   logic core_rst_pin;
   logic ring_rst_pin;
   logic core_rst;
+  logic core_rst_next;
   logic ring_rst;
 
   mrtt_reset_sync u_core_reset (
@@ -94,6 +95,7 @@ module souris_mrtt
     .core_rst_pin(core_rst_pin),
     .ring_rst_pin(ring_rst_pin),
     .core_rst(core_rst),
+    .core_rst_next(core_rst_next),
     .ring_rst(ring_rst),
     .test_mode(test_mode),
     .ring_cfg(ring_cfg),
@@ -179,6 +181,7 @@ module souris_mrtt
   mrtt_skid #(.WIDTH(70)) u_re_skid (
     .clk(clk_core),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .in_data({re_tuser, re_tlast, re_tdata}),
     .in_valid(re_tvalid),
     .in_ready(re_tready),
@@ -435,6 +438,7 @@ module souris_mrtt
   mrtt_skid #(.WIDTH(64)) u_tev_skid (
     .clk(clk_core),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .in_data(tev_data),
     .in_valid(tev_valid),
     .in_ready(tev_ready),
@@ -470,6 +474,7 @@ module souris_mrtt
   mrtt_result u_result (
     .clk(clk_core),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .scan_en(scan_en),
     .cfg(cfg),
     .fp_valid(fp_valid),

@@ -153,7 +153,6 @@ module souris_mrtt_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // ring domain: history, driver, pass-through check, reset state
 
   int unsigned ring_cycle = 0;
@@ -295,14 +294,12 @@ module souris_mrtt_tb;
     scan_in = SCAN_CHAINS'(random_word());
   end
 
-  // ------------------------------------------------------------------
   // core domain: cycle count, reset state, port checks
 
   longint core_cycle = 0;
   domain_state_t core_state = DOMAIN_ENTERING;
   int core_state_cycles = 0;
   bit core_reset_effect = 1'b0;
-  longint core_up_cycle = 0;
   bit stream_open = 1'b0;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -336,7 +333,6 @@ module souris_mrtt_tb;
         if (tev_ready === 1'b1 && rst_core_n === 1'b1) begin
           if (!core_reset_effect) fail("core reset had no visible effect on tev_ready");
           core_state = DOMAIN_UP;
-          core_up_cycle = core_cycle;
         end else begin
           if (tev_ready !== 1'b0) fail($sformatf("tev_ready is %b while the core is in reset", tev_ready));
           core_reset_effect = 1'b1;
@@ -351,7 +347,6 @@ module souris_mrtt_tb;
     endcase
   end
 
-  // ------------------------------------------------------------------
   // RE stream source
 
   logic [71:0] beat_queue [$];
@@ -383,7 +378,6 @@ module souris_mrtt_tb;
     stream_taken = stream_offering && re_tready === 1'b1;
   end
 
-  // ------------------------------------------------------------------
   // timing event source
 
   logic [63:0] event_queue [$];
@@ -420,7 +414,6 @@ module souris_mrtt_tb;
     event_taken = event_offering && tev_ready === 1'b1;
   end
 
-  // ------------------------------------------------------------------
   // report sink and monitor
 
   logic [63:0] report_expected [$];
@@ -462,7 +455,6 @@ module souris_mrtt_tb;
     report_stalled_data = rpt_data;
   end
 
-  // ------------------------------------------------------------------
   // waiting
 
   task automatic core_cycles(input int count);
@@ -488,7 +480,6 @@ module souris_mrtt_tb;
     ring_probing = 1'b0;
   endtask
 
-  // ------------------------------------------------------------------
   // ring frames
 
   function automatic void frame_bytes(input logic [1:0] command, input logic [5:0] node, input logic [15:0] address,
@@ -668,7 +659,6 @@ module souris_mrtt_tb;
     ring_transfer(2'b10, REG_COMMAND, bits, int'(expected), 1'b0, '0);
   endtask
 
-  // ------------------------------------------------------------------
   // status
 
   logic [7:0] expected_count = '0;
@@ -697,7 +687,6 @@ module souris_mrtt_tb;
     wait_status_clear(STATUS_BUSY | STATUS_START_PENDING | STATUS_CLEAR_PENDING | STATUS_REPORT_PENDING, 20000, what, value);
   endtask
 
-  // ------------------------------------------------------------------
   // case files
 
   logic [31:0] case_meta [0:1 + 6 * MAX_OCCASIONS];
@@ -774,7 +763,6 @@ module souris_mrtt_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // occasion steps
 
   task automatic clear_results();
@@ -839,6 +827,11 @@ module souris_mrtt_tb;
   task automatic start_occasion(input logic [31:0] extra_commands);
     logic [31:0] value;
     if (!occasion_flags[1]) stream_open = 1'b1;
+    if (occasion_flags[1]) begin
+      ring_read(REG_PERF_PROFILE, perf_before[0], ANSWER_ACK);
+      ring_read(REG_PERF_INGEST, perf_before[1], ANSWER_ACK);
+      ring_read(REG_PERF_OCCASION, perf_before[2], ANSWER_ACK);
+    end
     start_begin_cycle = core_cycle;
     ring_command(COMMAND_START | extra_commands, ANSWER_ACK);
     start_end_cycle = core_cycle;
@@ -847,6 +840,7 @@ module souris_mrtt_tb;
     queue_events_after();
   endtask
 
+  logic [31:0] perf_before [3] = '{32'h0, 32'h0, 32'h0};
   longint start_begin_cycle = 0;
   longint start_end_cycle = 0;
   longint busy_seen_cycle = 0;
@@ -914,8 +908,11 @@ module souris_mrtt_tb;
     if (value[3:1] != 0) fail($sformatf("STATUS %h shows a pending command after the occasion", value));
     if (occasion_flags[1]) begin
       if (!value[5]) fail($sformatf("late occasion: STATUS %h has no late-start flag", value));
+      if (value[15:8] != expected_count) fail($sformatf("late occasion counted: STATUS %h", value));
       expected_late = 1'b1;
-      expected_count = value[15:8];
+      ring_expect(REG_PERF_PROFILE, perf_before[0]);
+      ring_expect(REG_PERF_INGEST, perf_before[1]);
+      ring_expect(REG_PERF_OCCASION, perf_before[2]);
     end else begin
       if (value[15:8] != expected_count + 8'd1) begin
         fail($sformatf("occasions completed %0d, expected %0d", value[15:8], expected_count + 8'd1));
@@ -931,7 +928,6 @@ module souris_mrtt_tb;
     overflow_seen |= value[4];
   endtask
 
-  // ------------------------------------------------------------------
   // reports
 
   task automatic wait_report_drained(input string what);
@@ -968,6 +964,23 @@ module souris_mrtt_tb;
   task automatic run_case(input string name);
     load_meta(name);
     for (int j = 0; j < occasion_total; j++) run_occasion(j);
+  endtask
+
+  // an occasion with no enabled row completes at once and is counted, with profile and ingest cycles of 0
+  task automatic run_empty_occasion();
+    logic [31:0] value;
+    logic [31:0] profile;
+    logic [31:0] ingest;
+    read_status(value);
+    expected_count = value[15:8];
+    ring_command(COMMAND_START, ANSWER_ACK);
+    wait_idle("START with no row enabled");
+    read_status(value);
+    if (value[15:8] != expected_count + 8'd1) fail($sformatf("STATUS %h: occasion with no row not counted", value));
+    expected_count = value[15:8];
+    ring_read(REG_PERF_PROFILE, profile, ANSWER_ACK);
+    ring_read(REG_PERF_INGEST, ingest, ANSWER_ACK);
+    if (profile[15:0] != 0 || ingest != 0) fail($sformatf("occasion with no row: PERF_PROFILE %h, PERF_INGEST %h", profile, ingest));
   endtask
 
   // A REPORT during the accumulation may fall between two rows. Each entry then shows its state before the
@@ -1045,7 +1058,6 @@ module souris_mrtt_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // resets
 
   task automatic core_reset(input int cycles);
@@ -1109,7 +1121,6 @@ module souris_mrtt_tb;
     $finish;
   endtask
 
-  // ------------------------------------------------------------------
   // events
 
   function automatic logic [63:0] slot_start(input logic [19:0] slot);
@@ -1120,7 +1131,6 @@ module souris_mrtt_tb;
     return {4'h2, 14'h0, value, 4'h0, slot};
   endfunction
 
-  // ------------------------------------------------------------------
   // runs
 
   task automatic test_workload();
@@ -1298,8 +1308,7 @@ module souris_mrtt_tb;
     for (int phase = 0; phase < 5; phase++) begin
       if (phase > 0) begin
         ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
-        ring_command(COMMAND_START, ANSWER_ACK);
-        wait_idle("START with no row enabled");
+        run_empty_occasion();
         ring_write(REG_OCC_CTRL, occ_ctrl_value, ANSWER_ACK);
       end
       @(posedge clk_ring);
@@ -1321,7 +1330,7 @@ module souris_mrtt_tb;
     ring_command(COMMAND_REPORT, ANSWER_ACK);
     wait_report_drained("REPORT after core reset");
 
-    // long core reset: STATUS shows it, configuration writes and START are refused
+    // long core reset: STATUS shows it, every command and configuration write is refused
     @(negedge clk_core);
     rst_core_n = 1'b0;
     enter_core_reset();
@@ -1329,16 +1338,15 @@ module souris_mrtt_tb;
     read_status(value);
     if (!value[0] || !value[7]) fail($sformatf("STATUS %h during core reset", value));
     ring_command(COMMAND_START, ANSWER_REFUSED);
+    ring_command(COMMAND_CLEAR, ANSWER_REFUSED);
+    ring_command(COMMAND_REPORT, ANSWER_REFUSED);
+    ring_command(COMMAND_CLEAR | COMMAND_REPORT, ANSWER_REFUSED);
     ring_write(REG_OCC_CTRL, 32'h0, ANSWER_REFUSED);
     ring_expect(REG_OCC_CTRL, occ_ctrl_value);
-
-    // a REPORT cannot be taken by a core in reset, and REPORT_RANGE follows its pending bit
-    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    ring_write(REG_REPORT_RANGE, report_range_value ^ 32'h0000_0101, ANSWER_ACK);
+    ring_write(REG_REPORT_RANGE, report_range_value, ANSWER_ACK);
     read_status(value);
-    ring_write_answer(REG_REPORT_RANGE, report_range_value ^ 32'h0000_0101, answer);
-    $display("REPORT issued in core reset: STATUS %h, REPORT_RANGE write %s", value, answer.name());
-    if (value[3] && answer != ANSWER_REFUSED) fail("REPORT_RANGE write taken while STATUS shows REPORT pending");
-    if (!value[3] && answer != ANSWER_ACK) fail("REPORT_RANGE write refused while STATUS shows no REPORT pending");
+    if (value[3:1] != 0) fail($sformatf("STATUS %h: refused commands left pending", value));
 
     // START whose last data byte arrives as rst_core_n rises
     bytes.delete();
@@ -1360,11 +1368,15 @@ module souris_mrtt_tb;
       if (value[0] || value[15:8] != expected_count) fail($sformatf("occasion started after a refused START: STATUS %h", value));
     end
 
-    // START is taken again once the status has arrived
+    // START in the first frame after a core reset: refused while the status is on its way, else taken
     ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
+    core_reset(20);
+    wait_core_up();
     ring_write_answer(REG_COMMAND, COMMAND_START, answer);
-    if (answer != ANSWER_ACK) fail("START refused after the core status arrived");
-    wait_idle("START with no row enabled");
+    $display("START in the first frame after core reset: %s", answer.name());
+    if (answer == ANSWER_ERROR) fail("START after core reset answered error");
+    after_core_reset();
+    run_empty_occasion();
   endtask
 
   task automatic test_reset_ring();
@@ -1372,6 +1384,7 @@ module souris_mrtt_tb;
     logic [31:0] status_before;
     int unsigned taken_before;
     longint limit;
+    answer_t answer;
 
     load_meta("reset");
     load_occasion(0);
@@ -1404,6 +1417,23 @@ module souris_mrtt_tb;
     finish_occasion();
     if (report_range_written) ring_write(REG_REPORT_RANGE, report_range_value, ANSWER_ACK);
     run_report();
+
+    // START in the first frame after a ring reset, with no row enabled by the defaults. The core keeps its
+    // slot records through a ring reset, so slot 0 (the default occasion slot) is recorded beforehand.
+    event_queue.push_back(slot_start(20'd0));
+    for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
+    wait_events_sent();
+    ring_reset(2);
+    ring_write_answer(REG_COMMAND, COMMAND_START, answer);
+    $display("START in the first frame after ring reset: %s", answer.name());
+    if (answer == ANSWER_ERROR) fail("START after ring reset answered error");
+    wait_idle("START after ring reset");
+    read_status(value);
+    if (value[15:8] != expected_count + (answer == ANSWER_ACK ? 8'd1 : 8'd0)) begin
+      fail($sformatf("STATUS %h after a START answered %s in the first frame after ring reset", value, answer.name()));
+    end
+    expected_count = value[15:8];
+    run_empty_occasion();
   endtask
 
   task automatic test_backpressure();
@@ -1494,7 +1524,7 @@ module souris_mrtt_tb;
     else fail($sformatf("REPORT_RANGE write behind REPORT answered %s", answer_name(returned[15])));
     ring_write(REG_REPORT_RANGE, range_old, ANSWER_ACK);
 
-    // REPORTs around the accumulation: each leaves whole, before or after it
+    // REPORTs around the accumulation
     estimate = start_cycle + first_occasion_cycles + (beat_count - first_beats) + 600;
     while (core_cycle < estimate - 1000) core_cycles(16);
     last_rows_done = 0;
@@ -1524,25 +1554,20 @@ module souris_mrtt_tb;
     wait_report_drained("CLEAR and REPORT together");
   endtask
 
-  // ------------------------------------------------------------------
-
   initial begin
     int seed;
-    /* verilator lint_off ZERODLY */
-    real watchdog_ns;
+    seed = 0;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
-    watchdog_ns = 1.5e6;
     fork
       begin
-        #(watchdog_ns);
+        #1_500_000;
         fail("watchdog");
       end
     join_none
-    /* verilator lint_on ZERODLY */
 
     power_up();
     case (test_name)
