@@ -21,102 +21,144 @@ module mrtt_power
 );
 
   localparam int COLUMN_W = $clog2(LAG_COLS);
+  localparam int ROW_W = $clog2(TRP_ROWS);
+  localparam int STAGES = 5;
+  localparam int TREE_LEVELS = 4;
 
-  // one-hot unload states
-  localparam int IDLE = 0;
-  localparam int ROW_SELECT = 1;
-  localparam int HEAD = 2;
-  localparam int SCALE = 3;
-  localparam int LOAD = 4;
-  localparam int SQUARE = 5;
-  localparam int ADD_LOW = 6;
-  localparam int ADD_HIGH = 7;
-  localparam int WRITE = 8;
-  localparam int NEXT = 9;
-  localparam int SETTLE = 10;
-  localparam int DONE = 11;
-  localparam int STATES = 12;
+  typedef struct packed {
+    logic [ROW_W-1:0] row;
+    logic [7:0] lag;
+  } target_t;
 
-  logic [STATES-1:0] state;
-  logic [STATES-1:0] state_next;
+  // row count of each carry-save level, 8 6 4 3 2
+  function automatic int tree_rows(input int level);
+    int rows;
+    rows = 8;
+    for (int l = 0; l < level; l++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  logic active;
+  logic phase;
+  logic scanning;
+  logic first;
+  logic [7:0] start_lag;
+  logic [7:0] top_lag;
+  logic [7:0] lag;
+  logic [COLUMN_W-1:0] column;
+  logic [TRP_ROWS-1:0] row_select;
+  logic [TRP_ROWS-1:0] rows_pending;
+  logic [TRP_ROWS-1:0] first_row;
+  logic [TRP_ROWS-1:0] next_row;
+  logic [ROW_W-1:0] row;
+  logic capture;
+  logic advance;
+  logic row_end;
+  logic unload_end;
   logic gate_enable;
   logic power_clk;
 
-  logic first;
-  logic [7:0] top_lag;
-  logic [1:0] row;
-  logic [TRP_ROWS-1:0] row_select;
-  logic row_enabled;
-  logic [COLUMN_W-1:0] column;
-  logic [7:0] lag;
   logic [55:0] head_data;
   logic head_valid;
-  logic keep;
-  logic row_last;
-  logic column_zero;
-  logic shift_none;
-  logic scale_one;
-  logic step_last;
+  logic [STAGES-2:0] stage_live;
+  logic [STAGES-1:0] stage_last;
+  target_t stage_target [STAGES-1];
+  target_t request;
+  logic read_request;
+  logic write_request;
 
-  logic [27:0] head_i;
-  logic [27:0] head_q;
-  logic [3:0] scale_count;
-  logic second;
-
-  logic [15:0] multiplicand;
-  logic [15:0] product_high;
-  logic [15:0] product_low;
-  logic [16:0] partial_sum;
-  logic [3:0] step;
-
-  logic [2:0] fetch;
+  logic [27:0] component;
+  logic [27:0] shifted;
+  logic [15:0] scaled;
+  logic scaled_fits;
+  logic scaled_negative;
+  logic [15:0] magnitude;
+  logic [31:0] partial [8];
+  logic [31:0] tree [TREE_LEVELS+1][8];
+  logic [31:0] square_sum;
+  logic [31:0] square_carry;
+  logic [31:0] square;
+  logic [31:0] square_held;
   logic [31:0] old_data;
-  logic [32:0] total;
-  logic carry;
+  logic [31:0] old_value;
+  logic [15:0] low_sum;
+  logic [16:0] low_carry;
+  logic [15:0] high_sum;
+  logic [16:0] high_carry;
+  logic [17:0] sum_low;
+  logic [17:0] sum_high;
+  logic [15:0] total_low;
+  logic [17:0] total_high;
 
-  // |sat16(x)|, at most 32768
-  function automatic logic [15:0] scaled_magnitude(input logic [27:0] value);
-    logic fits;
-    fits = (&value[27:15]) | ~(|value[27:15]);
-    if (!fits) begin
-      return value[27] ? 16'h8000 : 16'h7fff;
-    end else if (value[15]) begin
-      return -value[15:0];
-    end else begin
-      return value[15:0];
+  // row order
+  assign first_row = row_enable & (~row_enable + 1'b1);
+  assign next_row = rows_pending & (~rows_pending + 1'b1);
+  assign start_lag = 8'(unload_pass * LAG_COLS + LAG_COLS - 1);
+
+  always_comb begin
+    row = '0;
+    for (int t = 0; t < TRP_ROWS; t++) begin
+      if (row_select[t]) begin
+        row = ROW_W'(t);
+      end
     end
-  endfunction
+  end
 
   // unload sequence
-  assign row_last = row_select[TRP_ROWS-1];
-  assign column_zero = (column == '0);
-  assign shift_none = (power_shift == 4'd0);
-  assign scale_one = (scale_count == 4'd1);
-  assign step_last = (step == 4'd15);
-
-  assign state_next[IDLE] = (state[IDLE] & ~unload_start) | state[DONE];
-  assign state_next[ROW_SELECT] = (state[IDLE] & unload_start) | (state[ROW_SELECT] & ~row_enabled & ~row_last) | (state[NEXT] & column_zero & ~row_last);
-  assign state_next[HEAD] = (state[ROW_SELECT] & row_enabled) | state[SETTLE];
-  assign state_next[SCALE] = (state[HEAD] & keep & ~shift_none) | (state[SCALE] & ~scale_one);
-  assign state_next[LOAD] = (state[HEAD] & keep & shift_none) | (state[SCALE] & scale_one) | (state[ADD_HIGH] & ~second);
-  assign state_next[SQUARE] = state[LOAD] | (state[SQUARE] & ~step_last);
-  assign state_next[ADD_LOW] = state[SQUARE] & step_last;
-  assign state_next[ADD_HIGH] = state[ADD_LOW];
-  assign state_next[WRITE] = state[ADD_HIGH] & second;
-  assign state_next[NEXT] = (state[HEAD] & ~keep) | state[WRITE];
-  assign state_next[SETTLE] = state[NEXT] & ~column_zero;
-  assign state_next[DONE] = (state[ROW_SELECT] & ~row_enabled & row_last) | (state[NEXT] & column_zero & row_last);
+  // Each shadow takes two cycles, I in the even cycle (capture) and Q in the odd one. The head
+  // is shifted during the odd cycle, so it holds the same shadow for both.
+  assign capture = scanning & ~phase;
+  assign advance = active & ~phase;
+  assign row_end = (column == '0) | ~|row_select;
+  assign unload_end = row_end & ~|rows_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= STATES'(1);
+      active <= 1'b0;
+      phase <= 1'b0;
+      scanning <= 1'b0;
+      first <= 1'b0;
+      top_lag <= 8'd0;
+      lag <= 8'd0;
+      column <= '0;
+      row_select <= '0;
+      rows_pending <= '0;
+    end else if (unload_start) begin
+      active <= 1'b1;
+      phase <= 1'b0;
+      scanning <= 1'b1;
+      first <= first_profile;
+      top_lag <= start_lag;
+      lag <= start_lag;
+      column <= COLUMN_W'(LAG_COLS - 1);
+      row_select <= first_row;
+      rows_pending <= row_enable & ~first_row;
     end else begin
-      state <= state_next;
+      if (active) begin
+        phase <= ~phase;
+      end
+      if (phase && stage_last[STAGES-1]) begin
+        active <= 1'b0;
+      end
+      if (scanning && phase) begin
+        if (row_end) begin
+          scanning <= |rows_pending;
+          row_select <= next_row;
+          rows_pending <= rows_pending & ~next_row;
+          column <= COLUMN_W'(LAG_COLS - 1);
+          lag <= top_lag;
+        end else begin
+          column <= column - 1'b1;
+          lag <= lag - 8'd1;
+        end
+      end
     end
   end
 
   // clock gate
-  assign gate_enable = unload_start | ~state[IDLE];
+  assign gate_enable = unload_start | active;
 
   mrtt_clock_gate u_power_gate (
     .clk(clk),
@@ -136,129 +178,165 @@ module mrtt_power
     end
   end
 
-  assign row_enabled = |(row_enable & row_select);
-
-  // row, column and lag
-  assign keep = head_valid & (lag < 8'(LAGS));
+  // shadow stages, advanced at the end of every I cycle
+  always_ff @(posedge clk) begin
+    if (rst || unload_start) begin
+      stage_live <= '0;
+      stage_last <= '0;
+    end else if (advance) begin
+      stage_live <= {stage_live[STAGES-3:0], capture & head_valid & (lag < 8'(LAGS))};
+      stage_last <= {stage_last[STAGES-2:0], capture & unload_end};
+    end
+  end
 
   always_ff @(posedge power_clk) begin
+    if (advance) begin
+      stage_target[0] <= {row, lag};
+      for (int s = 1; s < STAGES - 1; s++) begin
+        stage_target[s] <= stage_target[s-1];
+      end
+    end
+  end
+
+  // chain shift during the Q cycle
+  always_ff @(posedge clk) begin
     if (rst) begin
-      first <= 1'b0;
-      top_lag <= 8'd0;
-      row <= 2'd0;
-      row_select <= '0;
-      column <= '0;
-      lag <= 8'd0;
+      shadow_shift <= '0;
     end else begin
-      if (state[IDLE]) begin
-        first <= first_profile;
-        top_lag <= 8'(unload_pass * LAG_COLS + LAG_COLS - 1);
-        row <= 2'd0;
-        row_select <= TRP_ROWS'(1);
-      end
-      if (state[ROW_SELECT]) begin
-        column <= COLUMN_W'(LAG_COLS - 1);
-        lag <= top_lag;
-      end
-      if ((state[ROW_SELECT] && !row_enabled) || (state[NEXT] && column_zero)) begin
-        row <= row + 2'd1;
-        row_select <= TRP_ROWS'({row_select, 1'b0});
-      end
-      if (state[NEXT] && !column_zero) begin
-        column <= column - 1'b1;
-        lag <= lag - 8'd1;
-      end
+      shadow_shift <= row_select & {TRP_ROWS{capture & (column != '0)}};
     end
   end
 
-  // scaling
+  // component register, I then Q
   always_ff @(posedge power_clk) begin
-    if (state[HEAD]) begin
-      head_i <= head_data[27:0];
-      head_q <= head_data[55:28];
-      scale_count <= power_shift;
-      second <= 1'b0;
-    end else if (state[SCALE]) begin
-      head_i <= {head_i[27], head_i[27:1]};
-      head_q <= {head_q[27], head_q[27:1]};
-      scale_count <= scale_count - 4'd1;
-    end else if (state[ADD_HIGH]) begin
-      head_i <= head_q;
-      second <= 1'b1;
-    end
+    component <= phase ? head_data[55:28] : head_data[27:0];
   end
 
-  // squaring, one multiplier bit a cycle
-  assign partial_sum = {1'b0, product_high} + (product_low[0] ? {1'b0, multiplicand} : 17'd0);
+  // power shift and saturation
+  assign shifted = $signed(component) >>> power_shift;
 
   always_ff @(posedge power_clk) begin
-    if (state[LOAD]) begin
-      multiplicand <= scaled_magnitude(head_i);
-      product_low <= scaled_magnitude(head_i);
-      product_high <= 16'd0;
-      step <= 4'd0;
-    end else if (state[SQUARE]) begin
-      {product_high, product_low} <= {partial_sum, product_low[15:1]};
-      step <= step + 4'd1;
-    end
+    scaled <= shifted[15:0];
+    scaled_fits <= (&shifted[27:15]) | ~(|shifted[27:15]);
+    scaled_negative <= component[27];
   end
 
-  // profile read
-  // The read is issued at the head, so the old value is in old_data three cycles later,
-  // well before the first square is added.
+  // magnitude, at most 32768
   always_ff @(posedge power_clk) begin
-    if (rst) begin
-      fetch <= 3'd0;
+    if (!scaled_fits) begin
+      magnitude <= scaled_negative ? 16'h8000 : 16'h7fff;
+    end else if (scaled_negative) begin
+      magnitude <= -scaled;
     end else begin
-      fetch <= {fetch[1:0], state[HEAD] & keep & ~first};
+      magnitude <= scaled;
     end
   end
 
+  // square partial products
+  // The triangle of bit products of row i spans bits 2i to i + 15, so rows i and i + 8 never
+  // overlap and share one vector. Bit 15 is set only for 32768, whose other bits are 0.
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      partial[r] = '0;
+    end
+    for (int i = 0; i < 15; i++) begin
+      partial[i % 8][2 * i] = magnitude[i];
+      for (int j = 0; j < 15; j++) begin
+        if (j > i) begin
+          partial[i % 8][i + j + 1] = magnitude[i] & magnitude[j];
+        end
+      end
+    end
+    partial[0][30] = magnitude[15];
+  end
+
+  // carry-save tree
+  for (genvar r = 0; r < 8; r++) begin : g_tree_input
+    assign tree[0][r] = partial[r];
+  end
+
+  for (genvar l = 0; l < TREE_LEVELS; l++) begin : g_tree_level
+    localparam int ROWS = tree_rows(l);
+    localparam int GROUPS = ROWS / 3;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign tree[l+1][2*g] = tree[l][3*g] ^ tree[l][3*g+1] ^ tree[l][3*g+2];
+      assign tree[l+1][2*g+1] = {(tree[l][3*g][30:0] & tree[l][3*g+1][30:0]) | (tree[l][3*g][30:0] & tree[l][3*g+2][30:0]) | (tree[l][3*g+1][30:0] & tree[l][3*g+2][30:0]), 1'b0};
+    end
+    for (genvar r = 2 * GROUPS; r < ROWS - GROUPS; r++) begin : g_pass
+      assign tree[l+1][r] = tree[l][r+GROUPS];
+    end
+    for (genvar r = ROWS - GROUPS; r < 8; r++) begin : g_unused
+      assign tree[l+1][r] = '0;
+    end
+  end
+
+  always_ff @(posedge power_clk) begin
+    square_sum <= tree[TREE_LEVELS][0];
+    square_carry <= tree[TREE_LEVELS][1];
+  end
+
+  // squares, I then Q
+  always_ff @(posedge power_clk) begin
+    square <= square_sum + square_carry;
+  end
+
+  // I^2 held while Q^2 leaves the squarer
+  always_ff @(posedge power_clk) begin
+    square_held <= square;
+  end
+
+  // profile read data
   always_ff @(posedge power_clk) begin
     old_data <= ram_read_data;
   end
 
-  // running total
+  assign old_value = first ? 32'd0 : old_data;
+
+  // old + I^2 + Q^2 in two halves
+  assign low_sum = old_value[15:0] ^ square_held[15:0] ^ square[15:0];
+  assign low_carry = {(old_value[15:0] & square_held[15:0]) | (old_value[15:0] & square[15:0]) | (square_held[15:0] & square[15:0]), 1'b0};
+  assign high_sum = old_value[31:16] ^ square_held[31:16] ^ square[31:16];
+  assign high_carry = {(old_value[31:16] & square_held[31:16]) | (old_value[31:16] & square[31:16]) | (square_held[31:16] & square[31:16]), 1'b0};
+
   always_ff @(posedge power_clk) begin
-    if (state[HEAD]) begin
-      total <= 33'd0;
-    end else if (fetch[2]) begin
-      total <= {1'b0, old_data};
-    end else if (state[ADD_LOW]) begin
-      {carry, total[15:0]} <= {1'b0, total[15:0]} + {1'b0, product_low};
-    end else if (state[ADD_HIGH]) begin
-      total[32:16] <= total[32:16] + {1'b0, product_high} + {16'd0, carry};
-    end
+    sum_low <= {2'b0, low_sum} + {1'b0, low_carry};
+    sum_high <= {2'b0, high_sum} + {1'b0, high_carry};
   end
 
-  // profile bank and shadow chain strobes
+  always_ff @(posedge power_clk) begin
+    total_low <= sum_low[15:0];
+    total_high <= sum_high + {16'd0, sum_low[17:16]};
+  end
+
+  // profile bank port
+  // Read strobes are high in I cycles and write strobes in Q cycles. A shadow is read before the
+  // shadows ahead of it are written, which is safe because no address repeats within an unload.
+  assign read_request = phase & stage_live[1] & ~first;
+  assign write_request = ~phase & stage_live[3];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
-      shadow_shift <= '0;
       unload_done <= 1'b0;
     end else begin
-      ram_enable <= (state[HEAD] & keep & ~first) | state[WRITE];
-      ram_write <= state[WRITE];
-      shadow_shift <= row_select & {TRP_ROWS{state[NEXT] & ~column_zero}};
-      unload_done <= state[DONE];
+      ram_enable <= read_request | write_request;
+      ram_write <= write_request;
+      unload_done <= phase & stage_last[STAGES-1];
     end
   end
 
   always_ff @(posedge power_clk) begin
-    if (state[HEAD] || state[WRITE]) begin
-      ram_address <= {row, lag[5:0]};
-    end
-    if (state[WRITE]) begin
-      ram_write_data <= total[32] ? 32'hffff_ffff : total[31:0];
-    end
+    request <= phase ? stage_target[1] : stage_target[3];
+    ram_write_data <= (|total_high[17:16]) ? 32'hffff_ffff : {total_high[15:0], total_low};
   end
+
+  assign ram_address = {request.row, request.lag[5:0]};
 
   // lag range of profile writes
   always @(posedge clk) begin
     if (!rst && ram_enable && ram_write) begin
-      assert (lag < 8'(LAGS)) else $error("profile write for lag %0d", lag);
+      assert (request.lag < 8'(LAGS)) else $error("profile write for lag %0d", request.lag);
     end
   end
 
