@@ -12,6 +12,9 @@ module souris_mrtt_tb;
   localparam int RING_ENTRY_CYCLES = 5;
   localparam int RING_RESET_LIMIT = 64;
   localparam int MAX_OCCASIONS = 32;
+  localparam realtime RING_PERIOD_NS = 5.0;
+  localparam realtime RESET_SEEN_NS = 20.0;
+  localparam realtime STATUS_SETTLE_NS = 100.0;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -22,6 +25,9 @@ module souris_mrtt_tb;
   localparam logic [15:0] REG_PERF_OCCASION = 16'h0014;
   localparam logic [15:0] REG_REPORT_RANGE = 16'h0018;
   localparam logic [15:0] REG_OCC_CTRL = 16'h0020;
+  localparam logic [15:0] REG_OCC_SLOT = 16'h0024;
+  localparam logic [15:0] REG_SLOT_COUNT = 16'h0028;
+  localparam logic [15:0] REG_ROW3_SEQ = 16'h005C;
   localparam logic [15:0] REG_ROW0_CFG = 16'h0040;
 
   localparam int RW_COUNT = 17;
@@ -132,13 +138,15 @@ module souris_mrtt_tb;
 
   // clocks
   real core_period_ns = 0.941176;
+  bit core_clock_stopped = 1'b0;
 
+  // clk_core stops low while core_clock_stopped is set and resumes on the next half period
   /* verilator lint_off ZERODLY */
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.941176;
     forever begin
       #(core_period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core || !core_clock_stopped) clk_core = ~clk_core;
     end
   end
   /* verilator lint_on ZERODLY */
@@ -152,6 +160,29 @@ module souris_mrtt_tb;
       #2.5;
     end
   end
+
+  // reset pins
+  realtime core_pin_fall = 0.0;
+  realtime core_pin_rise = 0.0;
+  realtime ring_pin_fall = 0.0;
+  realtime ring_pin_rise = 0.0;
+  realtime core_up_time = 0.0;
+  realtime ring_up_time = 0.0;
+
+  always @(negedge rst_core_n) core_pin_fall = $realtime;
+  always @(posedge rst_core_n) core_pin_rise = $realtime;
+  always @(negedge rst_ring_n) ring_pin_fall = $realtime;
+  always @(posedge rst_ring_n) ring_pin_rise = $realtime;
+
+  // A domain in reset stays there while the other domain is in reset. A reset of the other domain counts
+  // once its pin has been low long enough to cross, and it lasts at least until that domain's synchronizer
+  // has released it.
+  function automatic bit other_reset_holds(input realtime loaded, input logic pin, input realtime fall,
+                                           input realtime rise, input realtime release_ns);
+    if (loaded - fall < RESET_SEEN_NS) return 1'b0;
+    if (pin !== 1'b1) return 1'b1;
+    return loaded < rise + release_ns;
+  endfunction
 
   // ring domain: history, driver, pass-through check, reset state
 
@@ -239,7 +270,10 @@ module souris_mrtt_tb;
     ring_out_history[index] = {ring_out_valid, ring_out_data};
     arrived = ring_in_history[int'((ring_cycle - 1) % HISTORY)];
 
-    // ring reset tracking: ring_out_valid stays 0 until the ring is out of reset
+    // ring reset tracking: ring_out_valid is 0 from the third clk_ring edge of a ring reset until the ring is out of reset
+    if (rst_ring_n !== 1'b1 && $realtime >= ring_pin_fall + 3.0 * RING_PERIOD_NS && ring_out_valid !== 1'b0) begin
+      fail($sformatf("ring_out_valid is %b %0t after rst_ring_n fell", ring_out_valid, $realtime - ring_pin_fall));
+    end
     case (ring_state)
       DOMAIN_UP: begin
         if (rst_ring_n !== 1'b1) begin
@@ -261,12 +295,17 @@ module souris_mrtt_tb;
         if (ring_out_valid === 1'b1) begin
           if (rst_ring_n !== 1'b1) fail("ring_out_valid is 1 while rst_ring_n is low");
           if (!ring_reset_effect) fail("ring reset had no visible effect on ring_out_valid");
+          if (other_reset_holds($realtime - RING_PERIOD_NS / 2.0, rst_core_n, core_pin_fall, core_pin_rise, core_period_ns)) begin
+            fail($sformatf("ring left its reset during a core reset (rst_core_n %b, fell at %0t, rose at %0t)",
+                           rst_core_n, core_pin_fall, core_pin_rise));
+          end
           ring_state = DOMAIN_UP;
+          ring_up_time = $realtime;
           ring_check_from = ring_cycle - 1;
         end else begin
           if (ring_out_valid !== 1'b0) fail("ring_out_valid is unknown in ring reset");
           if (arrived[8] === 1'b1) ring_reset_effect = 1'b1;
-          if (rst_ring_n === 1'b1) begin
+          if (rst_ring_n === 1'b1 && rst_core_n === 1'b1) begin
             ring_state_cycles++;
             if (ring_state_cycles > RING_RESET_LIMIT) fail("ring does not return a byte after its reset");
           end else begin
@@ -292,6 +331,7 @@ module souris_mrtt_tb;
       ring_in_data = 8'(random_word());
     end
     scan_in = SCAN_CHAINS'(random_word());
+    if (scan_out !== '0) fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
   end
 
   // core domain: cycle count, reset state, port checks
@@ -332,11 +372,16 @@ module souris_mrtt_tb;
         end
         if (tev_ready === 1'b1 && rst_core_n === 1'b1) begin
           if (!core_reset_effect) fail("core reset had no visible effect on tev_ready");
+          if (other_reset_holds($realtime - core_period_ns / 2.0, rst_ring_n, ring_pin_fall, ring_pin_rise, RING_PERIOD_NS)) begin
+            fail($sformatf("core left its reset during a ring reset (rst_ring_n %b, fell at %0t, rose at %0t)",
+                           rst_ring_n, ring_pin_fall, ring_pin_rise));
+          end
           core_state = DOMAIN_UP;
+          core_up_time = $realtime;
         end else begin
           if (tev_ready !== 1'b0) fail($sformatf("tev_ready is %b while the core is in reset", tev_ready));
           core_reset_effect = 1'b1;
-          if (rst_core_n === 1'b1) begin
+          if (rst_core_n === 1'b1 && rst_ring_n === 1'b1) begin
             core_state_cycles++;
             if (core_state_cycles > CORE_RESET_LIMIT) fail("core reset does not end after rst_core_n rises");
           end else begin
@@ -424,6 +469,7 @@ module souris_mrtt_tb;
   bit report_hold = 1'b0;
   bit report_stalled = 1'b0;
   logic [63:0] report_stalled_data = '0;
+  bit report_outstanding = 1'b0;
 
   always @(negedge clk_core) begin
     logic [63:0] expected;
@@ -456,6 +502,15 @@ module souris_mrtt_tb;
   end
 
   // waiting
+
+  task automatic stop_core_clock_at(input longint cycle);
+    do @(negedge clk_core); while (core_cycle < cycle);
+    core_clock_stopped = 1'b1;
+  endtask
+
+  task automatic resume_core_clock();
+    core_clock_stopped = 1'b0;
+  endtask
 
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
@@ -582,11 +637,12 @@ module souris_mrtt_tb;
           reply_status = reply_bytes[7];
           what = request_command == 2'b10 ? $sformatf("write %h to %h", request_data, request_address)
                                           : $sformatf("read of %h", request_address);
+          // the incoming answer bits are 0, so exactly one answer bit comes back
           case (request_expected)
-            ANSWER_ACK: good = reply_status[0] && reply_status[2:1] == status_in[2:1];
-            ANSWER_REFUSED: good = reply_status[1] && reply_status[2] == status_in[2];
-            ANSWER_ERROR: good = reply_status[2] && reply_status[1] == status_in[1];
-            default: good = reply_status[2:0] != 3'b000;
+            ANSWER_ACK: good = reply_status[2:0] == 3'b001;
+            ANSWER_REFUSED: good = reply_status[2:0] == 3'b010;
+            ANSWER_ERROR: good = reply_status[2:0] == 3'b100;
+            default: good = reply_status[2:0] == 3'b001 || reply_status[2:0] == 3'b010 || reply_status[2:0] == 3'b100;
           endcase
           if (!good) fail($sformatf("%s answered %s, expected %0d (0 ack, 1 refused, 2 error)", what,
                                     answer_name(reply_status), request_expected));
@@ -668,6 +724,22 @@ module souris_mrtt_tb;
     ring_read(REG_STATUS, value, ANSWER_ACK);
     if (value[31:16] !== 16'h0) fail($sformatf("STATUS %h has bits above 15 set", value));
     if ((value[7] || value[1]) && !value[0]) fail($sformatf("STATUS %h shows reset or START pending without busy", value));
+    if (value[7] && status_settled()) fail($sformatf("STATUS %h shows the core in reset although both domains are up", value));
+  endtask
+
+  function automatic bit status_settled();
+    return core_state == DOMAIN_UP && ring_state == DOMAIN_UP && rst_core_n === 1'b1 && rst_ring_n === 1'b1
+           && $realtime > core_up_time + STATUS_SETTLE_NS && $realtime > ring_up_time + STATUS_SETTLE_NS;
+  endfunction
+
+  // after a reset both domains are up and the core has sent its status
+  task automatic check_reset_ended(input string what);
+    logic [31:0] value;
+    wait_core_up();
+    wait_ring_up();
+    while (!status_settled()) ring_cycles(1);
+    read_status(value);
+    if (value[7]) fail($sformatf("%s: STATUS %h still shows the core in reset", what, value));
   endtask
 
   task automatic wait_status_clear(input logic [31:0] bits, input int limit_cycles, input string what,
@@ -905,7 +977,7 @@ module souris_mrtt_tb;
     end
     idle_seen_cycle = core_cycle;
     stream_open = 1'b0;
-    if (value[3:1] != 0) fail($sformatf("STATUS %h shows a pending command after the occasion", value));
+    if (value[2:1] != 0 || (value[3] && !report_outstanding)) fail($sformatf("STATUS %h shows a pending command after the occasion", value));
     if (occasion_flags[1]) begin
       if (!value[5]) fail($sformatf("late occasion: STATUS %h has no late-start flag", value));
       if (value[15:8] != expected_count) fail($sformatf("late occasion counted: STATUS %h", value));
@@ -994,11 +1066,7 @@ module souris_mrtt_tb;
     longint limit;
     int previous;
     logic [31:0] value;
-    int position;
-    int state [64];
-    int users [64];
-    bit waiting;
-    logic [5:0] id;
+    int rows_total;
 
     report_captured.delete();
     report_capture = 1'b1;
@@ -1012,6 +1080,16 @@ module souris_mrtt_tb;
       if (core_cycle > limit) fail("report does not complete");
     end
     report_capture = 1'b0;
+    classify_report(earlier, later, rows_done, rows_total);
+  endtask
+
+  task automatic classify_report(input logic [63:0] earlier [$], input logic [63:0] later [$], output int rows_done,
+                                 output int rows_total);
+    int position;
+    int state [64];
+    int users [64];
+    bit waiting;
+    logic [5:0] id;
 
     // each entry as before or after
     for (int k = 0; k < 64; k++) begin
@@ -1045,9 +1123,11 @@ module souris_mrtt_tb;
     // accumulated rows form a prefix
     for (int t = 0; t < 4; t++) if (occ_ctrl_value[t]) users[row_trp_id[t]]++;
     rows_done = 0;
+    rows_total = 0;
     waiting = 1'b0;
     for (int t = 0; t < 4; t++) begin
       if (occ_ctrl_value[t] && users[row_trp_id[t]] == 1) begin
+        rows_total++;
         if (state[row_trp_id[t]] == 2) begin
           if (waiting) fail($sformatf("report shows row %0d accumulated ahead of an earlier row", t));
           rows_done++;
@@ -1271,6 +1351,7 @@ module souris_mrtt_tb;
     int unsigned taken_before;
     int unsigned release_after;
     answer_t answer;
+    realtime released;
 
     load_meta("reset");
     if (occasion_total < 2) fail("case reset needs two occasions");
@@ -1290,6 +1371,7 @@ module souris_mrtt_tb;
     event_queue.push_back(ignored_event());
     stream_open = 1'b0;
     wait_core_up();
+    check_reset_ended("core reset in mid-ingest");
     ring_read(REG_STATUS, value, ANSWER_ACK);
     if (value[7] && !value[0]) fail($sformatf("STATUS %h right after core reset", value));
     ring_write(REG_REPORT_RANGE, report_range_value, ANSWER_ACK);
@@ -1377,16 +1459,58 @@ module souris_mrtt_tb;
     if (answer == ANSWER_ERROR) fail("START after core reset answered error");
     after_core_reset();
     run_empty_occasion();
+
+    // long core reset with a ring reset inside: the ring answers no frame until the core reset has ended,
+    // and frames sent meanwhile act on nothing
+    ring_write(REG_REPORT_RANGE, 32'h0000_2A15, ANSWER_ACK);
+    ring_write(REG_OCC_CTRL, occ_ctrl_value, ANSWER_ACK);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    core_cycles(100);
+    @(negedge clk_ring);
+    ring_probing = 1'b1;
+    rst_ring_n = 1'b0;
+    enter_ring_reset();
+    ring_cycles(3);
+    rst_ring_n = 1'b1;
+    ring_cycles(8);
+    bytes.delete();
+    frame_bytes(2'b10, NODE_ID, REG_REPORT_RANGE, 32'h0000_0505, 8'h00, bytes);
+    frame_bytes(2'b10, NODE_ID, REG_COMMAND, COMMAND_START, 8'h00, bytes);
+    frame_bytes(2'b01, NODE_ID, REG_ID, 32'h0, 8'h00, bytes);
+    foreach (bytes[k]) ring_tx_queue.push_back({1'b1, bytes[k]});
+    ring_tx_queue.push_back(9'h000);
+    ring_cycles(200);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    wait_core_up();
+    wait_ring_up();
+    $display("long core reset around a ring reset: core up %0t, ring up %0t after rst_core_n rose",
+             core_up_time - released, ring_up_time - released);
+    check_reset_ended("long core reset around a ring reset");
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+    ring_expect(REG_ID, ID_VALUE);
+    after_core_reset();
+    for (int k = 0; k < 4; k++) begin
+      ring_cycles(40);
+      read_status(value);
+      if (value[7:0] != 8'h00 || value[15:8] != expected_count) begin
+        fail($sformatf("STATUS %h after the long core reset, expected idle with %0d occasions", value, expected_count));
+      end
+    end
   endtask
 
   task automatic test_reset_ring();
     logic [31:0] value;
     logic [31:0] status_before;
+    realtime released;
     int unsigned taken_before;
     longint limit;
     answer_t answer;
 
     load_meta("reset");
+    if (occasion_total < 2) fail("case reset needs two occasions");
     load_occasion(0);
     configure_occasion();
     send_events_before();
@@ -1403,6 +1527,7 @@ module souris_mrtt_tb;
     ring_reset(4);
     read_status(value);
     if (!value[0] || value[3:1] != 0) fail($sformatf("STATUS %h right after ring reset during an occasion", value));
+    check_reset_ended("ring reset during an occasion");
     ring_write(REG_OCC_CTRL, 32'h0, ANSWER_REFUSED);
     for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
     ring_expect(REG_ID, ID_VALUE);
@@ -1412,6 +1537,7 @@ module souris_mrtt_tb;
     ring_write(REG_REPORT_RANGE, 32'h0000_0101, ANSWER_ACK);
     ring_reset(1);
     ring_expect(REG_REPORT_RANGE, 32'h0);
+    check_reset_ended("one-cycle ring reset");
 
     expected_count = status_before[15:8];
     finish_occasion();
@@ -1434,6 +1560,27 @@ module souris_mrtt_tb;
     end
     expected_count = value[15:8];
     run_empty_occasion();
+    check_reset_ended("ring reset before START");
+
+    // long ring reset with a core reset inside: the core stays in reset until the ring reset has ended
+    ring_write(REG_REPORT_RANGE, 32'h0000_2A15, ANSWER_ACK);
+    @(negedge clk_ring);
+    ring_probing = 1'b1;
+    rst_ring_n = 1'b0;
+    enter_ring_reset();
+    ring_cycles(20);
+    core_reset(30);
+    ring_cycles(150);
+    rst_ring_n = 1'b1;
+    released = $realtime;
+    wait_ring_up();
+    wait_core_up();
+    $display("long ring reset around a core reset: ring up %0t, core up %0t after rst_ring_n rose",
+             ring_up_time - released, core_up_time - released);
+    check_reset_ended("long ring reset around a core reset");
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+    after_core_reset();
+    run_occasion(1);
   endtask
 
   task automatic test_backpressure();
@@ -1537,6 +1684,19 @@ module souris_mrtt_tb;
     end
     finish_occasion();
 
+    // REPORT held pending by a stopped clk_core: REPORT_RANGE is locked and the report keeps the old range
+    stop_core_clock_at(core_cycle);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    expect_pending(4'b1000, "REPORT pending");
+    ring_write(REG_REPORT_RANGE, range_new, ANSWER_REFUSED);
+    ring_command(COMMAND_REPORT, ANSWER_REFUSED);
+    ring_command(COMMAND_CLEAR | COMMAND_REPORT, ANSWER_REFUSED);
+    ring_expect(REG_REPORT_RANGE, range_old);
+    expect_pending(4'b1000, "REPORT pending after refused writes");
+    foreach (report_after[k]) report_expected.push_back(report_after[k]);
+    resume_core_clock();
+    wait_report_drained("REPORT held pending by a stopped clk_core");
+
     // CLEAR while a report is held by rpt_ready
     report_hold = 1'b1;
     foreach (report_after[k]) report_expected.push_back(report_after[k]);
@@ -1552,6 +1712,172 @@ module souris_mrtt_tb;
     wait_report_drained("REPORT after CLEAR");
     ring_command(COMMAND_CLEAR | COMMAND_REPORT, ANSWER_ACK);
     wait_report_drained("CLEAR and REPORT together");
+
+    report_sweep();
+    clear_results();
+    pending_commands(range_old, range_new);
+  endtask
+
+  task automatic expect_pending(input logic [3:0] bits, input string what);
+    logic [31:0] value;
+    read_status(value);
+    if (value[3:0] !== bits || value[7]) fail($sformatf("%s: STATUS %h, expected bits 3..0 at %b", what, value, bits));
+  endtask
+
+  // START, CLEAR and REPORT all pending behind a stopped clk_core, with no valid entry and no row enabled
+  task automatic pending_commands(input logic [31:0] range_old, input logic [31:0] range_new);
+    logic [31:0] value;
+    logic [31:0] slot;
+    logic [31:0] slot_count;
+    logic [31:0] sequence_id;
+    logic [31:0] control;
+
+    // the occasion slot is recorded first, so the START cannot be late
+    ring_read(REG_OCC_SLOT, slot, ANSWER_ACK);
+    event_queue.push_back(slot_start(slot[19:0]));
+    for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
+    wait_events_sent();
+    ring_read(REG_OCC_CTRL, control, ANSWER_ACK);
+    control[3:0] = 4'h0;
+    ring_write(REG_OCC_CTRL, control, ANSWER_ACK);
+    ring_write(REG_REPORT_RANGE, range_old, ANSWER_ACK);
+    ring_read(REG_SLOT_COUNT, slot_count, ANSWER_ACK);
+    ring_read(REG_ROW3_SEQ, sequence_id, ANSWER_ACK);
+    read_status(value);
+    expected_count = value[15:8];
+
+    stop_core_clock_at(core_cycle);
+    ring_command(COMMAND_START, ANSWER_ACK);
+    expect_pending(4'b0011, "START pending");
+    ring_command(COMMAND_START, ANSWER_REFUSED);
+    ring_write(REG_OCC_CTRL, control | 32'h1, ANSWER_REFUSED);
+    ring_write(REG_SLOT_COUNT, slot_count ^ 32'h1, ANSWER_REFUSED);
+    ring_write(REG_ROW3_SEQ, sequence_id ^ 32'h5A5, ANSWER_REFUSED);
+    ring_write(REG_REPORT_RANGE, range_new, ANSWER_ACK);
+    ring_write(REG_REPORT_RANGE, range_old, ANSWER_ACK);
+    ring_command(COMMAND_CLEAR, ANSWER_ACK);
+    expect_pending(4'b0111, "START and CLEAR pending");
+    ring_command(COMMAND_CLEAR, ANSWER_REFUSED);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    expect_pending(4'b1111, "START, CLEAR and REPORT pending");
+    ring_command(COMMAND_REPORT, ANSWER_REFUSED);
+    ring_command(COMMAND_START | COMMAND_CLEAR | COMMAND_REPORT, ANSWER_REFUSED);
+    ring_write(REG_REPORT_RANGE, range_new, ANSWER_REFUSED);
+    ring_command(32'h0, ANSWER_ACK);
+    ring_expect(REG_OCC_CTRL, control);
+    ring_expect(REG_SLOT_COUNT, slot_count);
+    ring_expect(REG_ROW3_SEQ, sequence_id);
+    ring_expect(REG_REPORT_RANGE, range_old);
+    expect_pending(4'b1111, "START, CLEAR and REPORT pending after refused writes");
+    resume_core_clock();
+
+    wait_idle("START, CLEAR and REPORT after clk_core resumed");
+    read_status(value);
+    if (value[15:8] != expected_count + 8'd1 || value[7:0] != 8'h00) begin
+      fail($sformatf("STATUS %h after an empty occasion, CLEAR and REPORT, expected %0d occasions and no flag", value,
+                     expected_count + 8'd1));
+    end
+    expected_count = value[15:8];
+  endtask
+
+  // REPORTs placed by stopping clk_core around the end of an occasion, one REPORT per occasion. The
+  // first run of the occasion gives its length, and each later run lands its REPORT at an offset from
+  // that length, so some land before the accumulation, some inside it and some after its last write.
+  task automatic sweep_occasion(input bit with_report, input longint offset);
+    longint start_cycle;
+    clear_results();
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+    send_events_before();
+    for (int k = 0; k < beat_count; k++) beat_queue.push_back(case_beats[k]);
+    stream_open = 1'b1;
+
+    stop_core_clock_at(core_cycle);
+    start_cycle = core_cycle;
+    start_begin_cycle = start_cycle;
+    start_end_cycle = start_cycle;
+    ring_command(COMMAND_START, ANSWER_ACK);
+    resume_core_clock();
+    queue_events_after();
+
+    if (with_report) begin
+      report_captured.delete();
+      report_capture = 1'b1;
+      stop_core_clock_at(start_cycle + offset);
+      ring_command(COMMAND_REPORT, ANSWER_ACK);
+      resume_core_clock();
+    end
+    report_outstanding = with_report;
+    finish_occasion();
+    report_outstanding = 1'b0;
+  endtask
+
+  task automatic report_sweep();
+    localparam int POINTS = 8;
+    localparam int OFFSETS [POINTS] = '{-64, -32, -3, -2, -1, 0, 1, 2};
+    logic [63:0] earlier [$];
+    logic [63:0] later [$];
+    logic [31:0] value;
+    int unsigned reference_cycles;
+    int rows_done;
+    int rows_total;
+    int last_rows_done;
+    int previous;
+    longint limit;
+    int counts [4];
+    string name;
+
+    load_meta("sparse_rows");
+    load_occasion(0);
+    for (int k = 0; k < report_count; k++) later.push_back(case_report[k]);
+    sweep_occasion(1'b0, 0);
+    run_report();
+    reference_cycles = perf_occasion_cycles;
+
+    last_rows_done = 0;
+    for (int k = 0; k < 4; k++) counts[k] = 0;
+    for (int point = 0; point < POINTS; point++) begin
+      sweep_occasion(1'b1, longint'(reference_cycles) + OFFSETS[point]);
+      wait_status_clear(STATUS_REPORT_PENDING, 2000, "sweep REPORT", value);
+      limit = core_cycle + 40000;
+      previous = -1;
+      while (previous != report_captured.size()) begin
+        previous = report_captured.size();
+        core_cycles(1000);
+        if (core_cycle > limit) fail("sweep report does not complete");
+      end
+      report_capture = 1'b0;
+      classify_report(earlier, later, rows_done, rows_total);
+      if (rows_total < 2) fail($sformatf("case %s has %0d rows with their own TRP ID, the sweep needs two", case_name, rows_total));
+
+      // a REPORT never loses rows, lands behind the last write with every row, and never shortens the occasion
+      if (rows_done < last_rows_done) fail($sformatf("REPORT %0d cycles from the end shows fewer rows than an earlier one", OFFSETS[point]));
+      if (OFFSETS[point] >= 2 && rows_done != rows_total) begin
+        fail($sformatf("REPORT %0d cycles after the last results write shows %0d of %0d rows", OFFSETS[point], rows_done, rows_total));
+      end
+      if (perf_occasion_cycles < reference_cycles) begin
+        fail($sformatf("occasion of %0d cycles with a REPORT, %0d without", perf_occasion_cycles, reference_cycles));
+      end
+      last_rows_done = rows_done;
+
+      if (rows_done == 0) begin
+        name = "before";
+        counts[0]++;
+      end else if (rows_done < rows_total) begin
+        name = "partial";
+        counts[1]++;
+      end else if (OFFSETS[point] <= -2) begin
+        name = "held";
+        counts[2]++;
+      end else begin
+        name = "after";
+        counts[3]++;
+      end
+      $display("sweep REPORT at %0d cycles from the last results write: %0d of %0d rows, %s, occasion %0d cycles",
+               OFFSETS[point], rows_done, rows_total, name, perf_occasion_cycles);
+    end
+    $display("sweep: %0d before the accumulation, %0d between rows, %0d held behind the accumulation, %0d after it",
+             counts[0], counts[1], counts[2], counts[3]);
+    if (counts[1] + counts[2] == 0) fail("no sweep REPORT landed inside the accumulation");
   endtask
 
   initial begin
