@@ -65,8 +65,6 @@ def channel_response(paths, base, step):
 
 def row_profile_beats(rng, occasion, row, profile):
     """beats of one row in one profile: channel times PRS plus noise, scaled to 16-bit I/Q"""
-    comb = row["comb"]
-    offset = row["offset"] % comb
     if row["paths"]:
         paths = []
         for lag, amplitude, phase in row["paths"]:
@@ -90,29 +88,48 @@ def row_profile_beats(rng, occasion, row, profile):
     scale = row["gain"] * 127.5 * (1 << occasion["re_shift"]) / level
 
     beats = []
-    for index, residue in enumerate(model.residues(comb, offset)):
-        count = model.symbol_re_count(comb, residue)
-        initial = model.c_init(row["sequence_id"], occasion["slot"] % SLOTS_PER_FRAME, row["first_symbol"] + index)
-        c = model.gold(initial, 2 * count)
-        prs = (1 - 2 * c[0::2]) + 1j * (1 - 2 * c[1::2])
-        subcarriers = np.arange(count) * comb + residue
+    for count, c_even, c_odd, subcarriers in symbol_sequences(occasion, row):
+        prs = (1 - 2 * c_even) + 1j * (1 - 2 * c_odd)
         received = scale * prs * total[subcarriers]
-        re_i = np.rint(received.real).astype(np.int64)
-        re_q = np.rint(received.imag).astype(np.int64)
-        if np.any(np.abs(re_i) > 32767) or np.any(np.abs(re_q) > 32767):
-            raise ValueError(f"input clips in row {row['row']}")
+        re_i, re_q = input_parts(received, row)
         if count % 2:
             # beyond the last subcarrier the FFT output is noise only
             spare = scale * np.sqrt(noise_power / 2) * rng.standard_normal(2)
             re_i = np.append(re_i, int(np.rint(spare[0])))
             re_q = np.append(re_q, int(np.rint(spare[1])))
-        beat_count = len(re_i) // 2
-        for beat in range(beat_count):
-            tdata = 0
-            for lane in range(2):
-                tdata |= (int(re_i[2 * beat + lane]) & 0xFFFF) << (32 * lane)
-                tdata |= (int(re_q[2 * beat + lane]) & 0xFFFF) << (32 * lane + 16)
-            beats.append([tdata, int(beat == beat_count - 1), occasion["tag"]])
+        beats += pack_symbol(re_i, re_q, occasion["tag"])
+    return beats
+
+
+def symbol_sequences(occasion, row):
+    """RE count, scrambling bits c(2m) and c(2m + 1), and subcarriers of every symbol of a row"""
+    comb = row["comb"]
+    symbols = []
+    for index, residue in enumerate(model.residues(comb, row["offset"] % comb)):
+        count = model.symbol_re_count(comb, residue)
+        initial = model.c_init(row["sequence_id"], occasion["slot_in_frame"], row["first_symbol"] + index)
+        c = model.gold(initial, 2 * count)
+        symbols.append((count, c[0::2], c[1::2], np.arange(count) * comb + residue))
+    return symbols
+
+
+def input_parts(received, row):
+    re_i = np.rint(received.real).astype(np.int64)
+    re_q = np.rint(received.imag).astype(np.int64)
+    if np.any(np.abs(re_i) > 32767) or np.any(np.abs(re_q) > 32767):
+        raise ValueError(f"input clips in row {row['row']}")
+    return re_i, re_q
+
+
+def pack_symbol(re_i, re_q, tag):
+    beat_count = len(re_i) // 2
+    beats = []
+    for beat in range(beat_count):
+        tdata = 0
+        for lane in range(2):
+            tdata |= (int(re_i[2 * beat + lane]) & 0xFFFF) << (32 * lane)
+            tdata |= (int(re_q[2 * beat + lane]) & 0xFFFF) << (32 * lane + 16)
+        beats.append([tdata, int(beat == beat_count - 1), tag])
     return beats
 
 
@@ -121,9 +138,220 @@ def occasion_beats(rng, occasion):
     for profile in range(occasion["profiles"]):
         first = len(beats)
         for row in occasion["rows"]:
-            beats += row_profile_beats(rng, occasion, row, profile)
+            if row.get("tuned"):
+                beats += [list(beat) for beat in row["beats"]]
+            else:
+                beats += row_profile_beats(rng, occasion, row, profile)
         beats[first][2] |= 0x10
     return [tuple(beat) for beat in beats]
+
+
+# rows tuned to the first-path arithmetic
+
+HALF_TURN = 0x8000
+# Tuned accumulators sit this far (in steps of the power shift) above a rounding step, so that a small error
+# in the data moves a lag power by a whole step.
+EDGE = 0.05
+
+
+def circular_distance(a, b):
+    difference = (a - b) & 0xFFFF
+    return min(difference, 0x10000 - difference)
+
+
+def wide_zoom(rng, spacing=192):
+    """A base with bit 15 set and a large step whose multiples wrap, so that the increment sums carry into
+    bit 15 for many lags. The increments keep clear of each other and of each other's half-turn aliases."""
+    while True:
+        base = int(rng.integers(0x8000, 0x10000))
+        step = int(rng.integers(0x2000, 0x10000))
+        multiples = [(k * step) & 0xFFFF for k in range(1, model.LAGS)]
+        if all(circular_distance(m, 0) >= spacing and circular_distance(m, HALF_TURN) >= spacing for m in multiples):
+            return base, step
+
+
+def tuned_row(row, comb, offset, first_symbol, trp_id, sequence_id, first_lag, peak_lag):
+    return {"row": row, "comb": comb, "offset": offset, "first_symbol": first_symbol, "trp_id": trp_id,
+            "sequence_id": sequence_id, "first_lag": first_lag, "peak_lag": peak_lag, "tuned": True}
+
+
+def sensitive_rows(rng, trp_ids, combs):
+    """tuned rows with random comb offsets (non-zero, some of K or more), first symbols, sequence IDs from
+    2048 up, and first-path and peak lags"""
+    rows = []
+    for row, (trp_id, comb) in enumerate(zip(trp_ids, combs)):
+        offset = int(rng.choice([value for value in range(1, 16) if value % comb]))
+        first_lag = int(rng.integers(1, 59))
+        peak_lag = first_lag + int(rng.integers(1, 6))
+        rows.append(tuned_row(row, comb, offset, int(rng.integers(0, 16)), trp_id, int(rng.integers(2048, 4096)),
+                              first_lag, peak_lag))
+    return rows
+
+
+def sensitive_occasion(rng, rows, slot, events_before, events_after=(), rule="peak", peak_target=2400,
+                       **settings):
+    """An occasion on a wide zoom whose rows are tuned so that a one-unit change of the threshold or of
+    the powers around the first path moves the 1/16-lag fraction. The peak rule of the threshold decides
+    with rule "peak", the noise rule with rule "noise". Every lag also has an alias path half a phase turn
+    away from its increment, which only a wrong bit 15 of the increment can see."""
+    base, step = wide_zoom(rng)
+    occasion = make_occasion(rows, slot, events_before, events_after, lag_base=base, lag_step=step, **settings)
+    occasion["rule"] = rule
+    tune_rows(rng, occasion, peak_target)
+    return occasion
+
+
+def square_sums(centre, low, high, reach=8, project=True):
+    """integer (I, Q) with I^2 + Q^2 between low and high, nearest first to centre moved onto that ring"""
+    if project:
+        centre = centre / max(abs(centre), 1e-9) * np.sqrt(max(low + high, 0) / 2)
+    found = []
+    for i in range(int(np.floor(centre.real)) - reach, int(np.floor(centre.real)) + reach + 1):
+        for q in range(int(np.floor(centre.imag)) - reach, int(np.floor(centre.imag)) + reach + 1):
+            if low <= i * i + q * q <= high:
+                found.append((abs(complex(i + EDGE, q + EDGE) - centre), i, q))
+    return [complex(i, q) for _, i, q in sorted(found)]
+
+
+def cell_power(cell):
+    return int(cell.real) ** 2 + int(cell.imag) ** 2
+
+
+def tuned_stimulus(occasion, row, total, scale, spares, phases):
+    """beats of the row and its accumulators, through the same descrambling and correlation as the model"""
+    beats = []
+    x_i = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+    x_q = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+    for (count, c_even, c_odd, subcarriers), spare in zip(row["symbols"], spares):
+        prs = (1 - 2 * c_even) + 1j * (1 - 2 * c_odd)
+        re_i, re_q = input_parts(scale * prs * total[subcarriers], row)
+        x_i[subcarriers], x_q[subcarriers], _ = model.descramble(re_i, re_q, c_even, c_odd, occasion["re_shift"])
+        if count % 2:
+            re_i = np.append(re_i, spare[0])
+            re_q = np.append(re_q, spare[1])
+        beats += pack_symbol(re_i, re_q, occasion["tag"])
+    acc_i, acc_q = model.correlate(x_i, x_q, phases)
+    return beats, acc_i + 1j * acc_q
+
+
+def plan_targets(occasion, row, cells, power):
+    """integer accumulator cells for the peak and the two lags around the first path"""
+    first, peak_lag = row["first_lag"], row["peak_lag"]
+    peak_factor, noise_factor = occasion["peak_factor"], occasion["noise_factor"]
+    if occasion["rule"] == "peak":
+        # peak with bit 7 set, at a multiple of 16 or just below one (a sum of two squares is never 14 or 15
+        # modulo 16)
+        ending = 13 if row["row"] % 2 else 0
+        peaks = [cell for cell in square_sums(cells[peak_lag], 0, 1 << 20, project=False)
+                 if cell_power(cell) >> 7 & 1 and cell_power(cell) % 16 == ending]
+        rest = 0
+    else:
+        peaks = square_sums(cells[peak_lag], 0, 1 << 20, project=False)[:1]
+        rest = int(sum(power)) - sum(int(power[lag]) for lag in {first - 1, first, peak_lag})
+
+    best = None
+    for peak_cell in peaks[:8]:
+        peak = cell_power(peak_cell)
+        if occasion["rule"] == "peak":
+            estimate = (peak >> 4) * peak_factor
+        else:
+            share = noise_factor / 256
+            estimate = (rest + peak) * share / (1 - 2 * share)
+        if first == 0:
+            above = square_sums(cells[0], estimate + 12, estimate + 40)[0]
+            return {peak_lag: peak_cell, 0: above}
+        for below in square_sums(cells[first - 1], estimate - 24, estimate + 8, reach=24):
+            for above in square_sums(cells[first], estimate - 8, estimate + 24, reach=24):
+                low, high = cell_power(below), cell_power(above)
+                threshold = max((peak >> 4) * peak_factor, ((rest + peak + low + high) >> 6) * noise_factor >> 2)
+                if not (low < threshold < high and high - low <= 16):
+                    continue
+                fraction = 16 * (threshold - low) // (high - low)
+                if 3 <= fraction <= 12:
+                    cost = abs(below - cells[first - 1]) + abs(above - cells[first]) + abs(peak_cell - cells[peak_lag])
+                    if best is None or cost < best[0]:
+                        best = (cost, {peak_lag: peak_cell, first - 1: below, first: above})
+    if best is None:
+        raise ValueError(f"row {row['row']} of TRP {row['trp_id']}: no cells fit the first-path window")
+    return best[1]
+
+
+def tuned_enough(occasion, row, power):
+    fp, detail = model.first_path(power, occasion["peak_factor"], occasion["noise_factor"])
+    first, threshold = row["first_lag"], detail["threshold"]
+    if detail["lag0"] != first or int(np.argmax(power)) != row["peak_lag"]:
+        return False
+    if any(value > threshold - 3 for value in power[:max(first - 1, 0)]):
+        return False
+    peak_term = (detail["peak"] >> 4) * occasion["peak_factor"]
+    if (occasion["rule"] == "peak") != (peak_term >= threshold):
+        return False
+    if first == 0:
+        return True
+    below, above = int(power[first - 1]), int(power[first])
+    return above - below <= 16 and 2 <= fp % 16 <= 13
+
+
+def tune_rows(rng, occasion, peak_target):
+    base, step = occasion["lag_base"], occasion["lag_step"]
+    phases = model.nco_phases(base, step)
+    increments = [model.lag_increment(lag, base, step) for lag in range(model.LAGS)]
+    n = np.arange(model.SUBCARRIERS)
+    if occasion["rule"] == "peak":
+        ratio = occasion["peak_factor"] / 16
+        alias_power = 1.4
+    else:
+        share = occasion["noise_factor"] / 256
+        ratio = share / (1 - 2 * share)
+        alias_power = ratio / 3
+
+    for row in occasion["rows"]:
+        row_rng = np.random.default_rng(int(rng.integers(1 << 62)))
+        row["symbols"] = symbol_sequences(occasion, row)
+        first, peak_lag = row["first_lag"], row["peak_lag"]
+        lags = [peak_lag, first] + ([first - 1] if first else [])
+        basis = {lag: np.exp(-2j * np.pi * n * increments[lag] / 65536.0) for lag in lags}
+        amplitude = {lag: np.exp(2j * np.pi * row_rng.uniform()) * (1.0 if lag == peak_lag else np.sqrt(ratio))
+                     for lag in lags}
+        # noise 30 dB below the peak path, and the aliases
+        fixed = (10 ** (-30 / 20) / np.sqrt(2)) * (row_rng.standard_normal(model.SUBCARRIERS)
+                                                  + 1j * row_rng.standard_normal(model.SUBCARRIERS))
+        for lag in range(model.LAGS):
+            alias = (increments[lag] + HALF_TURN) & 0xFFFF
+            fixed = fixed + np.sqrt(alias_power) * np.exp(2j * np.pi * row_rng.uniform()) * np.exp(
+                -2j * np.pi * n * alias / 65536.0)
+
+        def total_response():
+            return fixed + sum(amplitude[lag] * basis[lag] for lag in lags)
+
+        parts = np.abs(np.concatenate([2 * total_response().real, 2 * total_response().imag]))
+        scale = 127.5 * (1 << occasion["re_shift"]) / np.percentile(parts, 99.4)
+        spares = [np.rint(scale * 0.03 * row_rng.standard_normal(2)).astype(np.int64) for _ in row["symbols"]]
+        gain = scale * 2 * 31 * model.SUBCARRIERS / (1 << occasion["re_shift"])
+        if occasion["power_shift"] is None:
+            occasion["power_shift"] = int(round(np.log2(gain / np.sqrt(peak_target))))
+        unit = float(1 << occasion["power_shift"])
+
+        # move the three accumulators onto their planned cells, planning again when the first path misses
+        targets = None
+        for attempt in range(40):
+            beats, acc = tuned_stimulus(occasion, row, total_response(), scale, spares, phases)
+            power = model.lag_power(acc.real.astype(np.int64), acc.imag.astype(np.int64), occasion["power_shift"])
+            cells = acc / unit
+            if targets is not None:
+                placed = all(np.floor(cells[lag].real) == target.real and np.floor(cells[lag].imag) == target.imag
+                             for lag, target in targets.items())
+                if placed and tuned_enough(occasion, row, power):
+                    break
+                if placed or attempt % 10 == 9:
+                    targets = None
+            if targets is None:
+                targets = plan_targets(occasion, row, cells, power)
+            for lag, target in targets.items():
+                amplitude[lag] += (target + complex(EDGE, EDGE) - cells[lag]) * unit / gain
+        else:
+            raise ValueError(f"row {row['row']} of TRP {row['trp_id']} could not be tuned")
+        row["beats"] = beats
 
 
 # configuration writes
@@ -135,11 +363,10 @@ def configuration_writes(occasion):
         enables |= 1 << row["row"]
     ctrl = (enables | (occasion["tag"] << 4) | ((occasion["profiles"] - 1) << 8)
             | (occasion["re_shift"] << 12) | (occasion["power_shift"] << 16))
-    slot = occasion["slot"]
     writes = [
         (address["OCC_CTRL"], ctrl),
-        (address["OCC_SLOT"], slot | ((slot % SLOTS_PER_FRAME) << 20)),
-        (address["SLOT_COUNT"], SLOT_COUNT),
+        (address["OCC_SLOT"], occasion["slot"] | (occasion["slot_in_frame"] << 20)),
+        (address["SLOT_COUNT"], occasion["slot_count"]),
         (address["ZOOM"], occasion["lag_base"] | (occasion["lag_step"] << 16)),
         (address["THRESHOLD"], occasion["peak_factor"] | (occasion["noise_factor"] << 4)),
         (address["LAG_SCALE"], occasion["lag_scale"]),
@@ -185,12 +412,19 @@ def make_row(row, comb, offset, first_symbol, trp_id, sequence_id, first_lag=Non
 def make_occasion(rows, slot, events_before, events_after=(), profiles=1, tag=0x5, re_shift=6,
                   power_shift=None, lag_base=320, lag_step=8, peak_factor=3, noise_factor=12,
                   rx_offset_window=-1500, ta_offset=TA_OFFSET_TDD, report_range=(0, 63), clear=False,
-                  refused=False, power_headroom=0, lag_range=(5, 50)):
+                  refused=False, power_headroom=0, lag_range=(5, 50), slot_count=SLOT_COUNT,
+                  slot_in_frame=None, lag_scale=None, rx_offset=None):
+    if slot_in_frame is None:
+        slot_in_frame = slot % SLOTS_PER_FRAME
+    if lag_scale is None:
+        lag_scale = 16 * lag_step
+    if rx_offset is None:
+        rx_offset = 16 * lag_base + rx_offset_window
     return {"rows": rows, "slot": slot, "events_before": list(events_before), "events_after": list(events_after),
             "profiles": profiles, "tag": tag, "re_shift": re_shift, "power_shift": power_shift,
             "lag_base": lag_base, "lag_step": lag_step, "peak_factor": peak_factor,
-            "noise_factor": noise_factor, "lag_scale": 16 * lag_step,
-            "rx_offset": 16 * lag_base + rx_offset_window, "ta_offset": ta_offset,
+            "noise_factor": noise_factor, "lag_scale": lag_scale, "slot_count": slot_count,
+            "slot_in_frame": slot_in_frame, "rx_offset": rx_offset, "ta_offset": ta_offset,
             "report_range": report_range, "clear": clear, "refused": refused,
             "power_headroom": power_headroom, "lag_range": lag_range, "idle_rows": idle_rows()}
 
@@ -199,6 +433,10 @@ def check_rows(name, occasion, detail):
     for row in occasion["rows"]:
         result = detail["rows"][row["row"]]
         where = f"{name}: row {row['row']}"
+        if row.get("tuned"):
+            if not tuned_enough(occasion, row, result["power"]):
+                raise ValueError(f"{where} lost its tuning: first path at lag {result['lag0']}")
+            continue
         if row["first_lag"] is None:
             if result["fp"] is not None:
                 raise ValueError(f"{where} expected a miss, first path at lag {result['lag0']}")
@@ -235,6 +473,8 @@ def run_case(name, rng, occasions):
                     largest = max(largest, int(np.max(np.abs(acc_i))), int(np.max(np.abs(acc_q))))
             occasion["power_shift"] = max(0, largest.bit_length() - 15 - occasion["power_headroom"])
 
+        if occasion["slot_count"] != engine.core_config.slot_count and engine.timeline.queue:
+            raise ValueError(f"{where}: SLOT_COUNT changes while TA commands wait")
         if occasion["clear"]:
             engine.clear()
         writes = configuration_writes(occasion)
@@ -355,6 +595,16 @@ def results(rng):
     # power unit saturation: sat16 on the peak lags and a profile sum held at 2^32 - 1
     add([make_row(0, 12, 11, 2, 20, 2047, 24.4, snr_db=15.0, rng=rng)], tag=0xA, profiles=3, power_headroom=2,
         peak_factor=4, noise_factor=8)
+
+    # Rx-Tx at its lowest value: RX_OFFSET -2^23, first path at lag 0, no timing advance. The sum cannot go
+    # below -2^23, so this is as far as the negative end of sat24 can be driven.
+    tuning = np.random.default_rng([SEED, 3, 1])
+    rows = sensitive_rows(tuning, (12, 13, 14, 15), (6, 12, 2, 4))
+    rows[0].update(first_lag=0, peak_lag=3)
+    slot += 10
+    occasions.append(sensitive_occasion(tuning, rows, slot, enter_slot(slot, 0), tag=0xB, re_shift=4,
+                                        peak_factor=2, noise_factor=4, lag_scale=0x1C3D, rx_offset=-(1 << 23),
+                                        ta_offset=0, slot_in_frame=0xFF))
     return occasions
 
 
@@ -401,6 +651,75 @@ def ta_queue(rng):
     # N_TA clamped at 2^22 - 1, Rx-Tx saturated
     before = [ta_absolute(5125, 4194000), ta_relative(5125, (1 << 23) - 1)] + begin_slot(5125)
     add(row(30, 9.9, comb=2), 5125, before, tag=0x7)
+
+    # Large SLOT_COUNT values. The timeline takes SLOT_COUNT from the last START, so a new value holds for
+    # the events after the START that sets it. The queue is empty at every START that changes the value.
+    tuning = np.random.default_rng([SEED, 4, 1])
+    settings = iter([
+        dict(rule="peak", peak_factor=2, noise_factor=4, re_shift=3, lag_scale=0x2A7, slot_in_frame=0xD3),
+        dict(rule="noise", peak_factor=1, noise_factor=48, re_shift=8, lag_scale=0xFFFF, slot_in_frame=0x80),
+        dict(rule="peak", peak_factor=5, noise_factor=2, re_shift=1, lag_scale=0x0010, slot_in_frame=0xA7),
+        dict(rule="noise", peak_factor=0, noise_factor=32, re_shift=5, lag_scale=0x4E21, slot_in_frame=0xF0),
+        dict(rule="peak", peak_factor=1, noise_factor=8, re_shift=7, lag_scale=0x9C40, slot_in_frame=0x5C),
+    ])
+    rotation = iter(range(5))
+
+    # four rows each, with every comb size on every row
+    def wide(slot, before, after, slot_count):
+        index = next(rotation)
+        combs = model.COMB_SIZES[index % 4:] + model.COMB_SIZES[:index % 4]
+        if index >= 4:
+            combs = combs[::-1]
+        rows = sensitive_rows(tuning, [32 + 4 * index + row for row in range(4)], combs)
+        occasions.append(sensitive_occasion(tuning, rows, slot, before, after, slot_count=slot_count,
+                                            report_range=(30, 63), tag=0x8 + index,
+                                            rx_offset=int(tuning.integers(-2000000, 500000)), **next(settings)))
+
+    def refused(slot, before, slot_count):
+        rows = [make_row(0, 4, 1, 4, 31, 671)]
+        add(rows, slot, before, slot_count=slot_count, tag=0x1, refused=True)
+
+    def command(word):
+        return [word] + SETTLE
+
+    count = 300000
+    half = count // 2
+    # Commands a few slots ahead wait. They would be due at once if the wrap limit came from a wrong
+    # SLOT_COUNT.
+    before = command(ta_absolute(5126, 31000)) + begin_slot(5126)
+    after = command(ta_absolute(5130, 33000)) + command(ta_relative(5128, 700)) + begin_slot(5127)
+    after += begin_slot(5128) + begin_slot(5130)
+    wide(5127, before, after, count)
+
+    # occasion slot exactly half the range ahead: late
+    current = count - 10
+    refused(current + half - count, begin_slot(current), count)
+
+    # Occasion slot ahead across the wrap, with a command that waits across the wrap. Then, one slot after
+    # the wrap, a command half the range minus one behind is due and one exactly half the range behind is not.
+    after = command(ta_absolute(1, 35000)) + begin_slot(count - 1) + begin_slot(0) + begin_slot(1)
+    after += command(ta_relative(1 - (half - 1) + count, 400)) + command(ta_relative(1 - half + count, 50))
+    after += begin_slot(2) + begin_slot(1 - half + count)
+    wide(2, [], after, count)
+
+    count = (1 << 20) - 1
+    half = count // 2
+    # the same half-range pair with the largest SLOT_COUNT, and a command 400,000 slots ahead that waits
+    after = begin_slot(1000) + command(ta_absolute(1000 - (half - 1) + count, 37000))
+    after += command(ta_relative(1000 - half + count, 100)) + begin_slot(1001)
+    after += begin_slot(1000 - half + count) + command(ta_absolute(1000 - half + count + 400000, 38000))
+    after += begin_slot(1001 - half + count)
+    wide(1001, begin_slot(999), after, count)
+
+    # the record found, then a command across the wrap
+    after = begin_slot(count - 1) + command(ta_relative(1, 200)) + begin_slot(0) + begin_slot(1)
+    wide(1001 - half + count, [], after, count)
+
+    # occasion slot exactly half the range ahead is late, half the range minus one is still ahead
+    current = count - 5
+    refused(current + half - count, begin_slot(current), count)
+    slot = current + half - 1 - count
+    wide(slot, [], command(ta_absolute(slot, 39000)) + begin_slot(slot), count)
     return occasions
 
 
