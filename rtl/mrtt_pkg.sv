@@ -2,7 +2,7 @@ package mrtt_pkg;
 
   // array size
   localparam int TRP_ROWS = 4;
-  localparam int LAG_COLS = 4;
+  localparam int LAG_COLS = 3;
   localparam int LAGS = 64;
   localparam int PASSES = (LAGS + LAG_COLS - 1) / LAG_COLS;
   localparam int RES_PER_ROW = 2048;
