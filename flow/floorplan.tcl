@@ -1,0 +1,206 @@
+source flow/common.tcl
+
+read_physical_libraries
+read_timing_libraries
+read_verilog $build_dir/1_synth.v
+link_design souris_mrtt
+read_constraints
+check_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+proc snap {microns step} {
+  return [expr {round($microns / $step) * $step}]
+}
+
+# sizes
+set utilization 0.52
+set aspect 1.4
+set margin 1.08
+set site_width 0.054
+set row_height 0.27
+set halo 1.08
+set channel 8.1
+set tap_master TAPCELL_ASAP7_75t_L
+
+# flops are counted at the size of the scan flop that replaces them after the grid is built
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# macros by master and by the generate index in their names
+proc macros_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set re_banks {}
+foreach inst [macros_of fakeram_256x64] {
+  if {![regexp {(?:g_bank\\?\[|re_bank_?)(\d+)} [$inst getName] -> index]} {
+    utl::error FLW 10 "RE bank [$inst getName] has no bank index"
+  }
+  lappend re_banks [list $index $inst]
+}
+set re_banks [lmap entry [lsort -integer -index 0 $re_banks] {lindex $entry 1}]
+set profile_bank [macros_of fakeram7_256x32]
+set results_bank [macros_of fakeram7_128x64]
+if {[llength $re_banks] != 8 || [llength $profile_bank] != 1 || [llength $results_bank] != 1} {
+  utl::error FLW 11 "expected 8 RE banks, one profile bank and one results bank"
+}
+
+set bank_width [expr {[[[lindex $re_banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $re_banks 0] getMaster] getHeight] / double($dbu)}]
+set pair_width [expr {2 * $bank_width + $channel}]
+
+# the outline is sized twice, the second time with the taps that the first one needed
+set tap_area 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+  set core_height [expr {(-2 * $margin * ($aspect - 1) + sqrt(pow(2 * $margin * ($aspect - 1), 2) + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+  set core_height [expr {floor($core_height / $row_height) * $row_height}]
+  set core_width [expr {floor(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+  if {$core_width < 4 * $pair_width + 2 * $halo} {
+    utl::error FLW 12 "core width $core_width um cannot hold the RE bank row"
+  }
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+  # RE banks: four face-to-face pairs flush with the south-west corner, left bank mirrored
+  set core_x0 $margin
+  set core_y0 $margin
+  set core_x1 [expr {$margin + $core_width}]
+  set core_y1 [expr {$margin + $core_height}]
+  set band_x0 $core_x0
+  set channels {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set left_x [expr {$band_x0 + $pair * $pair_width}]
+    set right_x [expr {$left_x + $bank_width + $channel}]
+    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair}]] getName] -location [list $left_x $core_y0] -orientation MY -exact
+    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair + 1}]] getName] -location [list $right_x $core_y0] -orientation R0 -exact
+    lappend channels [list [expr {$left_x + $bank_width + $halo}] $core_y0 [expr {$right_x - $halo}] [expr {$core_y0 + $bank_height}]]
+  }
+
+  # profile bank at the north edge above the array, results bank at the north-east corner
+  set profile_master [[lindex $profile_bank 0] getMaster]
+  set profile_x [snap [expr {($core_x0 + $core_x1 - [$profile_master getWidth] / double($dbu)) / 2}] $site_width]
+  set profile_y [expr {$core_y1 - [$profile_master getHeight] / double($dbu)}]
+  place_macro -macro_name [[lindex $profile_bank 0] getName] -location [list $profile_x $profile_y] -orientation R0 -exact
+
+  set results_master [[lindex $results_bank 0] getMaster]
+  set results_x [expr {$core_x1 - [$results_master getWidth] / double($dbu)}]
+  set results_y [expr {$core_y1 - [$results_master getHeight] / double($dbu)}]
+  place_macro -macro_name [[lindex $results_bank 0] getName] -location [list $results_x $results_y] -orientation R0 -exact
+
+  # halos keep rows and cells clear of every macro edge
+  foreach inst [concat $re_banks $profile_bank $results_bank] {
+    $inst setPlacementStatus FIRM
+    $inst setHalo [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo] 0
+  }
+
+  tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+  set tap_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+      incr tap_count
+      if {$pass == 0} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  if {$pass == 0} {
+    foreach inst [concat $re_banks $profile_bank $results_bank] {
+      $inst setPlacementStatus NONE
+    }
+  }
+  set tap_master_object [[ord::get_db] findMaster $tap_master]
+  set tap_area [expr {$tap_count * [$tap_master_object getWidth] * [$tap_master_object getHeight] / double($dbu * $dbu)}]
+}
+source $platform_dir/openRoad/make_tracks.tcl
+
+set total_area [expr {$cell_area + $macro_area + $tap_area}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d taps %.1f um2, utilization %.2f%%" \
+  $cell_area $macro_area $tap_count $tap_area [expr {100 * $total_area / ($core_width * $core_height)}]]
+
+# feeder of each TRP row fenced into the channel of its bank pair
+set feeder_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*?feeder[^/]*)/} [$inst getName] -> prefix]} {
+    dict lappend feeder_cells $prefix $inst
+  }
+}
+set feeders {}
+dict for {prefix insts} $feeder_cells {
+  set numbers [regexp -all -inline {\d+} $prefix]
+  if {![llength $numbers]} {
+    utl::error FLW 13 "feeder $prefix has no row index"
+  }
+  lappend feeders [list [lindex $numbers end] $prefix]
+}
+set feeders [lsort -integer -index 0 $feeders]
+if {[llength $feeders] != 4} {
+  utl::error FLW 14 "expected four row feeders, found [llength $feeders]"
+}
+foreach entry $feeders channel_box $channels {
+  lassign $entry row prefix
+  set region [odb::dbRegion_create $block feeder_channel_$row]
+  $region setRegionType INCLUSIVE
+  lassign $channel_box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region feeder_$row]
+  foreach inst [dict get $feeder_cells $prefix] {
+    $group addInst $inst
+  }
+}
+
+# M7 bands for the modem's RF-interface buses: three equal vertical bands, one in each third of the core
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
+set band_width [snap [expr {$core_width / 9}] $m7_pitch]
+for {set band 0} {$band < 3} {incr band} {
+  set center [expr {$core_x0 + ($band + 0.5) * $core_width / 3}]
+  set x0 [snap [expr {$center - $band_width / 2}] $m7_pitch]
+  set obstruction [odb::dbObstruction_create $block $m7 [dbu $x0] 0 [dbu [expr {$x0 + $band_width}]] [dbu $die_height]]
+  puts [format "floorplan: M7 band %d at x %.3f to %.3f um" $band $x0 [expr {$x0 + $band_width}]]
+}
+
+# pins by interface
+set bank_top [expr {$core_y0 + $bank_height + $halo}]
+set west_split [expr {($bank_top + $core_y1) / 2}]
+set re_pins [get_ports {re_tdata[*] re_tvalid re_tready re_tlast re_tuser[*]}]
+set tev_pins [get_ports {tev_data[*] tev_valid tev_ready}]
+set rpt_pins [get_ports {rpt_data[*] rpt_valid rpt_ready}]
+set north_pins [get_ports {clk_core rst_core_n clk_ring rst_ring_n ring_* scan_en test_mode scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $re_pins -region [format "left:%.3f-%.3f" [expr {$bank_top + 2}] [expr {$west_split - 1}]]
+set_io_pin_constraint -pin_names $tev_pins -region [format "left:%.3f-%.3f" [expr {$west_split + 1}] [expr {$core_y1 - 4}]]
+set_io_pin_constraint -pin_names $rpt_pins -region [format "right:%.3f-%.3f" [expr {$bank_top + 2}] [expr {$results_y - $halo - 2}]]
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [expr {$core_x0 + 4}] [expr {$profile_x - $halo - 2}]]
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage 2_1_floorplan

@@ -1,0 +1,84 @@
+# physical flow through global placement, included by the top Makefile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= 8
+SIGNOFF_EARLY_OUT ?= $(PROJECT_DIR)/build/signoff/souris_mrtt.early
+
+# the platform's list is overwritten on the command line: DFFHQx4 has no scan twin
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/souris_mrtt/base
+ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(FLOW_RTL),RTL_FILES='$(FLOW_RTL)') $(ORFS_EXTRA)
+
+# a stage runs from the project root and logs beside its database
+OPENROAD_STAGE = cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(basename $@).log
+
+FLOW_SOURCES = $(FLOW_DIR)/common.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func.sdc
+SYNTH_SOURCES = $(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/souris_mrtt_func.sdc $(or $(FLOW_RTL),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+# A stage reruns when the content of its inputs changes, not their dates: each stage
+# depends on a digest file that is rewritten only when the digest differs.
+define digest
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan early clean-flow FORCE
+
+FORCE:
+
+$(FLOW_BUILD)/synth.digest: $(SYNTH_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/pdn.digest: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/scan.digest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_DIR)/scan.tcl $(FLOW_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/2_3_scan.odb $(FLOW_DIR)/place.tcl $(FLOW_SOURCES) FORCE
+	$(digest)
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.digest
+	mkdir -p $(FLOW_BUILD)
+	rm -f $(ORFS_RESULTS)/1_*
+	$(ORFS_MAKE) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/souris_mrtt/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+floorplan: $(FLOW_BUILD)/2_3_scan.odb
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/floorplan.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/floorplan.tcl
+
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/pdn.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/pdn.tcl
+
+$(FLOW_BUILD)/2_3_scan.odb: $(FLOW_BUILD)/scan.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/scan.tcl
+
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/place.tcl
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	cd $(PROJECT_DIR) && CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early: $(FLOW_BUILD)/3_place.odb
+	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
