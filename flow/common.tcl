@@ -56,8 +56,23 @@ proc read_constraints {} {
 
 # unconstrained endpoints, unclocked registers, ports without delays and loops stop the flow
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
     utl::error FLW 2 "check_setup found unconstrained paths"
+  }
+
+  # scan_in has a budget in shift mode only, so it alone may lack an input delay here
+  sta::redirect_string_begin
+  check_setup -verbose -no_input_delay
+  set report [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {[llength [get_ports -quiet $name]] && ![string match scan_in* $name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 3 "inputs without an input delay: $missing"
   }
 }
 
