@@ -179,6 +179,40 @@ foreach entry $feeders channel_box $channels {
   }
 }
 
+# correlator rows as vertical strips above their bank pairs, so samples run north from the feeder
+# and twiddles east across the strips; each strip is as tall as its cells need at 60% density
+set row_cells [dict create]
+set row_area [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_array/g_row\\\[(\d+)\\\]} [$inst getName] -> row]} {
+    dict lappend row_cells $row $inst
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[dict exists $row_area $row]} {
+      set area [expr {$area + [dict get $row_area $row]}]
+    }
+    dict set row_area $row $area
+  }
+}
+if {[dict size $row_cells] != 4} {
+  utl::error FLW 15 "expected four correlator rows, found [dict size $row_cells]"
+}
+set strip_bottom [expr {$core_y0 + $bank_height + $halo}]
+for {set row 0} {$row < 4} {incr row} {
+  set strip_x0 [expr {$core_x0 + $row * $pair_width}]
+  set strip_x1 [expr {$strip_x0 + $pair_width}]
+  set strip_height [expr {[dict get $row_area $row] / 0.6 / $pair_width}]
+  set strip_top [snap [expr {$strip_bottom + $strip_height}] $row_height]
+  set region [odb::dbRegion_create $block array_row_$row]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $strip_x0] [dbu $strip_bottom] [dbu $strip_x1] [dbu $strip_top]
+  set group [odb::dbGroup_create $region array_row_$row]
+  foreach inst [dict get $row_cells $row] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: correlator row %d strip at x %.3f to %.3f, y %.3f to %.3f um" $row $strip_x0 $strip_x1 $strip_bottom $strip_top]
+}
+
 # M7 bands for the modem's RF-interface buses: three equal vertical bands, one in each third of the core
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]

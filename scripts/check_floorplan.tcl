@@ -177,6 +177,8 @@ for {set pair 0} {$pair < 4 && [llength $banks] == 8} {incr pair} {
   set right [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
   set gap [um [expr {[$right xMin] - [$left xMax]}]]
   lappend channels [list [um [$left xMax]] [um [$right xMin]]]
+  set bank_width [um [expr {[$left xMax] - [$left xMin]}]]
+  set bank_top [um [$left yMax]]
   append detail [format "pair %d %.3f um " $pair $gap]
   if {$gap < [lindex $channel_range 0] || $gap > [lindex $channel_range 1]} {
     set channel_ok 0
@@ -240,29 +242,65 @@ foreach inst $cells {
 }
 item "keep-outs" $keepout_ok "$detail ($cells_in_keepouts unlegalized cells over them)"
 
-# feeder regions inside their channels
-set regions [lsort [lmap region [$block getRegions] {$region getName}]]
-set region_ok [expr {[llength $regions] == 4}]
-set detail "[llength $regions] feeder regions"
-foreach region [$block getRegions] channel $channels {
-  if {$region eq "" || $channel eq ""} continue
-  lassign $channel x0 x1
-  foreach box [$region getBoundaries] {
-    if {[um [$box xMin]] < $x0 - 1e-6 || [um [$box xMax]] > $x1 + 1e-6} {
-      set region_ok 0
-      set detail "[$region getName] leaves its channel"
-    }
-  }
+# feeder regions inside their channels, correlator strips above their bank pairs
+proc region_members {region} {
   set members 0
   foreach group [$region getGroups] {
     incr members [llength [$group getInsts]]
   }
-  if {$members == 0} {
-    set region_ok 0
-    set detail "[$region getName] holds no cells"
+  return $members
+}
+
+set feeder_ok 1
+set feeder_detail ""
+set strip_ok 1
+set strip_detail ""
+for {set row 0} {$row < 4} {incr row} {
+  lassign [lindex $channels $row] x0 x1
+  set region [$block findRegion feeder_channel_$row]
+  if {$region eq "NULL"} {
+    set feeder_ok 0
+    lappend feeder_detail "feeder_channel_$row missing"
+  } else {
+    foreach box [$region getBoundaries] {
+      if {[um [$box xMin]] < $x0 - 1e-6 || [um [$box xMax]] > $x1 + 1e-6} {
+        set feeder_ok 0
+        lappend feeder_detail "feeder_channel_$row leaves its channel"
+      }
+    }
+    if {[region_members $region] == 0} {
+      set feeder_ok 0
+      lappend feeder_detail "feeder_channel_$row holds no cells"
+    }
+  }
+
+  set strip [$block findRegion array_row_$row]
+  set pair_x0 [expr {$x0 - $bank_width - 1.2}]
+  set pair_x1 [expr {$x1 + $bank_width + 1.2}]
+  if {$strip eq "NULL"} {
+    set strip_ok 0
+    lappend strip_detail "array_row_$row missing"
+  } else {
+    foreach box [$strip getBoundaries] {
+      if {[um [$box xMin]] < $pair_x0 - 1e-6 || [um [$box xMax]] > $pair_x1 + 1e-6 || [um [$box yMin]] < $bank_top - 1e-6} {
+        set strip_ok 0
+        lappend strip_detail "array_row_$row is not above pair $row"
+      }
+    }
+    if {[region_members $strip] == 0} {
+      set strip_ok 0
+      lappend strip_detail "array_row_$row holds no cells"
+    }
   }
 }
-item "feeder regions" $region_ok $detail
+if {$feeder_ok} {
+  set feeder_detail [list "4 feeder regions, each inside its pair's channel"]
+}
+if {$strip_ok} {
+  set strip_detail [list "4 correlator strips, each above its bank pair"]
+}
+item "feeder regions" $feeder_ok [join $feeder_detail ", "]
+item "correlator strips" $strip_ok [join $strip_detail ", "]
 
 # pins on their edges
 proc expected_side {name} {
