@@ -56,7 +56,10 @@ result unit       clk_core   Rx-Tx correction, results bank, report master
 ================  =========  ====================================================
 
 LAG_COLS is a parameter of the package (3 to 5). It sets the lag columns, the
-NCOs and so the PE count.
+NCOs and so the PE count. It is 3. The first synthesis gave 75,860 cells with
+four columns and 66,417 with three (OpenROAD-flow-scripts, ASAP7, the settings
+of the flow), and three columns come nearest the planned 50,000 cells. Placed,
+the design holds 63,116 standard cells and 4,149 tap cells.
 
 Ingest
 ------
@@ -311,10 +314,11 @@ the shadows and repeats for each profile, then runs the first-path unit and
 the result unit. An occasion with no enabled row ends at once.
 
 The correlation sets the throughput: PASSES x 2,048 cycles, plus the array
-fill and the drain of the last pass. With LAG_COLS = 4 a profile takes 16
-passes, 32,768 cycles plus the drain, against the bound of 33,500 cycles for
-16 passes. With 3 columns it is 22 passes (45,056 cycles) and with 5 columns
-13 passes (26,624 cycles). The ingest is a separate phase paced by the stream,
+fill and the drain of the last pass, which takes under 50 cycles. With
+LAG_COLS = 3 a profile takes 22 passes, 45,056 cycles plus the drain, which is
+32,800 cycles when scaled to 16 passes, against the bound of 33,500. With 4
+columns it is 16 passes (32,768 cycles) and with 5 columns 13 passes
+(26,624 cycles). The ingest is a separate phase paced by the stream,
 about 1,024 beats a row, because the RE banks hold exactly one profile. The
 sustained rate for four rows is therefore one profile every
 PASSES x 2,048 + 4,100 cycles or so. The testbench measures these figures
@@ -362,3 +366,48 @@ stage. Each scan_out is scan_in of its chain passed through the chain and
 ANDed with scan_en, so it is 0 in functional mode. Clock gates are
 ICGx*_ASAP7_75t_* behind the clock-gate wrapper, with the test enable from
 scan_en. In test mode the reset synchronizers are bypassed.
+
+Floorplan
+---------
+
+The block is a rectangle of aspect 1.4 sized for 52% utilization, counting
+standard cells (flops at the size of their scan flops), tap cells and macros
+over the core. The core is 206.118 x 146.610 um inside a 1.08 um margin, so
+the die is 208.278 x 148.770 um (30,986 um\ :sup:`2`).
+
+============================  ====================================================
+Area                          Contents
+============================  ====================================================
+south band                    the eight RE banks (16.72 x 42.0 um) flush with the south core edge, as four face-to-face pairs; in pair t bank 2t is mirrored (MY) so both pin edges face an 8.1 um channel that holds row t's feeder in a placement region; the pinless edges of neighbouring pairs abut, so the band is 166.2 um wide
+centre                        the correlator array above the banks, row t above pair t, with the NCOs west of their lag lines
+west                          the ingest above pair 0 and the transmit timeline above it, beside the RE stream and timing-event pins
+north                         the profile bank centred on the north core edge, with the power and first-path units below it, and the ring node, CDC and sequencer at the north-west beside the ring pins
+north-east                    the results bank in the corner by the report pins, with the result unit
+============================  ====================================================
+
+Every macro has a 1.08 um halo (four rows) on all sides, which the tap cells
+and rows respect. Pins sit on M4 (west and east) and M5 (north), grouped by
+interface: the RE stream low and the timing events high on the west edge, the
+reports on the east edge below the results bank, and clocks, resets, ring and
+scan on the north edge west of the profile bank.
+
+Layers and power grid
+---------------------
+
+Signals and clocks use M2 to M7. M8 and M9 carry only the power mesh, whose M9
+straps are the supply pins. A third of the M7 tracks belongs to the modem's
+RF-interface buses: three vertical bands of 22.9 um, one centred in each third
+of the core width, at x = 24.000 to 46.912, 92.672 to 115.584 and 161.408 to
+184.320 um from the die origin. They are M7 routing blockages, and no M7
+wire, strap or via lies inside them.
+
+========  ============  =========  ==========  ====================================
+Layer     Width (um)    Pitch      Direction   Use
+========  ============  =========  ==========  ====================================
+M1, M2    0.018         0.54       horizontal  cell rails
+M5        0.12          5.4        vertical    rail straps, and the macros' M4 supply pins
+M6        0.288         5.4        horizontal  straps
+M7        0.544         5.44       vertical    straps outside the bands
+M8, M9    1.6           16.2       both        mesh, M9 is the supply pin layer
+========  ============  =========  ==========  ====================================
+
