@@ -37,8 +37,9 @@ Band   x from the origin     width
 2      161.408 to 184.320 um 22.912 um
 =====  ====================  =====================
 
-No wire, strap or via of the block lies on M7 inside a band, and the abstract
-shows the bands free. The top level may route M7 there; M8 and M9 above the
+No wire, strap or via of the block may lie on M7 inside a band, and the
+abstract is written without M7 blockage over the block, so the bands show
+free. The top level may route M7 there; M8 and M9 above the
 bands carry the block's mesh.
 
 Timing

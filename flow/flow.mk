@@ -82,3 +82,22 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 
 early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
+
+# back end: scan stitch, clock tree, routing, finishing, stream and views
+.PHONY: stitch cts grt route gds abstract images
+
+# the platform's slow and fast library lists, with the macros' typical views in both
+platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_DIR)/config.mk\nlist:\n\t@echo $$($(1)) $$(ADDITIONAL_LIBS)\n' | \
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -s --no-print-directory -f - FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 list)
+CORNER_STAGE = export SLOW_LIB_FILES='$(call platform_list,WC_NLDM_LIB_FILES)' \
+	FAST_LIB_FILES='$(call platform_list,BC_NLDM_LIB_FILES)' && $(OPENROAD_STAGE)
+CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl
+
+$(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SOURCES) FORCE
+	$(digest)
+
+stitch: $(FLOW_BUILD)/3_5_stitch.odb
+
+$(FLOW_BUILD)/3_5_stitch.odb: $(FLOW_BUILD)/stitch.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/scan_stitch.tcl
