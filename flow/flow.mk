@@ -94,7 +94,7 @@ CORNER_STAGE = export SLOW_LIB_FILES='$(call platform_list,WC_NLDM_LIB_FILES)' \
 	FAST_LIB_FILES='$(call platform_list,BC_NLDM_LIB_FILES)' && $(OPENROAD_STAGE)
 CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl
 
-$(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SOURCES) FORCE
+$(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
 stitch: $(FLOW_BUILD)/3_5_stitch.odb

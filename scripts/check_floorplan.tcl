@@ -445,5 +445,23 @@ set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getNam
 item "signal routing layers" [expr {$layer_ok && $high_wires == 0}] \
   "routing layers set up to $max_name, $high_wires signal nets above $top_signal_layer"
 
+# scan targets: every flop a scan flop, and the flops fit the scan ports at about 500 a chain
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+set chain_length [expr {$scan_ports ? int(ceil(double($scan_flops) / $scan_ports)) : 0}]
+item "scan flops" [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, [llength $plain_flops] flops or latches without scan"
+item "scan chains" [expr {$scan_ports > 0 && $scan_flops > 0 && $chain_length <= 520}] \
+  "$scan_ports scan ports, about $chain_length flops a chain"
+
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
 exit [expr {$failures ? 1 : 0}]
