@@ -19,26 +19,14 @@ package mrtt_pkg;
   localparam int PRODUCT_W = 14;
   localparam int SUM_W = 15;
   localparam int ACC_W = 28;
-  localparam int POWER_W = 32;
 
   // memories
   localparam int RE_BANKS = 8;
-  localparam int RE_BANK_WORDS = 256;
-  localparam int PROFILE_WORDS = 256;
-  localparam int RESULT_WORDS = 128;
   localparam int TRP_IDS = 64;
 
   // timing events
-  localparam int SLOT_W = 20;
-  localparam int NTA_W = 22;
   localparam int TA_QUEUE_DEPTH = 8;
   localparam int SLOT_HISTORY = 4;
-
-  // results
-  localparam int RXTX_W = 24;
-  localparam int SUM_RESULT_W = 40;
-  localparam int COUNT_W = 16;
-  localparam int MISS_W = 8;
 
   // register ring
   localparam logic [5:0] RING_NODE_ID = 6'h15;
