@@ -7,6 +7,9 @@ SIGNOFF_CONFIG = signoff/souris_mrtt.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := ci
 
 .PHONY: all ci function model-test cases fourstate fourstate-fault lint
 
