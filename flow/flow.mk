@@ -83,7 +83,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
 
-# back end: scan stitch, clock tree, routing, finishing, stream and views
+# back end: scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
 .PHONY: stitch cts grt route gds abstract images
 
 # the platform's slow and fast library lists, with the macros' typical views in both
@@ -97,7 +97,73 @@ CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl
 $(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_5_stitch.odb $(FLOW_DIR)/cts.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
 stitch: $(FLOW_BUILD)/3_5_stitch.odb
 
 $(FLOW_BUILD)/3_5_stitch.odb: $(FLOW_BUILD)/stitch.digest
 	$(OPENROAD_STAGE) $(FLOW_DIR)/scan_stitch.tcl
+
+cts: $(FLOW_BUILD)/4_1_cts.odb
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/cts.tcl
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/global_route.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/route.tcl
+
+route: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/finish.tcl
+
+# stream from the build folder with the platform's layer table; the fakeram macros have no layout
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(ASAP7_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# a stream without vias on V1 to V6 fails
+count_vias = python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	vias = {str(layout.get_info(index)): sum(1 for _ in layout.top_cell().begin_shapes_rec(index)) \
+	for index in layout.layer_indexes() if layout.get_info(index).layer in (21, 25, 35, 45, 55, 65) and layout.get_info(index).datatype == 0}; \
+	print("vias by layer:", vias); sys.exit(0 if len(vias) == 6 and all(vias.values()) else 1)'
+
+$(FLOW_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(STREAM_LEFS) --reference-dir $(FLOW_BUILD)
+
+gds: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.lef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=souris_mrtt \
+		-rd in_def=6_final.def -rd in_files='$(STREAM_GDS)' -rd seal_file= -rd out_file=6_final.gds \
+		-rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > 6_final_gds.log 2>&1 \
+		|| { tail -20 6_final_gds.log; exit 1; }
+	$(count_vias) $@ >> $(FLOW_BUILD)/6_final_gds.log && tail -1 $(FLOW_BUILD)/6_final_gds.log
+
+abstract: $(FLOW_BUILD)/6_final.lef
+
+$(FLOW_BUILD)/6_final.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/abstract.tcl
+	$(OPENROAD_STAGE) $(FLOW_DIR)/abstract.tcl
+
+images: $(FLOW_BUILD)/6_final_routed.png
+
+$(FLOW_BUILD)/6_final_routed.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/layout_images.py
+	python3 $(FLOW_DIR)/layout_images.py $(FLOW_BUILD) $(ASAP7_DIR)/KLayout/asap7.lyp
