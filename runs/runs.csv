@@ -10,3 +10,7 @@ place-1,89cc300,global placement,0.1246,0.0,,,,15503.8,"no correlator strips; 63
 early-1,89cc300,early,,,,,,,"sdc input_delay/func failed on scan_in (no functional budget in the limits)"
 early-2,32675c4,early,,,,,,,"scan_in without functional delay: lock, placement, constrained, exceptions, sdc pass"
 place-2,32675c4,global placement,0.1527,0.0,,,,15587.1,"correlator strips above the bank pairs; 64144 cells, 51.58% utilization, SLVT 20.3% (place-2-floorplan.rst)"
+stitch-1,933419d,scan stitch,0.1030,0.0,,,,,"place-1 database; 20 chains, 19 x 478-479 flops on clk_core and 472 on clk_ring; scan-shift passes on all 9565 flops"
+cts-1,933419d,clock tree,0.0406,0.0,0.0146,,,,"SS setup +40.6 ps, hold +27.7 (SS) and +14.6 (FF); 4950 hold buffers; port registers within 19.8 ps of the mean (cts-1-grt-1-route-1.rst)"
+grt-1,933419d,global route,0.0281,0.0,0.0101,0,,,"0 overflow; after repair SS setup +28.1, hold +24.8 (SS) and +10.1 (FF); 70735 cells, 54% utilization"
+route-1,933419d,detailed route,,,,0,,,"stopped: DRT-0255 on six nets at RE bank 3's pins"

@@ -21,8 +21,9 @@ are the M7 bands kept free for the modem's RF-interface buses.
 ## Status
 
 The design is not signed off. The RTL, bench, constraints and flow through
-global placement are in place and pass; clock tree, routing, GDS and the whole
-sign-off run are open.
+global placement are in place and pass. The back end has reached global
+routing with timing met on the place-1 database; detailed routing stops at the
+pins of RE bank 3, so GDS, abstract and the whole sign-off run are open.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,9 +36,11 @@ sign-off run are open.
 | Starting utilization | 52% | 52.15% at the floorplan, 51.58% placed | run place-2 |
 | Placed setup slack at SS, ideal clocks, 5% OCV | within 5% of the period (-47 ps) | +152.7 ps, TNS 0 | run place-2 |
 | SLVT share of placed cells | at most 32% | 20.3% | run place-2 |
-| Setup at SS and hold at SS and FF after routing | 0 ps | not yet run | |
+| Setup at SS and hold at SS and FF after routing | 0 ps | not routed; at global route +28.1 ps setup (SS), +24.8 and +10.1 ps hold (SS, FF) | run grt-1 |
+| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | 19.8 ps at SS, 13.1 ps at FF | run cts-1 |
+| Scan chains | per domain, about 500 flops | 19 of 478-479 on clk_core, 1 of 472 on clk_ring, all shift | run stitch-1 |
 | Static IR drop per rail | 3% | not yet run | |
-| Idle and one-TRP power ratios at TT | 15% and 50% | not yet run | |
+| Idle and one-TRP power ratios at TT | 15% and 50% | 13.45% and 42.36% on the placed netlist (no clock tree, placement parasitics), an estimate | own check power-ratios on place-1 |
 | M7 bands free after routing and in the abstract | no shape | floorplan blockages checked; routing not yet run | run place-2 |
 
 Figures come from commit 32675c4 (RTL and bench from f2864a4), by the runs
@@ -84,9 +87,21 @@ committed files.
 
 ## Open items
 
-- Clock tree, scan stitching, routing, GDS and the LEF abstract.
-- The whole signoff run in both modes, and the own scripts for scan shift,
-  power ratios and the routed M7 bands.
+- Detailed routing stops with DRT-0255 on six nets at the pin edge of RE
+  bank 3 (runs/cts-1-grt-1-route-1.rst); the cause is not found yet. GDS,
+  the LEF abstract, the routed-layer M7 band check and the whole signoff run
+  wait on it.
+- The back-end run used the place-1 database; it has to be repeated on the
+  floorplan with the correlator strips.
+- Once the chains are stitched, scan_in reaches the first SI pin of each chain
+  with no functional input delay, which signoff's constrained check will
+  report; the locked limits give the scan ports a budget in shift mode only.
+- The scan swap recreates the flops and so drops the feeder flops from their
+  channel regions.
+- The stock abstract writes the M7 band blockages as M7 obstructions, which
+  the m7-bands check rejects; flow/abstract.tcl must drop them.
+- The power ratios were measured on the placed netlist only; the clock tree
+  adds to idle power, so the 13.45% idle figure is optimistic.
 - Four mutants of the first draw survive: two change only a RAM's unused pins
   or bits (a results-bank write bit above bit 55, a bank enable during idle
   cycles), one is the negative Rx-Tx clamp value, which no input reaches
