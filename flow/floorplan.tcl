@@ -24,7 +24,7 @@ set margin 1.08
 set site_width 0.054
 set row_height 0.27
 set halo 1.08
-set channel 8.1
+set channel 8.128
 set tap_master TAPCELL_ASAP7_75t_L
 
 # flops are counted at the size of the scan flop that replaces them after the grid is built
@@ -94,7 +94,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set core_y0 $margin
   set core_x1 [expr {$margin + $core_width}]
   set core_y1 [expr {$margin + $core_height}]
-  set band_x0 $core_x0
+  # bank pins are reached only by a via from an M5 track just outside the pin edge, and
+  # detailed routing finds none when that track is more than about 16 nm away, so the row
+  # starts 8 nm inside an M5 track and the pair pitch is a whole number of M5 pitches
+  set m5_offset [dbu 0.012]
+  set m5_pitch [dbu 0.048]
+  if {[dbu $pair_width] % $m5_pitch} {
+    utl::error FLW 16 "bank pair pitch $pair_width um is not a whole number of M5 pitches"
+  }
+  set first_edge [expr {[dbu [expr {$core_x0 + $bank_width}]] + [dbu 0.008] - $m5_offset}]
+  set first_edge [expr {int(ceil($first_edge / double($m5_pitch))) * $m5_pitch + $m5_offset - [dbu 0.008]}]
+  set band_x0 [expr {$first_edge / double($dbu) - $bank_width}]
   set channels {}
   for {set pair 0} {$pair < 4} {incr pair} {
     set left_x [expr {$band_x0 + $pair * $pair_width}]
@@ -199,7 +209,7 @@ if {[dict size $row_cells] != 4} {
 }
 set strip_bottom [expr {$core_y0 + $bank_height + $halo}]
 for {set row 0} {$row < 4} {incr row} {
-  set strip_x0 [expr {$core_x0 + $row * $pair_width}]
+  set strip_x0 [expr {$band_x0 + $row * $pair_width}]
   set strip_x1 [expr {$strip_x0 + $pair_width}]
   set strip_height [expr {[dict get $row_area $row] / 0.6 / $pair_width}]
   set strip_top [snap [expr {$strip_bottom + $strip_height}] $row_height]

@@ -52,3 +52,37 @@ global routing from converging. The cause is still open, so no routed
 database, GDS, abstract or sign-off run exists yet. The scan swap also
 recreates the flops, which drops the feeder flops from their channel regions;
 the clock tree stage moves each gate to the centre of its registers instead.
+
+Cause of the routing stop
+-------------------------
+
+Few-net detailed routes on the global-route database found the cause. Every
+bank pin is a 24 nm M4 square on the macro's edge, half an M4 pitch off the
+M4 tracks, inside the macro's M4 obstruction, so the router can reach a pin
+only through a via from an M5 track just outside the pin edge. M5 tracks lie
+at 0.012 + k x 0.048 um, and the bank width (16.72 um) and channel (8.1 um)
+are not whole M5 pitches, so each bank's edge sat at a different phase of
+the track grid:
+
+=====  ===========  ===================  =====================
+Bank   pin edge     nearest M5 track     detailed route
+=====  ===========  ===================  =====================
+1      25.900       16 nm outside        routes
+5      108.980      8 nm outside         routes
+6      142.420      8 nm outside         routes
+3      67.440       36 nm outside        DRT-0255
+4      100.880      28 nm outside        DRT-0255
+7      150.520      28 nm outside        DRT-0255
+=====  ===========  ===================  =====================
+
+With only a bank's own nets left, bank 3 still failed on the same nets, so
+it is not congestion. Moving bank 3 by +20 nm and bank 7 by -20 nm made both
+route, and moving bank 1 by +20 nm made it fail. Removing the M7 strap over
+bank 3's pins, or the M5 straps in its halo, changed nothing.
+
+The floorplan now makes the channel 8.128 um, so that a pair is 41.568 um, a
+whole number of M5 pitches, and starts the bank row so that every pin edge
+has an M5 track 8 nm outside it: the R0 banks at 25.940, 67.508, 109.076 and
+150.644 um and the mirrored banks ending at 17.812, 59.380, 100.948 and
+142.516 um. Those R0 positions passed the first detailed-routing iteration in
+the few-net runs; the mirrored side and a full route are still to be run.

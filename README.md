@@ -87,10 +87,12 @@ committed files.
 
 ## Open items
 
-- Detailed routing stops with DRT-0255 on six nets at the pin edge of RE
-  bank 3 (runs/cts-1-grt-1-route-1.rst); the cause is not found yet. GDS,
-  the LEF abstract, the routed-layer M7 band check and the whole signoff run
-  wait on it.
+- Detailed routing stopped with DRT-0255 at the pin edges of RE banks 3, 4
+  and 7, whose pins had no M5 track within 16 nm outside the edge
+  (runs/cts-1-grt-1-route-1.rst). The floorplan now puts every bank edge
+  8 nm inside an M5 track; a full route on it has not run yet. GDS, the LEF
+  abstract, the routed-layer M7 band check and the whole signoff run wait on
+  it.
 - The back-end run used the place-1 database; it has to be repeated on the
   floorplan with the correlator strips.
 - Once the chains are stitched, scan_in reaches the first SI pin of each chain
