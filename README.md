@@ -22,8 +22,10 @@ are the M7 bands kept free for the modem's RF-interface buses.
 
 The design is not signed off. The RTL, bench, constraints and flow through
 global placement are in place and pass. The back end has reached global
-routing with timing met on the place-1 database; detailed routing stops at the
-pins of RE bank 3, so GDS, abstract and the whole sign-off run are open.
+routing with timing met on the place-1 database. Detailed routing stopped at
+the pins of RE banks 3, 4 and 7; the floorplan now moves the banks onto the
+M5 track phase that their pins need, but no route has run on it, so GDS,
+abstract and the whole sign-off run are open.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,8 +45,9 @@ pins of RE bank 3, so GDS, abstract and the whole sign-off run are open.
 | Idle and one-TRP power ratios at TT | 15% and 50% | 13.45% and 42.36% on the placed netlist (no clock tree, placement parasitics), an estimate | own check power-ratios on place-1 |
 | M7 bands free after routing and in the abstract | no shape | floorplan blockages checked; routing not yet run | run place-2 |
 
-Figures come from commit 32675c4 (RTL and bench from f2864a4), by the runs
-listed in [runs/runs.csv](runs/runs.csv), with their records in runs/.
+Figures come from commit 32675c4 (RTL and bench from f2864a4) and, for the
+back end, from commit 933419d on the place-1 database, by the runs listed in
+[runs/runs.csv](runs/runs.csv), with their records in runs/.
 
 ## Layout of the repository
 
