@@ -24,8 +24,9 @@ SLVT share of placed cells          20.6%       20.3%
 ==================================  ==========  ==========
 
 The worst path is now inside a PE, from a twiddle operand register through an
-8 x 6 product (729.6 ps of 882.4 ps required); runs/place-2-timing.txt has
-the report. Global placement warned that the 60% target density is low for
+8 x 6 product (729.6 ps of 882.4 ps required); runs/place-3-timing.txt has
+the report of the next run, place-3, which differs only in the bank
+row's M5 phase (+164.7 ps). Global placement warned that the 60% target density is low for
 the free area inside the regions (GPL-0302) and still converged. 476 cells
 sit over keep-outs before legalization, against 27 in place-1, because the
 strips end at the bank band's halo; the detailed placement that follows the
