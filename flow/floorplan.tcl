@@ -197,6 +197,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_array/g_row\\\[(\d+)\\\]} [$inst getName] -> row]} {
     dict lappend row_cells $row $inst
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[dict exists $row_area $row]} {
       set area [expr {$area + [dict get $row_area $row]}]

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 21 "no scan flop for $name"
   }
   set inst_name [$inst getName]
+  set group [$inst getGroup]
   set nets [dict create]
   foreach pin {D CLK QN} {
     set iterm [$inst findITerm $pin]
@@ -27,6 +28,10 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $inst_name]
+  # the new flop stays in the placement region of the one it replaces
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
