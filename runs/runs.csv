@@ -15,3 +15,4 @@ cts-1,933419d,clock tree,0.0406,0.0,0.0146,,,,"SS setup +40.6 ps, hold +27.7 (SS
 grt-1,933419d,global route,0.0281,0.0,0.0101,0,,,"0 overflow; after repair SS setup +28.1, hold +24.8 (SS) and +10.1 (FF); 70735 cells, 54% utilization"
 route-1,933419d,detailed route,,,,0,,,"stopped: DRT-0255 on six nets at RE bank 3's pins"
 place-3,898a63a,global placement,0.1647,0.0,,,,15582.2,"bank row on the M5 track phase, channels 8.128 um; 64092 cells, 51.56% utilization, SLVT 20.3%; clean CI checkout, 8 of 8 CI steps pass"
+place-4,62bf615,global placement,0.0032,0.0,,,,15512.8,"scan flops kept in the feeder and strip regions; 63251 cells, 51.33% utilization, SLVT 20.6%; worst path the ingest bank write bus (place-4-scan-groups.rst); clean CI checkout, 8 of 8 CI steps pass"

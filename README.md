@@ -10,7 +10,7 @@ configured over the modem's 8-bit register ring at 200 MHz.
 
 ![placement](runs/placement.png)
 
-Placement of the trial netlist (run place-3 below): RE banks along the south
+Placement of the trial netlist (run place-4 below): RE banks along the south
 edge in face-to-face pairs, correlator rows 0 to 3 (red, blue, green, purple)
 as strips above their pairs with the feeders (orange) in the channels, ingest
 (pink) and the transmit timeline (slate blue) west, the profile bank north with the
@@ -33,19 +33,19 @@ abstract and the whole sign-off run are open.
 | Bench runs | all pass | 10 of 10 BENCH PASS, 25 s of simulation | run bench-3 |
 | RTL line and branch coverage | 90% | 98.9% lines, 97.5% branches | run bench-3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run bench-3 |
-| Cells | near 50,000 (ceiling 100,000) | 66,417 synthesized, 64,092 placed plus 4,149 taps | runs synth-2, place-3 |
-| Outline aspect | 1.4 | 1.400 (208.278 x 148.770 um) | run place-3 |
-| Starting utilization | 52% | 52.15% at the floorplan, 51.56% placed | run place-3 |
-| Placed setup slack at SS, ideal clocks, 5% OCV | within 5% of the period (-47 ps) | +164.7 ps, TNS 0 (runs/place-3-timing.txt) | run place-3 |
-| SLVT share of placed cells | at most 32% | 20.3% | run place-3 |
+| Cells | near 50,000 (ceiling 100,000) | 66,417 synthesized, 63,251 placed plus 4,149 taps | runs synth-2, place-4 |
+| Outline aspect | 1.4 | 1.400 (208.278 x 148.770 um) | run place-4 |
+| Starting utilization | 52% | 52.15% at the floorplan, 51.33% placed | run place-4 |
+| Placed setup slack at SS, ideal clocks, 5% OCV | within 5% of the period (-47 ps) | +3.2 ps, TNS 0, on the ingest's bank write bus (runs/place-4-timing.txt) | run place-4 |
+| SLVT share of placed cells | at most 32% | 20.6% | run place-4 |
 | Setup at SS and hold at SS and FF after routing | 0 ps | not routed; at global route +28.1 ps setup (SS), +24.8 and +10.1 ps hold (SS, FF) | run grt-1 |
 | Port registers near the mean clock arrival | 5% of the period (47.1 ps) | 19.8 ps at SS, 13.1 ps at FF | run cts-1 |
 | Scan chains | per domain, about 500 flops | 19 of 478-479 on clk_core, 1 of 472 on clk_ring, all shift | run stitch-1 |
 | Static IR drop per rail | 3% | not yet run | |
 | Idle and one-TRP power ratios at TT | 15% and 50% | 13.45% and 42.36% on the placed netlist (no clock tree, placement parasitics), an estimate | own check power-ratios on place-1 |
-| M7 bands free after routing and in the abstract | no shape | floorplan blockages checked; routing not yet run | run place-3 |
+| M7 bands free after routing and in the abstract | no shape | floorplan blockages checked; routing not yet run | run place-4 |
 
-Figures come from commit 898a63a (RTL and bench from f2864a4) and, for the
+Figures come from commit 62bf615 (RTL and bench from f2864a4) and, for the
 back end, from commit 933419d on the place-1 database, by the runs listed in
 [runs/runs.csv](runs/runs.csv), with their records in runs/.
 
@@ -101,8 +101,9 @@ committed files.
 - Once the chains are stitched, scan_in reaches the first SI pin of each chain
   with no functional input delay, which signoff's constrained check will
   report; the locked limits give the scan ports a budget in shift mode only.
-- The scan swap recreates the flops and so drops the feeder flops from their
-  channel regions.
+- With the scan flops kept in their regions (place-4) the worst placed path
+  is the ingest's write bus to all eight RE banks, +3.2 ps; the plan's
+  mid-span register on that bus is the next change.
 - The stock abstract writes the M7 band blockages as M7 obstructions, which
   the m7-bands check rejects; flow/abstract.tcl must drop them.
 - The power ratios were measured on the placed netlist only; the clock tree
