@@ -146,6 +146,13 @@ tail REs of a row in a 32-RE tail buffer and writes the tail words after the
 row's last symbol, stalling the stream for up to eight cycles. The layout fills
 exactly words 0 to 511 for every comb size.
 
+The write bus (eight write strobes, the word address and the 64-bit word) runs
+east along the whole bank row, so the top registers it once at mid-span, behind
+a clock gate that opens only for a write. A write therefore reaches its bank one
+cycle after the ingest presents it. The ingest raises its done strobe one cycle
+after its last write, and the sequencer starts the first pass one cycle after
+that, so the last write lands at least one cycle before the first read.
+
 Feeders and NCOs
 ----------------
 

@@ -174,6 +174,9 @@ module souris_mrtt
   logic re_valid;
   logic re_ready;
   logic re_open_gate;
+  logic [RE_BANKS-1:0] ingest_bank_write;
+  logic [7:0] ingest_bank_address;
+  logic [63:0] ingest_bank_data;
   logic [RE_BANKS-1:0] bank_write;
   logic [7:0] bank_write_address;
   logic [63:0] bank_write_data;
@@ -206,10 +209,37 @@ module souris_mrtt
     .ingest_done(ingest_done),
     .stream_error(ingest_stream_error),
     .first_beat(ingest_first_beat),
-    .bank_write(bank_write),
-    .bank_address(bank_write_address),
-    .bank_data(bank_write_data)
+    .bank_write(ingest_bank_write),
+    .bank_address(ingest_bank_address),
+    .bank_data(ingest_bank_data)
   );
+
+  // The write bus runs east along the whole bank row, so it is registered once at mid-span: a write
+  // reaches its bank one cycle after the ingest presents it. The ingest raises ingest_done one cycle
+  // after its last write and the sequencer starts the first pass a cycle after that, so the last
+  // write lands at least one cycle before the first read.
+  logic write_bus_clk;
+
+  mrtt_clock_gate u_write_bus_gate (
+    .clk(clk_core),
+    .enable(|ingest_bank_write),
+    .reset(core_rst),
+    .test_enable(scan_en),
+    .gated_clk(write_bus_clk)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      bank_write <= '0;
+    end else begin
+      bank_write <= ingest_bank_write;
+    end
+  end
+
+  always_ff @(posedge write_bus_clk) begin
+    bank_write_address <= ingest_bank_address;
+    bank_write_data <= ingest_bank_data;
+  end
 
   // RE banks, each port taken by the ingest write or by its row's feeder
   logic [RE_BANKS-1:0] bank_read;
