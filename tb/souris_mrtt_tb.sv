@@ -1171,6 +1171,52 @@ module souris_mrtt_tb;
     stream_error_expected = 1'b0;
   endtask
 
+  // In test mode the reset pins bypass their synchronizers and act at the next edge of their own clock.
+  // The handshake of the other domain still runs, so test mode ends only after it has settled.
+  task automatic core_reset_test_mode();
+    test_mode = 1'b1;
+    core_cycles(4);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    core_cycles(1);
+    if (tev_ready !== 1'b0) fail("tev_ready is not 0 one clk_core edge after rst_core_n fell in test mode");
+    core_cycles(15);
+    rst_core_n = 1'b1;
+    wait_core_up();
+    ring_cycles(50);
+    test_mode = 1'b0;
+    check_reset_ended("core reset in test mode");
+    after_core_reset();
+  endtask
+
+  task automatic ring_reset_test_mode();
+    logic [7:0] bytes [$];
+    ring_write(REG_REPORT_RANGE, 32'h0000_2A15, ANSWER_ACK);
+    test_mode = 1'b1;
+    ring_cycles(4);
+
+    // a frame for another node keeps ring_out_valid at 1 until the reset acts
+    frame_bytes(2'b10, 6'h14, REG_REPORT_RANGE, 32'h0000_0505, 8'h00, bytes);
+    foreach (bytes[k]) ring_tx_queue.push_back({1'b1, bytes[k]});
+    ring_cycles(4);
+
+    // the fall time is set here as well, because the ring monitor may run first in this time step
+    ring_pin_fall = $realtime;
+    rst_ring_n = 1'b0;
+    enter_ring_reset();
+    ring_probing = 1'b1;
+    ring_cycles(1);
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid is not 0 one clk_ring edge after rst_ring_n fell in test mode");
+    ring_cycles(6);
+    rst_ring_n = 1'b1;
+    wait_ring_up();
+    ring_expect(REG_REPORT_RANGE, 32'h0);
+    ring_cycles(50);
+    test_mode = 1'b0;
+    check_reset_ended("ring reset in test mode");
+    for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+  endtask
+
   task automatic power_up();
     logic [31:0] value;
     rst_core_n = 1'b0;
@@ -1499,6 +1545,13 @@ module souris_mrtt_tb;
         fail($sformatf("STATUS %h after the long core reset, expected idle with %0d occasions", value, expected_count));
       end
     end
+
+    // test mode: the core reset clears the sticky TA overflow flag
+    event_queue.push_back(slot_start(20'd500));
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd600, 22'(4000 + k)));
+    wait_events_sent();
+    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, "TA overflow before the core reset in test mode");
+    core_reset_test_mode();
   endtask
 
   task automatic test_reset_ring();
@@ -1581,6 +1634,7 @@ module souris_mrtt_tb;
     for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
     after_core_reset();
     run_occasion(1);
+    ring_reset_test_mode();
   endtask
 
   task automatic test_backpressure();

@@ -138,7 +138,7 @@ def occasion_beats(rng, occasion):
     for profile in range(occasion["profiles"]):
         first = len(beats)
         for row in occasion["rows"]:
-            if row.get("tuned"):
+            if row.get("tuned") or row.get("leading"):
                 beats += [list(beat) for beat in row["beats"]]
             else:
                 beats += row_profile_beats(rng, occasion, row, profile)
@@ -354,6 +354,71 @@ def tune_rows(rng, occasion, peak_target):
         row["beats"] = beats
 
 
+# rows whose REs sit on the first three subcarriers
+
+# With the lag phase step at a third of a turn, three REs of one phase ramp add up on the lags of one
+# column and cancel on the other two. Each row carries a ramp for its own column and a weaker one for the
+# column before, which sets the 1/16-lag fraction. Every other RE is 0, so a PE that loses the first REs
+# of its pass accumulates nothing and the first path moves on by a whole column.
+THIRD_TURN = 0x5555
+LEADING_RES = 3
+
+
+def leading_row(row, comb, offset, first_symbol, trp_id, sequence_id, column, below):
+    return {"row": row, "comb": comb, "offset": offset, "first_symbol": first_symbol, "trp_id": trp_id,
+            "sequence_id": sequence_id, "column": column, "below": below, "leading": True}
+
+
+def leading_occasion(rows, slot, events_before, amplitude=78, **settings):
+    occasion = make_occasion(rows, slot, events_before, lag_base=0, lag_step=THIRD_TURN, peak_factor=8,
+                             noise_factor=4, **settings)
+    shift = occasion["re_shift"]
+    if shift < 1:
+        raise ValueError("leading rows need an RE shift of 1 or more")
+    k = np.arange(LEADING_RES)
+    for row in rows:
+        wanted = np.zeros(model.SUBCARRIERS, dtype=complex)
+        ramps = (np.exp(-2j * np.pi * k * row["column"] / 3)
+                 + row["below"] * np.exp(-2j * np.pi * k * (row["column"] - 1) / 3))
+        wanted[:LEADING_RES] = np.rint(amplitude * ramps)
+        x_i = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+        x_q = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+        beats = []
+        # the ignored RE of an odd symbol's last beat is not 0
+        for count, c_even, c_odd, subcarriers in symbol_sequences(occasion, row):
+            prs = (1 - 2 * c_even) + 1j * (1 - 2 * c_odd)
+            re_i, re_q = input_parts((1 << (shift - 1)) * prs * wanted[subcarriers], row)
+            x_i[subcarriers], x_q[subcarriers], _ = model.descramble(re_i, re_q, c_even, c_odd, shift)
+            if count % 2:
+                re_i = np.append(re_i, -1000 * (row["row"] + 1))
+                re_q = np.append(re_q, 777)
+            beats += pack_symbol(re_i, re_q, occasion["tag"])
+        if np.any(x_i != wanted.real) or np.any(x_q != wanted.imag):
+            raise ValueError(f"row {row['row']}: descrambled REs differ from the wanted ones")
+        row["res"] = (x_i, x_q)
+        row["beats"] = beats
+    return occasion
+
+
+def check_leading_row(where, occasion, row, result):
+    """the first path lies on the row's column in pass 0 and moves when that PE loses the first REs"""
+    column = row["column"]
+    if result["lag0"] != column:
+        raise ValueError(f"{where}: first path at lag {result['lag0']}, expected {column}")
+    x_i, x_q = row["res"]
+    x_i = x_i.copy()
+    x_q = x_q.copy()
+    x_i[:LEADING_RES] = 0
+    x_q[:LEADING_RES] = 0
+    phases = model.nco_phases(occasion["lag_base"], occasion["lag_step"])
+    acc_i, acc_q = model.correlate(x_i, x_q, phases[column:column + 1])
+    power = np.array(result["power"], dtype=np.int64)
+    power[column] = model.lag_power(acc_i, acc_q, occasion["power_shift"])[0]
+    fp, _ = model.first_path(power, occasion["peak_factor"], occasion["noise_factor"])
+    if fp is None or fp // 16 < column + 2:
+        raise ValueError(f"{where}: losing the first REs of lag {column} leaves the first path at {fp}")
+
+
 # configuration writes
 
 def configuration_writes(occasion):
@@ -433,6 +498,9 @@ def check_rows(name, occasion, detail):
     for row in occasion["rows"]:
         result = detail["rows"][row["row"]]
         where = f"{name}: row {row['row']}"
+        if row.get("leading"):
+            check_leading_row(where, occasion, row, result)
+            continue
         if row.get("tuned"):
             if not tuned_enough(occasion, row, result["power"]):
                 raise ValueError(f"{where} lost its tuning: first path at lag {result['lag0']}")
@@ -555,7 +623,17 @@ def one_trp(rng):
     ]
     second = make_occasion(rows, 422, enter_slot(422), tag=0x4, re_shift=5, lag_base=1184, lag_step=12,
                            report_range=(9, 45))
-    return [first, second]
+
+    # rows on the lags of one column each, covering all three columns
+    rows = [
+        leading_row(0, 4, 3, 5, 24, 2900, 1, 0.25),
+        leading_row(1, 12, 10, 0, 25, 61, 2, 0.5),
+        leading_row(2, 2, 1, 13, 26, 1777, 0, 0.4),
+        leading_row(3, 6, 2, 8, 27, 3500, 1, 0.6),
+    ]
+    third = leading_occasion(rows, 430, enter_slot(430, 512 * 9), tag=0x6, re_shift=3, report_range=(20, 30),
+                             clear=True)
+    return [first, second, third]
 
 
 def sparse_rows(rng):
