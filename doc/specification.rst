@@ -386,7 +386,7 @@ the die is 208.278 x 148.770 um (30,986 um\ :sup:`2`).
 Area                          Contents
 ============================  ====================================================
 south band                    the eight RE banks (16.72 x 42.0 um) flush with the south core edge, as four face-to-face pairs; in pair t bank 2t is mirrored (MY) so both pin edges face an 8.128 um channel that holds row t's feeder in a placement region; the pinless edges of neighbouring pairs abut, so the band is 166.3 um wide, and every pin edge lies 8 nm inside an M5 track, the only access to the macro pins
-centre                        the correlator array above the banks, row t above pair t, with the NCOs west of their lag lines
+centre                        the correlator array above the banks, row t in a placement region above pair t, with the NCOs west of their lag lines; between the bank row and the array runs a lane of eight rows (2.16 um) for the write bus, its mid-span register and its buffers
 west                          the ingest above pair 0 and the transmit timeline above it, beside the RE stream and timing-event pins
 north                         the profile bank centred on the north core edge, with the power and first-path units below it, and the ring node, CDC and sequencer at the north-west beside the ring pins
 north-east                    the results bank in the corner by the report pins, with the result unit

@@ -15,49 +15,30 @@ proc load_corner_stage {odb} {
   read_db $odb
   read_corner_libraries
   set ::clock_tree_built 1
-  read_constraints
+  read_stitched_constraints
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
 
-proc pad_outside_channels {} {
-  set block [ord::get_db_block]
-  set_placement_padding -global -left 1 -right 1
-  foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        dpl::set_padding_inst $inst 0 0
-      }
-    }
-  }
-}
-
-# legalization with padding outside the channels only, which are filled close to their capacity;
-# where cells were left deep over a channel's own banks the placer cannot reach a free row outside
-# the fence, so those join the channel's group and legalization runs again
-proc legalize_in_regions {} {
-  pad_outside_channels
-  if {![catch {detailed_placement} message]} {
-    return
-  }
-  utl::warn FLW 42 "legalization failed ($message), cells over the banks join their channels"
-
+# Legalization runs without padding: with the placement regions, any padding (global, or per cell
+# outside the regions) crashes the legalizer in its padding check (signal 11 in
+# PlacementDRC::checkPadding under placeGroups), so the spacing stays that of global placement,
+# which pads each cell by one site on either side.
+# Clock and repair buffers join no group, and the legalizer keeps every other cell out of the regions,
+# so a buffer placed deep inside a correlator strip or a feeder channel finds no legal row within
+# reach (DPL-0036). Before legalizing, every ungrouped movable cell inside a region joins that
+# region's group. Buffers that repair drops over the banks move north into the write-bus lane above
+# the bank row, up to a bank's height (155 rows) away, past the legalizer's default reach of 100 rows.
+proc join_regions {} {
   set block [ord::get_db_block]
   set boxes {}
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set macro [$inst getBBox]
-        if {[$macro yMin] >= [$box yMax] || [$macro yMax] <= [$box yMin]} continue
-        if {[$macro xMax] < [$box xMin] - 1500 || [$macro xMin] > [$box xMax] + 1500} continue
-        set x0 [expr {min([$macro xMin], [$box xMin])}]
-        set x1 [expr {max([$macro xMax], [$box xMax])}]
-        lappend boxes [list $group $x0 [$macro yMin] $x1 [$macro yMax]]
-      }
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
@@ -65,46 +46,48 @@ proc legalize_in_regions {} {
       lassign $entry group x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         $group addInst $inst
+        incr joined
         break
       }
     }
   }
-  pad_outside_channels
-  detailed_placement
+  puts "legalize: $joined cells inside the regions join their groups"
 }
 
-# as check_constraints, except that the first SI of each chain is left unconstrained in functional
-# mode, because scan_in has no functional input delay
+proc legalize_in_regions {} {
+  join_regions
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {500 170}
+}
+
+# after stitching, each scan_in drives its chain and takes its functional budget from a second SDC
+set scan_sdc_file constraints/souris_mrtt_func_scan.sdc
+
+proc read_scan_constraints {} {
+  global sdc_file scan_sdc_file
+  set main_file $sdc_file
+  set sdc_file $scan_sdc_file
+  read_constraints
+  set sdc_file $main_file
+}
+
+proc read_stitched_constraints {} {
+  read_constraints
+  read_scan_constraints
+}
+
+# as check_constraints, with no port exempt from an input delay
 proc check_stitched_constraints {} {
-  sta::redirect_string_begin
-  set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
-  set report [sta::redirect_string_end]
-  set scan_inputs 0
-  set other {}
-  foreach line [split $report "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name]} continue
-    if {[string match */SI $name]} {
-      incr scan_inputs
-    } else {
-      lappend other $name
-    }
-  }
-  if {!$clean && ([llength $other] || $scan_inputs > 20)} {
-    puts $report
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
     utl::error FLW 40 "check_setup found unconstrained paths"
   }
-  if {$scan_inputs} {
-    puts "constraints: $scan_inputs chain inputs from scan_in are unconstrained in functional mode"
-  }
-
   sta::redirect_string_begin
   check_setup -verbose -no_input_delay
   set report [sta::redirect_string_end]
   set missing {}
   foreach line [split $report "\n"] {
     set name [string trim $line]
-    if {[llength [get_ports -quiet $name]] && ![string match scan_in* $name]} {
+    if {[llength [get_ports -quiet $name]]} {
       lappend missing $name
     }
   }

@@ -210,7 +210,11 @@ foreach inst [$block getInsts] {
 if {[dict size $row_cells] != 4} {
   utl::error FLW 15 "expected four correlator rows, found [dict size $row_cells]"
 }
-set strip_bottom [expr {$core_y0 + $bank_height + $halo}]
+# the strips leave a lane of eight rows along the top of the bank row, where the ingest's write bus,
+# its mid-span register and the repair buffers of its long nets can stand: cells outside the regions
+# have no other legal place within reach of the banks
+set write_bus_lane [expr {8 * $row_height}]
+set strip_bottom [expr {$core_y0 + $bank_height + $halo + $write_bus_lane}]
 for {set row 0} {$row < 4} {incr row} {
   set strip_x0 [expr {$band_x0 + $row * $pair_width}]
   set strip_x1 [expr {$strip_x0 + $pair_width}]
@@ -225,6 +229,31 @@ for {set row 0} {$row < 4} {incr row} {
   }
   puts [format "floorplan: correlator row %d strip at x %.3f to %.3f, y %.3f to %.3f um" $row $strip_x0 $strip_x1 $strip_bottom $strip_top]
 }
+
+# the write bus register and its clock gate at mid-span of the bank row, in the lane: left to the
+# placer, its flops spread over half the die and their leaf clock net exceeded the clock-pin slew limit
+set register_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(bank_write(_address|_data)?\\\[|u_write_bus_gate/)} [$inst getName]]} {
+    lappend register_cells $inst
+  }
+}
+set register_flops [llength [lsearch -all -regexp [lmap inst $register_cells {[$inst getMaster] getName}] {^DFF}]]
+if {$register_flops != 80} {
+  utl::error FLW 17 "expected 80 write bus flops, found $register_flops"
+}
+set mid_span [expr {$band_x0 + 2 * $pair_width}]
+set register_x0 [snap [expr {$mid_span - 15}] 0.054]
+set register_x1 [snap [expr {$mid_span + 15}] 0.054]
+set register_y0 [expr {$strip_bottom - $write_bus_lane}]
+set region [odb::dbRegion_create $block write_bus_register]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $register_x0] [dbu $register_y0] [dbu $register_x1] [dbu $strip_bottom]
+set group [odb::dbGroup_create $region write_bus_register]
+foreach inst $register_cells {
+  $group addInst $inst
+}
+puts [format "floorplan: write bus register (%d cells) at x %.3f to %.3f, y %.3f to %.3f um" [llength $register_cells] $register_x0 $register_x1 $register_y0 $strip_bottom]
 
 # M7 bands for the modem's RF-interface buses: three equal vertical bands, one in each third of the core
 set m7 [[ord::get_db_tech] findLayer M7]
