@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_db $build_dir/3_5_stitch.odb
 read_corner_libraries
-read_constraints
+read_stitched_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -131,7 +131,7 @@ global_connect
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_constraints
+read_stitched_constraints
 legalize_in_regions
 estimate_parasitics -placement
 

@@ -84,7 +84,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
 
 # back end: scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
-.PHONY: stitch cts grt route gds abstract images
+.PHONY: stitch cts grt route gds abstract images views
 
 # the platform's slow and fast library lists, with the macros' typical views in both
 platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_DIR)/config.mk\nlist:\n\t@echo $$($(1)) $$(ADDITIONAL_LIBS)\n' | \
@@ -92,7 +92,7 @@ platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_D
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 list)
 CORNER_STAGE = export SLOW_LIB_FILES='$(call platform_list,WC_NLDM_LIB_FILES)' \
 	FAST_LIB_FILES='$(call platform_list,BC_NLDM_LIB_FILES)' && $(OPENROAD_STAGE)
-CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl
+CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func_scan.sdc
 
 $(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
@@ -162,6 +162,13 @@ abstract: $(FLOW_BUILD)/6_final.lef
 
 $(FLOW_BUILD)/6_final.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/abstract.tcl
 	$(OPENROAD_STAGE) $(FLOW_DIR)/abstract.tcl
+
+# hand-off views: GDS, abstract, netlist and SPEF of the final stage, and a timing model for each corner
+views: gds abstract $(foreach corner,SS TT FF,$(FLOW_BUILD)/souris_mrtt_$(corner).lib)
+
+$(FLOW_BUILD)/souris_mrtt_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/timing_model.tcl $(CORNER_SOURCES)
+	export VIEW_CORNER=$* VIEW_LIB_FILES='$(call platform_list,$(if $(filter SS,$*),WC,$(if $(filter FF,$*),BC,TC))_NLDM_LIB_FILES)' && \
+	$(OPENROAD_STAGE) $(FLOW_DIR)/timing_model.tcl
 
 images: $(FLOW_BUILD)/6_final_routed.png
 

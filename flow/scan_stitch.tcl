@@ -200,6 +200,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $core_chains chains on clk_core ($core_flops flops), $ring_chains on clk_ring ($ring_flops flops)"
 
+read_scan_constraints
+
 # port buffers, electrical repair and legal placement
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

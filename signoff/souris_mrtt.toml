@@ -14,7 +14,7 @@ gds = "$gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/souris_mrtt_func.sdc"]
+sdc = ["constraints/souris_mrtt_func.sdc", "constraints/souris_mrtt_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
