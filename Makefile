@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: all ci function model-test cases fourstate fourstate-fault lint
+.PHONY: all ci function model-test cases fourstate fourstate-fault lint signoff
 
 all: ci
 
@@ -40,6 +40,11 @@ fourstate-fault:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module souris_mrtt $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') models/*.sv
+
+# the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, the signoff
+# command over every check in both modes, then the project's own checks on the final database
+signoff: route gds abstract images
+	scripts/signoff.sh
 
 # everything CI runs, with a closing count of passed and failed steps
 ci:
