@@ -43,7 +43,7 @@ lint:
 
 # the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, the signoff
 # command over every check in both modes, then the project's own checks on the final database
-signoff: route gds abstract images
+signoff: route gds abstract views images
 	scripts/signoff.sh
 
 # everything CI runs, with a closing count of passed and failed steps
