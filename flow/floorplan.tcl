@@ -114,14 +114,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
     lappend channels [list [expr {$left_x + $bank_width + $halo}] $core_y0 [expr {$right_x - $halo}] [expr {$core_y0 + $bank_height}]]
   }
 
-  # profile bank at the north edge above the array, results bank at the north-east corner
+  # profile bank at the north edge above the array, results bank at the north-east corner; their
+  # pins are on the west edge, which lies 8 nm east of an M5 track as for the RE banks (at 10 and
+  # 24 nm from the nearest track, the router found no access to them)
   set profile_master [[lindex $profile_bank 0] getMaster]
   set profile_x [snap [expr {($core_x0 + $core_x1 - [$profile_master getWidth] / double($dbu)) / 2}] $site_width]
+  set profile_x [expr {(int(round(([dbu $profile_x] - $m5_offset - [dbu 0.008]) / double($m5_pitch))) * $m5_pitch + $m5_offset + [dbu 0.008]) / double($dbu)}]
   set profile_y [expr {$core_y1 - [$profile_master getHeight] / double($dbu)}]
   place_macro -macro_name [[lindex $profile_bank 0] getName] -location [list $profile_x $profile_y] -orientation R0 -exact
 
   set results_master [[lindex $results_bank 0] getMaster]
   set results_x [expr {$core_x1 - [$results_master getWidth] / double($dbu)}]
+  set results_x [expr {(int(floor(([dbu $results_x] - $m5_offset - [dbu 0.008]) / double($m5_pitch))) * $m5_pitch + $m5_offset + [dbu 0.008]) / double($dbu)}]
   set results_y [expr {$core_y1 - [$results_master getHeight] / double($dbu)}]
   place_macro -macro_name [[lindex $results_bank 0] getName] -location [list $results_x $results_y] -orientation R0 -exact
 

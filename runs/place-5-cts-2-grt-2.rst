@@ -58,3 +58,13 @@ Lines from 5_1_grt.log::
    clock pins: worst slew 49.7 ps over both corners, 0 above 60 ps
    timing slow: setup wns 7.3 tns 0.0, hold wns 12.4 tns 0.0 ps
    timing fast: setup wns 253.3 tns 0.0, hold wns 10.0 tns 0.0 ps
+
+Detailed routing on this database (route-2) stopped with DRT-0255 on the pins
+of the profile and results banks, whose pin edges lay 24 and 38 nm off the M5
+track phase that the RE banks keep (a track 8 nm west of an R0 macro's pin
+edge). The floorplan now places both on that phase as well.
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net profile_read_data\[26\] in worker of routeBox ( 99750 119700 ) ( 103740 123690 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net results_read_data\[31\] in worker of routeBox ( 187530 127680 ) ( 191520 131670 ).

@@ -16,3 +16,9 @@ grt-1,933419d,global route,0.0281,0.0,0.0101,0,,,"0 overflow; after repair SS se
 route-1,933419d,detailed route,,,,0,,,"stopped: DRT-0255 on six nets at RE bank 3's pins"
 place-3,898a63a,global placement,0.1647,0.0,,,,15582.2,"bank row on the M5 track phase, channels 8.128 um; 64092 cells, 51.56% utilization, SLVT 20.3%; clean CI checkout, 8 of 8 CI steps pass"
 place-4,62bf615,global placement,0.0032,0.0,,,,15512.8,"scan flops kept in the feeder and strip regions; 63251 cells, 51.33% utilization, SLVT 20.6%; worst path the ingest bank write bus (place-4-scan-groups.rst); clean CI checkout, 8 of 8 CI steps pass"
+synth-3,ce0a664,synthesis,,,,,,,"mid-span register on the bank write bus; 66724 cells"
+mutants-3,921431e,mutants,,,,,,,"28 of 30 and 17 of 20 caught on the new draw (mutants-3-survivors.rst)"
+place-5,09646cc,global placement,0.1436,0.0,,,,,"write-bus lane and mid-span register region; after stitch +87.7 ps (place-5-cts-2-grt-2.rst)"
+cts-2,09646cc,clock tree,0.0260,0.0,0.0149,,,,"SS setup +26.0 ps, hold +20.0 (SS) and +14.9 (FF); 6450 hold buffers; clock-pin slew 46.8 ps"
+grt-2,09646cc,global route,0.0073,0.0,0.0100,0,,,"0 overflow; after repair SS setup +7.3, hold +12.4 (SS) and +10.0 (FF); port registers within 11.8 ps"
+route-2,09646cc,detailed route,,,,0,,,"stopped: DRT-0255 at the pins of the profile and results banks, 24 and 38 nm off the M5 track phase"
