@@ -146,7 +146,7 @@ item "macro count" [expr {[llength $banks] == 8 && [llength $profile] == 1 && [l
   "[llength $banks] RE banks, [llength $profile] profile bank, [llength $results] results bank"
 
 set oriented 1
-set detail "even RE banks MY and odd R0 on the south edge, profile bank R0 on the north edge, results bank R0 on the east edge"
+set detail "even RE banks MY and odd R0 on the south edge, profile bank R0 on the north edge, results bank R0 in the north-east corner"
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set expected [expr {$index % 2 ? "R0" : "MY"}]
   if {[$inst getOrient] ne $expected || [[$inst getBBox] yMin] != [$core yMin]} {
@@ -160,8 +160,10 @@ foreach inst $profile {
     set detail "[$inst getName] is [$inst getOrient], top at [um [[$inst getBBox] yMax]]"
   }
 }
+# the results bank may stand back from the east edge by less than an M5 pitch, to put its pins on the track phase
 foreach inst $results {
-  if {[$inst getOrient] ne "R0" || [[$inst getBBox] xMax] != [$core xMax]} {
+  set setback [expr {[$core xMax] - [[$inst getBBox] xMax]}]
+  if {[$inst getOrient] ne "R0" || $setback < 0 || $setback >= round(0.048 * $dbu) || [[$inst getBBox] yMax] != [$core yMax]} {
     set oriented 0
     set detail "[$inst getName] is [$inst getOrient], right edge at [um [[$inst getBBox] xMax]]"
   }
