@@ -404,8 +404,8 @@ Layers and power grid
 Signals and clocks use M2 to M7. M8 and M9 carry only the power mesh, whose M9
 straps are the supply pins. A third of the M7 tracks belongs to the modem's
 RF-interface buses: three vertical bands of 22.9 um, one centred in each third
-of the core width, at x = 24.000 to 46.912, 92.672 to 115.584 and 161.408 to
-184.320 um from the die origin. They are M7 routing blockages, and no M7
+of the core width, at x = 24.000 to 46.912, 92.864 to 115.776 and 161.664 to
+184.576 um from the die origin. They are M7 routing blockages, and no M7
 wire, strap or via lies inside them.
 
 ========  ============  =========  ==========  ====================================
@@ -417,4 +417,9 @@ M6        0.288         5.4        horizontal  straps
 M7        0.544         5.44       vertical    straps outside the bands
 M8, M9    1.6           16.2       both        mesh, M9 is the supply pin layer
 ========  ============  =========  ==========  ====================================
+
+Every macro's signal pins lie on M4 along one edge and are reached only from
+the M5 track 8 nm outside that edge, so each macro edge with pins is placed 8 nm
+from an M5 track, and the M5 strap pairs take the offset that keeps them
+furthest from those edges (4.692 um from the core edge, 0.392 um clear).
 
