@@ -33,8 +33,15 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # core ports, scan included
-set core_inputs [get_ports {re_tdata[*] re_tvalid re_tlast re_tuser[*] tev_data[*] tev_valid rpt_ready scan_in[*] scan_en test_mode}]
-set core_outputs [get_ports {re_tready tev_ready rpt_data[*] rpt_valid scan_out[*]}]
+# the stitch puts the clk_ring chain last, so scan port pair 19 shifts with clk_ring
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {re_tdata[*] re_tvalid re_tlast re_tuser[*] tev_data[*] tev_valid rpt_ready scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {re_tready tev_ready rpt_data[*] rpt_valid} $core_scan_out]]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
@@ -45,14 +52,19 @@ set_input_delay {*}$ring -max 3000 [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring -max 3000 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$ring -max 3000 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max 3000 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
 # resets
 set bound 941.176
 set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$ring 0 [get_ports rst_ring_n]
 
-# the reset pins are asynchronous, and with the synchronizers bypassed they drive the reset trees directly, so the wire is bounded by one core period and has no hold check
-set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_core_n rst_ring_n}]
+# the reset pins are asynchronous, and with the synchronizers bypassed they drive the reset trees directly; the tester moves them
+# at least half a shift period away from a clock edge, so the wire is bounded by half the shift period and has no hold check
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock domain crossings
