@@ -106,9 +106,11 @@ proc wire_shapes {net wire} {
       }
       set layer [$decoder getLayer]
     } elseif {$opcode == $odb::dbWireDecoder_RECT && $layer eq $m7 && [llength $point]} {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      # the Tcl binding cannot return a patch's offsets, so a patch counts as a box of one M7
+      # pitch around its point, which can only widen what is found
+      set reach [$m7 getPitch]
       lassign $point x y
-      intruder wire [$net getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]
+      intruder wire [$net getName] [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
     }
   }
 }
