@@ -58,8 +58,9 @@ result unit       clk_core   Rx-Tx correction, results bank, report master
 LAG_COLS is a parameter of the package (3 to 5). It sets the lag columns, the
 NCOs and so the PE count. It is 3. The first synthesis gave 75,860 cells with
 four columns and 66,417 with three (OpenROAD-flow-scripts, ASAP7, the settings
-of the flow), and three columns come nearest the planned 50,000 cells. Placed,
-the design holds 63,116 standard cells and 4,149 tap cells.
+of the flow), and three columns come nearest the planned 50,000 cells. The
+frozen RTL synthesizes to 66,724 cells, and routed, the design holds 72,717
+standard cells besides 4,158 tap cells and the fill.
 
 Ingest
 ------
@@ -379,8 +380,8 @@ Floorplan
 
 The block is a rectangle of aspect 1.4 sized for 52% utilization, counting
 standard cells (flops at the size of their scan flops), tap cells and macros
-over the core. The core is 206.118 x 146.610 um inside a 1.08 um margin, so
-the die is 208.278 x 148.770 um (30,986 um\ :sup:`2`).
+over the core. The core is 206.442 x 146.880 um inside a 1.08 um margin, so
+the die is 208.602 x 149.040 um (31,090 um\ :sup:`2`).
 
 ============================  ====================================================
 Area                          Contents
@@ -423,3 +424,12 @@ the M5 track 8 nm outside that edge, so each macro edge with pins is placed 8 nm
 from an M5 track, and the M5 strap pairs take the offset that keeps them
 furthest from those edges (4.692 um from the core edge, 0.392 um clear).
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ce0a664, which registers the bank write bus at
+mid-span. The outline that goes with it is a die of 208.602 x 149.040 um
+(31,090 um\ :sup:`2`) around a core of 206.442 x 146.880 um, and it can be
+locked as a goal. A later RTL change needs a reason from a report, a review
+finding or a failing test.

@@ -3,8 +3,10 @@ source flow/corners.tcl
 
 load_corner_stage $build_dir/5_2_route.odb
 
-# filler only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler only: decap cells placed after routing can break spacing to the wires; a gap takes the
+# filler of its neighbours' threshold voltage
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_supplies
 check_placement -verbose

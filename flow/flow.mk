@@ -17,7 +17,7 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 # a stage runs from the project root and logs beside its database
 OPENROAD_STAGE = cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(basename $@).log
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(or $(STAGE_LOG),$(basename $@).log)
 
 FLOW_SOURCES = $(FLOW_DIR)/common.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func.sdc
 SYNTH_SOURCES = $(FLOW_DIR)/config.mk $(PROJECT_DIR)/constraints/souris_mrtt_func.sdc $(or $(FLOW_RTL),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -160,6 +160,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 
 abstract: $(FLOW_BUILD)/6_final.lef
 
+# its own log, since 6_final.log is the finishing stage's
+$(FLOW_BUILD)/6_final.lef: STAGE_LOG = $(FLOW_BUILD)/6_final_abstract.log
 $(FLOW_BUILD)/6_final.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/abstract.tcl
 	$(OPENROAD_STAGE) $(FLOW_DIR)/abstract.tcl
 

@@ -5,7 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 build, layer_properties = sys.argv[1], sys.argv[2]
-width, height = 2400, 1720
+width, height = 1200, 860
 
 
 def render(layout_file, image, visible=None, extra=None):
@@ -25,9 +25,20 @@ def render(layout_file, image, visible=None, extra=None):
     view.save_image(image, width, height)
 
 
-# routed layout, signal layers and the cells
-render(f"{build}/6_final.gds", f"{build}/6_final_routed.png",
-       visible={1, 7, 19, 20, 30, 40, 50, 60, 70, 100, 235})
+# routed layout, M2 to M7 in solid colours over the die boundary
+metal_colours = {20: 0x4060ff, 30: 0xe04040, 40: 0x30a030, 50: 0xff9020, 60: 0x9050d0, 70: 0x008080}
+
+
+def colour_metals(view):
+    for layer in view.each_layer():
+        if layer.source_layer in metal_colours and layer.source_datatype == 0:
+            layer.fill_color = metal_colours[layer.source_layer]
+            layer.frame_color = metal_colours[layer.source_layer]
+            layer.dither_pattern = 0
+
+
+render(f"{build}/6_final.gds", f"{build}/6_final_routed.png", visible=set(metal_colours) | {235},
+       extra=colour_metals)
 
 # routing demand from the global route guides: the guides of each gcell on M2 to M7, summed over blocks of
 # 4 x 4 gcells and drawn in four bands relative to the mean over the die, with any overflow marked in black

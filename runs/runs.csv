@@ -22,3 +22,8 @@ place-5,09646cc,global placement,0.1436,0.0,,,,,"write-bus lane and mid-span reg
 cts-2,09646cc,clock tree,0.0260,0.0,0.0149,,,,"SS setup +26.0 ps, hold +20.0 (SS) and +14.9 (FF); 6450 hold buffers; clock-pin slew 46.8 ps"
 grt-2,09646cc,global route,0.0073,0.0,0.0100,0,,,"0 overflow; after repair SS setup +7.3, hold +12.4 (SS) and +10.0 (FF); port registers within 11.8 ps"
 route-2,09646cc,detailed route,,,,0,,,"stopped: DRT-0255 at the pins of the profile and results banks, 24 and 38 nm off the M5 track phase"
+cts-3,ba9ce9a,clock tree,0.0273,0.0,0.0144,,,,"profile and results banks on the M5 phase; SS setup +27.3 ps, hold +19.3 (SS) and +14.4 (FF); 6926 hold buffers; clock-pin slew 45.7 ps"
+grt-3,ba9ce9a,global route,0.0243,0.0,0.0083,0,,,"0 overflow; after repair SS setup +24.3, hold +21.6 (SS) and +8.3 (FF) (runs/grt-3-congestion.png)"
+route-3,ba9ce9a,detailed route,,,,0,445,,"every pin reached; stopped by hand after 15 passes, markers on the results bank's pin edge (route-3-final-1.rst)"
+route-4,dd5ab6f,detailed route,,,,0,495,,"stops after pass 8; 349 markers on the results bank's pin edge, about 18 on each RE bank's"
+final-1,dd5ab6f,finish,0.0454,0.0,-0.0047,0,495,10077.2,"flow figures on extracted parasitics: SS setup +45.4 ps, hold +3.4 (SS) and -4.7 (FF); 72717 cells; GDS, abstract and SS/TT/FF timing models written"
