@@ -27,3 +27,6 @@ grt-3,ba9ce9a,global route,0.0243,0.0,0.0083,0,,,"0 overflow; after repair SS se
 route-3,ba9ce9a,detailed route,,,,0,445,,"every pin reached; stopped by hand after 15 passes, markers on the results bank's pin edge (route-3-final-1.rst)"
 route-4,dd5ab6f,detailed route,,,,0,495,,"stops after pass 8; 349 markers on the results bank's pin edge, about 18 on each RE bank's"
 final-1,dd5ab6f,finish,0.0454,0.0,-0.0047,0,495,10077.2,"flow figures on extracted parasitics: SS setup +45.4 ps, hold +3.4 (SS) and -4.7 (FF); 72717 cells; GDS, abstract and SS/TT/FF timing models written"
+signoff-1,dd5ab6f,sign-off,0.0454,0.0,-0.0015,0,495,10077.2,"whole run: SIGNOFF FAIL, 22 passed; routing, lvs, slack, electrical, exceptions fail, sdc open; IR 1.45%, DRC 0 in 63 of 315 windows (signoff-1.rst)"
+timing-2,e67edea,sign-off timing,0.0454,0.0,-0.0015,,,,"shift SDC corrected: shift setup met; hold -1.5 ps at FF on scan_in[9]; 187 slew misses at SS"
+own-1,41ea7e5,own checks,,,,,,,"final-1: scan-shift, fourstate, slvt-share 18.08%, outline, m7-bands pass; power-ratios idle 18.40% fails, one TRP 47.27%"

@@ -8,46 +8,52 @@ force at the occasion and accumulates the receive-minus-transmit time per TRP.
 It is one flat ASAP7 macro (`souris_mrtt`) at 1.0625 GHz with ten SRAM macros,
 configured over the modem's 8-bit register ring at 200 MHz.
 
-![placement](runs/placement.png)
+![layout](runs/layout.png)
 
-Placement of the trial netlist (run place-4 below): RE banks along the south
-edge in face-to-face pairs, correlator rows 0 to 3 (red, blue, green, purple)
-as strips above their pairs with the feeders (orange) in the channels, ingest
-(pink) and the transmit timeline (slate blue) west, the profile bank north with the
-power (teal) and first-path (olive) units, the results bank north-east with
-the result unit (magenta), ring and CDC (black) north-west. The pale columns
-are the M7 bands kept free for the modem's RF-interface buses.
+The routed macro, M2 to M7 of the GDS (run final-1): the eight RE banks along
+the south edge in face-to-face pairs, the profile bank at the north edge and
+the results bank in the north-east corner; the teal M7 straps leave the three
+bands of the modem's RF-interface buses free.
 
 ## Status
 
-The design is not signed off. The RTL, bench, constraints and flow through
-global placement are in place and pass. The back end has reached global
-routing with timing met on the place-1 database. Detailed routing stopped at
-the pins of RE banks 3, 4 and 7; the floorplan now moves the banks onto the
-M5 track phase that their pins need, but no route has run on it, so GDS,
-abstract and the whole sign-off run are open.
+The RTL is frozen at commit ce0a664 (die 208.602 x 149.040 um, 31,090 um²,
+core 206.442 x 146.880 um; the specification's RTL freeze section). The first
+full pass has run from synthesis to GDS, abstract and timing models, and the
+whole `signoff run` has judged it. The design is not signed off: the last
+whole run (signoff-1) ended in SIGNOFF FAIL on routing, LVS, slack,
+electrical and exceptions, with sdc open; after the shift-mode SDC was
+corrected, a timing run (timing-2) left slack failing on one hold path and
+electrical on slew, with exceptions passing. Every miss stands in
+signoff/pending, and the own check power-ratios misses on idle power.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | bench workload, run bench-3 |
-| Bench runs | all pass | 10 of 10 BENCH PASS, 25 s of simulation | run bench-3 |
-| RTL line and branch coverage | 90% | 98.9% lines, 97.5% branches | run bench-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run bench-3 |
-| Cells | near 50,000 (ceiling 100,000) | 66,417 synthesized, 63,251 placed plus 4,149 taps | runs synth-2, place-4 |
-| Outline aspect | 1.4 | 1.400 (208.278 x 148.770 um) | run place-4 |
-| Starting utilization | 52% | 52.15% at the floorplan, 51.33% placed | run place-4 |
-| Placed setup slack at SS, ideal clocks, 5% OCV | within 5% of the period (-47 ps) | +3.2 ps, TNS 0, on the ingest's bank write bus (runs/place-4-timing.txt) | run place-4 |
-| SLVT share of placed cells | at most 32% | 20.6% | run place-4 |
-| Setup at SS and hold at SS and FF after routing | 0 ps | not routed; at global route +28.1 ps setup (SS), +24.8 and +10.1 ps hold (SS, FF) | run grt-1 |
-| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | 19.8 ps at SS, 13.1 ps at FF | run cts-1 |
-| Scan chains | per domain, about 500 flops | 19 of 478-479 on clk_core, 1 of 472 on clk_ring, all shift | run stitch-1 |
-| Static IR drop per rail | 3% | not yet run | |
-| Idle and one-TRP power ratios at TT | 15% and 50% | 13.45% and 42.36% on the placed netlist (no clock tree, placement parasitics), an estimate | own check power-ratios on place-1 |
-| M7 bands free after routing and in the abstract | no shape | floorplan blockages checked; routing not yet run | run place-4 |
+| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | signoff bench and goals, run signoff-1 |
+| Bench runs, RTL and netlists | all pass | 10 of 10 on RTL, 20 of 20 on the synthesized and final netlists | signoff bench and gatesim, run signoff-1 |
+| RTL line and branch coverage | 90% | 98.9% lines, 98.0% branches | signoff coverage, run signoff-1 |
+| Mutants caught | 85% and 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | signoff mutants, run signoff-1 |
+| Cells | near 50,000 (ceiling 100,000) | 66,714 synthesized, 72,717 routed (61,700 logic cells) | signoff size and placement, run signoff-1 |
+| Outline aspect and starting utilization | 1.4 and 52% | 1.3996 and 52.12% | own check outline, final-1 |
+| Setup at SS, TT and FF, functional mode | 0 ps | +45.4, +197.5 and +269.3 ps | signoff slack, run signoff-1 |
+| Hold, functional mode | 0 ps | +10.4 (SS), +8.4 (TT), -1.5 ps (FF, one endpoint, scan_in[9]) | signoff slack, run signoff-1 |
+| Setup and hold, shift mode | 0 ps | setup met at every corner; hold -1.5 ps at FF on the same endpoint | signoff slack, run timing-2 |
+| Port registers near the mean clock arrival | 5% of the period | within 27.8 ps (limit 47.1) | signoff clocks, run signoff-1 |
+| Clock-pin slew at TT | 60 ps | 44.9 ps; latency 384.8 ps and skew 71.7 ps at SS | signoff clocks, run signoff-1 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 187 pins over 320 ps of slew at SS | signoff electrical, run signoff-1 |
+| Routing | no marker | 495 router markers, 349 of them on the results bank's pin edge | signoff routing, run signoff-1 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 (63 of 315 windows); LVS 31 shorts at the same markers | signoff drc and lvs, run signoff-1 |
+| Static IR drop per rail | 3% | 1.45% (10.2 mV) at 68.1 mW | signoff ir and power, run signoff-1 |
+| SLVT share of placed cells | at most 32% | 18.08% (13,144 of 72,717) | own check slvt-share, final-1 |
+| Idle and one-TRP power at TT | 15% and 50% of full load | idle 18.40% (misses), one TRP 47.27%, of 25.19 mW | own check power-ratios, final-1 |
+| Scan chains | per domain, about 500 flops | 19 of 482-483 on clk_core, 1 of 472 on clk_ring; all 9,645 flops shift | stitch of final-1, own check scan-shift |
+| M7 bands free after routing and in the abstract | no shape | 0 shapes in 73,352 routed nets, 0 in the abstract | own check m7-bands, final-1 |
+| Control outputs known after reset | all | 1,804 cycles, none unknown | own check fourstate |
 
-Figures come from commit 62bf615 (RTL and bench from f2864a4) and, for the
-back end, from commit 933419d on the place-1 database, by the runs listed in
-[runs/runs.csv](runs/runs.csv), with their records in runs/.
+Figures come from commit 8938210 and the build of the flow at dd5ab6f (the
+later commits change records, the shift-mode SDC and own checks), by the runs
+in [runs/runs.csv](runs/runs.csv) with their records in runs/; runs/signoff.csv
+holds the figures that the whole run recorded.
 
 ## Layout of the repository
 
@@ -78,11 +84,15 @@ signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-checks, case reproducibility, four-state run and its fault, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make signoff` | rebuilds to GDS, abstract and timing models, runs `signoff run` over every check in both modes, then the own checks (scripts/signoff.sh) |
 | `make function` | the function checks under signoff |
 | `make place` | synthesis through global placement in build/flow |
+| `make stitch cts grt route` | scan stitch, clock tree, global route, detailed route and finish, each saving its database |
+| `make gds abstract views images` | the GDS, the LEF abstract, timing models at SS, TT and FF, and the layout pictures |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database |
 | `make fourstate` | the four-state Icarus run (no control output unknown after reset) |
+| `make own-checks DB=... LEF=...` | scan-shift, slvt-share, power-ratios, outline and m7-bands on a database; each has a `-fault` target that must fail |
 | `make cases` | regenerates tests/cases from the model |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from the
@@ -90,30 +100,34 @@ committed files.
 
 ## Open items
 
-- Detailed routing stopped with DRT-0255 at the pin edges of RE banks 3, 4
-  and 7, whose pins had no M5 track within 16 nm outside the edge
-  (runs/cts-1-grt-1-route-1.rst). The floorplan now puts every bank edge
-  8 nm inside an M5 track; a full route on it has not run yet. GDS, the LEF
-  abstract, the routed-layer M7 band check and the whole signoff run wait on
-  it.
-- The back-end run used the place-1 database; it has to be repeated on the
-  floorplan with the correlator strips.
-- Once the chains are stitched, scan_in reaches the first SI pin of each chain
-  with no functional input delay, which signoff's constrained check will
-  report; the locked limits give the scan ports a budget in shift mode only.
-- With the scan flops kept in their regions (place-4) the worst placed path
-  is the ingest's write bus to all eight RE banks, +3.2 ps; the plan's
-  mid-span register on that bus is the next change.
-- The stock abstract writes the M7 band blockages as M7 obstructions, which
-  the m7-bands check rejects; flow/abstract.tcl must drop them.
-- The power ratios were measured on the placed netlist only; the clock tree
-  adds to idle power, so the 13.45% idle figure is optimistic.
-- Four mutants of the first draw survive: two change only a RAM's unused pins
-  or bits (a results-bank write bit above bit 55, a bank enable during idle
-  cycles), one is the negative Rx-Tx clamp value, which no input reaches
-  because every term but the receive offset is positive, and one removes the
-  ring reset from the core-flag synchronizer, which only a ring reset that
-  starts while the core flag is rising would show.
+Each miss of the whole run stands in signoff/pending with its figure and
+cause. In short:
+
+- Routing and LVS: detailed routing stops after pass 8 with 495 markers, 349
+  on the results bank's pin edge (140 pins at a 0.144 um pitch) and about 18
+  on each RE bank's, and LVS counts 31 shorts among them. The results bank
+  needs a wider pin escape and an ECO route; neither has run
+  (runs/route-3-final-1.rst).
+- Electrical: 187 pins exceed the 320 ps slew limit at SS on the extracted
+  database; the flow repairs slew last at global route. A scripted ECO on
+  the routed database (repair_design and repair_timing on the extracted
+  parasitics, then an incremental route) is the next stage to write.
+- Hold: one path misses by 1.5 ps at FF in both modes, from scan_in[9] to
+  the first scan input of its chain; the same ECO is to pad it.
+- Idle power is 18.40% of full load at TT on the final netlist (limit 15%);
+  it was 13.45% on the placed netlist without a clock tree, so the tree's
+  free-running branches are the likely cause. No breakdown or further gating
+  has been done.
+- The limits give scan_in no functional input budget. Without one the
+  constrained check fails once the chains are stitched, so the SDC gives it
+  the RE stream's budget and the sdc check stays open.
+- DRC ran on 63 of the die's 315 windows, as the command draws them; 42,889
+  markers of 17 rules that stock blocks break too were not judged.
+- Power and IR drop use the SRAMs' Liberty and the limits' macro figures, and
+  the timing views of the SRAMs are typical only, so paths through them are
+  estimates.
+- Five mutants survive: a results-bank write bit that nothing reads, the
+  unreachable negative Rx-Tx clamp, and three whose effect no port shows
+  (runs/mutants-3-survivors.rst).
 - The bench never lands a REPORT in the middle of an accumulation, because
-  the result unit holds a REPORT until the accumulation ends; the sweep checks
-  only the states on either side.
+  the result unit holds a REPORT until the accumulation ends.
