@@ -63,8 +63,8 @@ First review
      - M7 routing blockages as evenly spread vertical bands over a third of the
        core width, no M7 wire, strap or via in them, and an abstract written
        without M7 bloat.
-     - CI floorplan check; the routed-layout band check and the abstract come
-       with the first routed run
+     - CI floorplan check; own check m7-bands on the routed database and its
+       abstract (run own-1: no M7 shape in a band, none in the abstract)
    * - R6
      - high
      - Gated registers get no clock edge during reset, so their state stays
@@ -101,7 +101,8 @@ First review
        register behind its own gate could never reopen it.
      - Enable, valid-skew and port registers are on ungated clocks.
      - idle and one_trp runs (the second occasion of one_trp re-enables all
-       rows); the power ratios come with the first routed run
+       rows); own check power-ratios on the routed netlist (run own-1: one TRP
+       47.27%, idle 18.40%, which misses the 15% bar and stands open)
    * - R11
      - medium
      - The profile figure leaves out the 4,096-beat ingest.
