@@ -59,8 +59,9 @@ outline       pass    aspect 1.3996, 52.12% at the floorplan
 m7-bands      pass    no M7 shape in a band in 73,352 routed nets, none in the abstract
 ============  ======  ==========================================================
 
-Each own check was also run on a planted fault: slvt-share-fault,
-outline-fault and m7-bands-fault failed as they must on this database, and
-fourstate-fault in CI; scan-shift-fault and power-ratios-fault were not rerun
-on this database. No ECO stage has run, so the routing markers, the slew
+Each own check was also run on a planted fault, and each failed as it must on
+this database: scan-shift-fault (one flop's scan enable tied low: SCAN SHIFT
+FAIL), slvt-share-fault, power-ratios-fault (the idle and one-TRP traces
+replaced by the full-load trace: 100.00% each), outline-fault and
+m7-bands-fault; fourstate-fault fails in CI. No ECO stage has run, so the routing markers, the slew
 misses and the hold miss stand in signoff/pending.
