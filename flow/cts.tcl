@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan_common.tcl
 
 read_db $build_dir/3_5_stitch.odb
 read_corner_libraries
@@ -128,28 +129,8 @@ foreach iterm $sram_clocks {
   incr index
 }
 global_connect
+source flow/scan_restitch.tcl
 
-# port budgets against the built tree
-set ::clock_tree_built 1
-read_stitched_constraints
-legalize_in_regions
-estimate_parasitics -placement
-
-report_clock_tree_figures
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# setup and hold at both corners
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -setup_margin 5
-legalize_in_regions
-check_placement -verbose
-
-estimate_parasitics -placement
-check_stitched_constraints
-report_clock_tree_figures
-report_timing_figures
-report_design_area
-
-save_stage 4_1_cts
+# The tree is saved here and repaired in a session of its own: repair_design in the session that
+# restitched the chains stopped with signal 11 in dbNetwork::net, and from the saved database it ran.
+save_stage 4_0_tree

@@ -17,6 +17,19 @@ proc snap {microns step} {
   return [expr {round($microns / $step) * $step}]
 }
 
+proc pin_track_y {inst y direction} {
+  global dbu m4_offset m4_pitch
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [expr {([dbu $y] + $centre - $m4_offset) / double($m4_pitch)}]
+    set tracks [expr {$direction > 0 ? ceil($tracks) : floor($tracks)}]
+    return [expr {(int($tracks) * $m4_pitch + $m4_offset - $centre) / double($dbu)}]
+  }
+  utl::error FLW 18 "[$inst getName] has no signal pin"
+}
+
 # sizes
 set utilization 0.52
 set aspect 1.4
@@ -99,6 +112,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
   # starts 8 nm inside an M5 track and the pair pitch is a whole number of M5 pitches
   set m5_offset [dbu 0.012]
   set m5_pitch [dbu 0.048]
+
+  # M4 is right-way and on-grid only, so the macros' M4 pins must lie on M4 tracks: a pin between
+  # two tracks was reached by a jog that broke the rectangle-only and end-of-line rules at every
+  # results-bank pin. Each macro's y is the nearest one that puts its first pin's centre on a track.
+  set m4_offset [dbu 0.012]
+  set m4_pitch [dbu 0.048]
   if {[dbu $pair_width] % $m5_pitch} {
     utl::error FLW 16 "bank pair pitch $pair_width um is not a whole number of M5 pitches"
   }
@@ -109,8 +128,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set left_x [expr {$band_x0 + $pair * $pair_width}]
     set right_x [expr {$left_x + $bank_width + $channel}]
-    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair}]] getName] -location [list $left_x $core_y0] -orientation MY -exact
-    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair + 1}]] getName] -location [list $right_x $core_y0] -orientation R0 -exact
+    set bank_y [pin_track_y [lindex $re_banks 0] $core_y0 1]
+    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair}]] getName] -location [list $left_x $bank_y] -orientation MY -exact
+    place_macro -macro_name [[lindex $re_banks [expr {2 * $pair + 1}]] getName] -location [list $right_x $bank_y] -orientation R0 -exact
     lappend channels [list [expr {$left_x + $bank_width + $halo}] $core_y0 [expr {$right_x - $halo}] [expr {$core_y0 + $bank_height}]]
   }
 
@@ -120,13 +140,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set profile_master [[lindex $profile_bank 0] getMaster]
   set profile_x [snap [expr {($core_x0 + $core_x1 - [$profile_master getWidth] / double($dbu)) / 2}] $site_width]
   set profile_x [expr {(int(round(([dbu $profile_x] - $m5_offset - [dbu 0.008]) / double($m5_pitch))) * $m5_pitch + $m5_offset + [dbu 0.008]) / double($dbu)}]
-  set profile_y [expr {$core_y1 - [$profile_master getHeight] / double($dbu)}]
+  set profile_y [pin_track_y [lindex $profile_bank 0] [expr {$core_y1 - [$profile_master getHeight] / double($dbu)}] -1]
   place_macro -macro_name [[lindex $profile_bank 0] getName] -location [list $profile_x $profile_y] -orientation R0 -exact
 
   set results_master [[lindex $results_bank 0] getMaster]
   set results_x [expr {$core_x1 - [$results_master getWidth] / double($dbu)}]
   set results_x [expr {(int(floor(([dbu $results_x] - $m5_offset - [dbu 0.008]) / double($m5_pitch))) * $m5_pitch + $m5_offset + [dbu 0.008]) / double($dbu)}]
-  set results_y [expr {$core_y1 - [$results_master getHeight] / double($dbu)}]
+  set results_y [pin_track_y [lindex $results_bank 0] [expr {$core_y1 - [$results_master getHeight] / double($dbu)}] -1]
   place_macro -macro_name [[lindex $results_bank 0] getName] -location [list $results_x $results_y] -orientation R0 -exact
 
   # halos keep rows and cells clear of every macro edge

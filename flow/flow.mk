@@ -84,7 +84,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
 
 # back end: scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
-.PHONY: stitch cts grt route gds abstract images views
+.PHONY: stitch cts grt eco route gds abstract images views
 
 # the platform's slow and fast library lists, with the macros' typical views in both
 platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_DIR)/config.mk\nlist:\n\t@echo $$($(1)) $$(ADDITIONAL_LIBS)\n' | \
@@ -92,12 +92,15 @@ platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_D
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 list)
 CORNER_STAGE = export SLOW_LIB_FILES='$(call platform_list,WC_NLDM_LIB_FILES)' \
 	FAST_LIB_FILES='$(call platform_list,BC_NLDM_LIB_FILES)' && $(OPENROAD_STAGE)
-CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func_scan.sdc
+CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func_scan.sdc
 
 $(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
-$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_5_stitch.odb $(FLOW_DIR)/cts.tcl $(CORNER_SOURCES) FORCE
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_5_stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/cts_repair.digest: $(FLOW_BUILD)/4_0_tree.odb $(FLOW_DIR)/cts_repair.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
 $(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl $(CORNER_SOURCES) FORCE
@@ -106,7 +109,10 @@ $(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(CORNER_SOURCES) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
 stitch: $(FLOW_BUILD)/3_5_stitch.odb
@@ -116,8 +122,11 @@ $(FLOW_BUILD)/3_5_stitch.odb: $(FLOW_BUILD)/stitch.digest
 
 cts: $(FLOW_BUILD)/4_1_cts.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts.digest
+$(FLOW_BUILD)/4_0_tree.odb: $(FLOW_BUILD)/cts.digest
 	$(CORNER_STAGE) $(FLOW_DIR)/cts.tcl
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/cts_repair.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/cts_repair.tcl
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 
@@ -126,6 +135,12 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.digest
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.digest
 	$(CORNER_STAGE) $(FLOW_DIR)/route.tcl
+
+# repair on extracted parasitics of the routed database, rerouting only the nets it touched
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
+	$(CORNER_STAGE) $(FLOW_DIR)/eco.tcl
 
 route: $(FLOW_BUILD)/6_final.odb
 

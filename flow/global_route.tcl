@@ -15,7 +15,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_co
 # repair against the routed estimate, rerouting only the nets that changed
 estimate_parasitics -global_routing
 report_timing_figures
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize_in_regions
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt

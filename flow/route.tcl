@@ -7,11 +7,8 @@ if {![grt::have_routes]} {
   utl::error FLW 60 "5_1_grt.odb has no global routes"
 }
 
-# The router stops after its eighth optimization pass: from the third on, nearly every marker left
-# lay on a macro pin edge, most on the results bank's (140 pins at a 0.144 um pitch), and further
-# passes cleared a few each at over a minute a pass (495 after the eighth, 445 after the fourteenth).
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -drc_report_iter_step 4 -droute_end_iter 8 -verbose 1
+  -drc_report_iter_step 4 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so the check is expected to find nothing
 set antenna_rounds 0

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan_common.tcl
 
 load_stage $build_dir/3_place.odb
 
@@ -8,82 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 20
 set stripe_height 3.24
 
-# clock root of a pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
-
-# flops by domain; a synchronizer's two stages form one unit so that no chain ends on the first stage
-set domains [dict create]
-set modules [dict create]
-foreach inst [$block getInsts] {
-  if {![is_scan_flop $inst]} continue
-  set root [clock_root [$inst findITerm CLK]]
-  if {$root ni {clk_core clk_ring}} {
-    utl::error FLW 30 "[$inst getName] has no clock root ($root)"
-  }
-  dict lappend domains $root $inst
-  if {[regexp {^(.*)/[^/]+$} [$inst getName] -> prefix]} {
-    dict lappend modules $prefix $inst
-  }
-}
-
-set second_stages [dict create]
-set units [dict create]
-dict for {prefix flops} $modules {
-  set first [lsearch -all -inline -regexp [lmap flop $flops {$flop getName}] {/meta(\$|_reg|$)}]
-  if {![llength $first]} continue
-  if {[llength $flops] != 2 || [llength $first] != 1} {
-    utl::error FLW 31 "synchronizer $prefix holds [llength $flops] flops"
-  }
-  lassign $flops stage_a stage_b
-  if {[$stage_a getName] ne [lindex $first 0]} {
-    lassign [list $stage_b $stage_a] stage_a stage_b
-  }
-  if {[clock_root [$stage_a findITerm CLK]] ne [clock_root [$stage_b findITerm CLK]]} {
-    utl::error FLW 37 "synchronizer $prefix spans two clocks"
-  }
-  dict set second_stages [$stage_b getName] $stage_a
-  dict set units [$stage_a getName] [list $stage_a $stage_b]
-}
+set domains [scan_domains]
+lassign [synchronizer_units] units second_stages
 puts "scan: [dict size $units] synchronizers kept in order"
 
-# chains per domain in proportion to the flop counts, at least one each
+lassign [chain_counts $domains $chain_count] core_chains ring_chains
 set core_flops [llength [dict get $domains clk_core]]
 set ring_flops [llength [dict get $domains clk_ring]]
-set ring_chains [expr {max(1, round($chain_count * double($ring_flops) / ($core_flops + $ring_flops)))}]
-set core_chains [expr {$chain_count - $ring_chains}]
 
 # serpentine order over horizontal stripes, then cut into chains of equal length
 proc order_units {flops} {
@@ -102,28 +34,6 @@ proc order_units {flops} {
     lappend keyed [list $stripe $key $members]
   }
   return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
-}
-
-proc cut_chains {ordered count} {
-  set total 0
-  foreach members $ordered {
-    incr total [llength $members]
-  }
-  set chains {}
-  set chain {}
-  set done 0
-  set index 1
-  foreach members $ordered {
-    lappend chain {*}$members
-    incr done [llength $members]
-    if {$done >= $index * double($total) / $count && $index < $count} {
-      lappend chains $chain
-      set chain {}
-      incr index
-    }
-  }
-  lappend chains $chain
-  return $chains
 }
 
 set chains {}
@@ -211,7 +121,7 @@ estimate_parasitics -placement
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 set_case_analysis 0 $test_controls

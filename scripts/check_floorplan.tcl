@@ -145,17 +145,23 @@ set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
 item "macro count" [expr {[llength $banks] == 8 && [llength $profile] == 1 && [llength $results] == 1}] \
   "[llength $banks] RE banks, [llength $profile] profile bank, [llength $results] results bank"
 
+# each macro may stand back from its core edge by less than an M4 pitch, to put its pins on M4 tracks
+proc setback_ok {distance} {
+  global dbu
+  return [expr {$distance >= 0 && $distance < round(0.048 * $dbu)}]
+}
+
 set oriented 1
 set detail "even RE banks MY and odd R0 on the south edge, profile bank R0 on the north edge, results bank R0 in the north-east corner"
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set expected [expr {$index % 2 ? "R0" : "MY"}]
-  if {[$inst getOrient] ne $expected || [[$inst getBBox] yMin] != [$core yMin]} {
+  if {[$inst getOrient] ne $expected || ![setback_ok [expr {[[$inst getBBox] yMin] - [$core yMin]}]]} {
     set oriented 0
     set detail "[$inst getName] is [$inst getOrient] at y [um [[$inst getBBox] yMin]]"
   }
 }
 foreach inst $profile {
-  if {[$inst getOrient] ne "R0" || [[$inst getBBox] yMax] != [$core yMax]} {
+  if {[$inst getOrient] ne "R0" || ![setback_ok [expr {[$core yMax] - [[$inst getBBox] yMax]}]]} {
     set oriented 0
     set detail "[$inst getName] is [$inst getOrient], top at [um [[$inst getBBox] yMax]]"
   }
@@ -163,7 +169,7 @@ foreach inst $profile {
 # the results bank may stand back from the east edge by less than an M5 pitch, to put its pins on the track phase
 foreach inst $results {
   set setback [expr {[$core xMax] - [[$inst getBBox] xMax]}]
-  if {[$inst getOrient] ne "R0" || $setback < 0 || $setback >= round(0.048 * $dbu) || [[$inst getBBox] yMax] != [$core yMax]} {
+  if {[$inst getOrient] ne "R0" || ![setback_ok $setback] || ![setback_ok [expr {[$core yMax] - [[$inst getBBox] yMax]}]]} {
     set oriented 0
     set detail "[$inst getName] is [$inst getOrient], right edge at [um [[$inst getBBox] xMax]]"
   }

@@ -11,7 +11,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 OWN_CHECKS = scan-shift slvt-share power-ratios outline m7-bands
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
+.PHONY: own-checks power-breakdown $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
 own-checks:
 	@failed=""; \
@@ -53,6 +53,13 @@ slvt-share-fault:
 # activity of the workload, one-TRP and idle runs on the netlist, power on the database
 power-ratios: $(NETLIST)
 	POWER_OUT=$(CHECKS_OUT)/power scripts/power_ratios.sh $(NETLIST) $(DB)
+
+# idle, one-TRP and full-load power by group and unit, from the traces of the power-ratios run
+power-breakdown:
+	test -f $(CHECKS_OUT)/power/idle.vcd || { echo "power-breakdown: run make power-ratios first"; exit 1; }
+	POWER_DB=$(DB) POWER_OUT=$(CHECKS_OUT)/power $(CHECK_OPENROAD) scripts/power_breakdown.tcl \
+	  > $(CHECKS_OUT)/power/breakdown.log 2>&1 || { tail -5 $(CHECKS_OUT)/power/breakdown.log; exit 1; }
+	grep "^power_breakdown" $(CHECKS_OUT)/power/breakdown.log
 
 # the idle and one-TRP traces are replaced by the full-load trace
 power-ratios-fault: $(NETLIST)

@@ -65,6 +65,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# scan inputs in functional mode, held unselected by scan_en; half the core period, as on the other north-edge ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
 # scan shift port budgets
 [[timing.port]]
 name = ["*"]
@@ -83,3 +89,8 @@ load_ff = 4.0
 figure = "profile_cycles_per_16_passes"
 value = "bench_profile_cycles * 16 / bench_profile_passes"
 max = 33500
+
+# outline at RTL freeze: 1.4:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31100
