@@ -11,13 +11,21 @@ Sinks
 =========  =========  ===========  ======  ===================================
 Clock      Registers  Clock gates  SRAMs   Gated units
 =========  =========  ===========  ======  ===================================
-clk_core   9,093      54           10      PEs, feeders, NCOs and every unit
-clk_ring   472        none         none    none
+clk_core   9,093      61           10      PEs, feeders, NCOs and every unit
+clk_ring   472        1            none    configuration registers
 =========  =========  ===========  ======  ===================================
 
 Every register of a gated unit belongs to the root clock of its gate. The
 gates are ICGx1_ASAP7_75t_R cells, and each is a sink of the tree above it
 and the root of a subtree of its own.
+
+The gate counts are those of the RTL. Of the 61 gates on clk_core, 55 gate
+the unit datapaths and the bank write bus, and six gate register groups on
+their own load (the configuration copy and held status of the CDC, the
+entries of both skid buffers, the report output register and the performance
+figures). The ring node's configuration registers are the only gated group on
+clk_ring. The groups and their enables are listed in the souris_mrtt
+specification, section Clock gating.
 
 Buffers and wires
 -----------------

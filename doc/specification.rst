@@ -365,6 +365,39 @@ unsettled, whatever the reset length or clock phase. The core sends its
 status in the first cycle after either reset ends, and the ring reads the core
 as busy from the core reset until that status arrives.
 
+Clock gating
+------------
+
+Every clock gate is an instance of the clock-gate wrapper around
+ICGx1_ASAP7_75t_R. The wrapper ORs its reset input into the enable and takes
+scan_en as the test enable. Synthesis infers no gates, so a register with a
+load enable stays on the free-running clock, behind a feedback multiplexer,
+unless it is placed behind a wrapper instance. The units gate their datapaths
+as a whole (the PEs as described for the correlator array, the feeders, NCOs,
+ingest, power, first-path, timeline and result units, and the bank write bus).
+The register groups below are gated on their own load, so that they are not
+clocked while the block is idle.
+
+======================================  ===========  =============  ==========================  ==========  =========
+Registers                               Instance     Gate           Enable                      Reset       Registers
+======================================  ===========  =============  ==========================  ==========  =========
+configuration (cfg), report range       u_ring       u_cfg_gate     write_accepted              ring reset  298
+configuration copy (core_cfg)           u_cdc        u_cfg_gate     start_event                 core reset  286
+held status (status_held)               u_cdc        u_status_gate  status_send                 none        76
+RE skid entries (entry_data)            u_re_skid    u_entry_gate   push                        none        140
+timing-event skid entries (entry_data)  u_tev_skid   u_entry_gate   push                        none        128
+report output (rpt_data)                u_result     u_report_gate  rpt_load and stage_valid    none        64
+occasions_done and perf_* figures       u_sequencer  u_perf_gate    complete                    core reset  69
+======================================  ===========  =============  ==========================  ==========  =========
+
+The ring node's gate is the only one on clk_ring. A group that has no reset
+value has the reset input of its gate tied to 0, so it is clocked in exactly
+the cycles of its enable, during reset as well. The enable of the report gate
+includes rpt_ready and is timed from that port's input budget. The skid pin
+registers stay on the free-running clock because their enable would come
+straight from an input port, and so do the results valid bits (entry_valid)
+and the valid and flag registers of the array. The SRAM clocks are not gated.
+
 Scan and test
 -------------
 
@@ -419,10 +452,39 @@ M7        0.544         5.44       vertical    straps outside the bands
 M8, M9    1.6           16.2       both        mesh, M9 is the supply pin layer
 ========  ============  =========  ==========  ====================================
 
-Every macro's signal pins lie on M4 along one edge and are reached only from
-the M5 track 8 nm outside that edge, so each macro edge with pins is placed 8 nm
-from an M5 track, and the M5 strap pairs take the offset that keeps them
-furthest from those edges (4.692 um from the core edge, 0.392 um clear).
+Macro pin escape
+----------------
+
+Every macro's signal pins are 24 x 24 nm squares on M4 along one edge, and
+the macro obstructs M1 to M4 over its whole area. M4 in the kit is horizontal,
+right-way on-grid only and rectangles only, so a pin is reached either by an M4
+wire on the pin's own track or by a V4 from an M5 track just outside the edge.
+A pin between two M4 tracks can only be reached by a jog, which breaks the
+rectangle-only and end-of-line rules. The first signal pin's centre lies
+0.060 um above the macro origin, so every macro is placed at a y that is a
+multiple of the M4 pitch (0.048 um): the RE banks 24 nm above the south core
+edge and the profile and results banks 24 nm below the north core edge. Each
+pin edge also lies 8 nm inside an M5 track.
+
+==============  =====  =========  =======================  ====================
+Macro           Pins   Pin pitch  Free M4 tracks between   M5 tracks per column
+==============  =====  =========  =======================  ====================
+RE bank         139    0.288 um   5                        1
+profile bank    75     0.528 um   10                       1
+results bank    138    0.144 um   2                        2
+==============  =====  =========  =======================  ====================
+
+A pin that turns up to M5 needs an M5 stub of at least 0.083 um (the 0.002
+um\ :sup:`2` minimum area at 0.024 um width) and 0.040 um end to end from the
+next stub on that track, plus the 0.011 um V4 enclosure at each end, so one
+M5 track serves pins at least 0.145 um apart. At the results bank's 0.144 um
+pitch, alternate pins need a second track, and the escape needs two M5 tracks
+and the 0.048 um end-of-line keep-out of the M4 stubs, 0.144 um in all. The
+pin side therefore needs a keep-out of that depth with no standard cell and no
+strap in it. The 1.08 um halo holds no rows, and the M5 strap pairs take the
+offset that keeps them furthest from the pin edges (4.692 um from the core
+edge, at least 0.392 um clear), so both exceed the escape depth, and the
+feeder channels keep 5.968 um between the halos of each pair.
 
 
 RTL freeze
@@ -433,3 +495,9 @@ mid-span. The outline that goes with it is a die of 208.602 x 149.040 um
 (31,090 um\ :sup:`2`) around a core of 206.442 x 146.880 um, and it can be
 locked as a goal. A later RTL change needs a reason from a report, a review
 finding or a failing test.
+
+One change has been made since, for a failing check. The power-ratios check
+measured idle at 18.40% of full load (limit 15%), and its breakdown (run
+record power-1) put 4.34 of the 4.63 mW of idle power in clock power that no
+gate switched off. The seven register groups of the Clock gating section were
+then put behind gates of their own, with every port cycle-for-cycle unchanged.

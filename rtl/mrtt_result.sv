@@ -113,6 +113,8 @@ module mrtt_result
   logic [63:0] stage_data;
   logic stage_fill;
   logic rpt_load;
+  logic rpt_capture;
+  logic report_clk;
 
   assign row_id = cfg.trp_id;
   assign fp_ready = !accumulating && (buffer_count != 3'd4);
@@ -473,10 +475,19 @@ module mrtt_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rpt_load && stage_valid) begin
-      rpt_data <= stage_data;
-    end
+  // output register, gated on its load alone because it has no reset
+  assign rpt_capture = rpt_load && stage_valid;
+
+  mrtt_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(rpt_capture),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    rpt_data <= stage_data;
   end
 
   always_ff @(posedge result_clk) begin

@@ -9,6 +9,7 @@ module mrtt_ring_cdc
   output logic core_rst_next,
   output logic ring_rst,
   input logic test_mode,
+  input logic scan_en,
   input config_t ring_cfg,
   input logic [5:0] ring_report_first,
   input logic [5:0] ring_report_last,
@@ -126,11 +127,21 @@ module mrtt_ring_cdc
   end
 
   // held configuration and report range, stable because the ring refuses writes while the command is pending
-  always_ff @(posedge clk_core) begin
+  logic cfg_clk;
+
+  mrtt_clock_gate u_cfg_gate (
+    .clk(clk_core),
+    .enable(start_event),
+    .reset(core_rst),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (core_rst) begin
       core_cfg <= '0;
       core_cfg.slot_count <= 20'd10240;
-    end else if (start_event) begin
+    end else begin
       core_cfg <= ring_cfg;
     end
   end
@@ -205,10 +216,19 @@ module mrtt_ring_cdc
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (status_send) begin
-      status_held <= status_content;
-    end
+  // status_held has no reset, so its gate opens on a send alone and never for the reset
+  logic status_clk;
+
+  mrtt_clock_gate u_status_gate (
+    .clk(clk_core),
+    .enable(status_send),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_held <= status_content;
   end
 
   mrtt_sync u_status_request_sync (.clk(clk_ring), .rst(ring_rst), .d(status_request), .q(status_arrived));

@@ -3,6 +3,7 @@ module mrtt_ring_node
 (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input logic [7:0] ring_in_data,
   input logic ring_in_valid,
   output logic [7:0] ring_out_data,
@@ -180,13 +181,23 @@ module mrtt_ring_node
   end
 
   // configuration and range registers
-  always_ff @(posedge clk) begin
+  logic cfg_clk;
+
+  mrtt_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(write_accepted),
+    .reset(rst),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (rst) begin
       cfg <= '0;
       cfg.slot_count <= 20'd10240;
       report_first <= 6'd0;
       report_last <= 6'd0;
-    end else if (write_accepted) begin
+    end else begin
       case (address)
         16'h0018: begin
           report_first <= data[5:0];

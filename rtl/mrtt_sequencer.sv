@@ -271,13 +271,12 @@ module mrtt_sequencer
     end
   end
 
-  // sticky flags and occasion count
+  // sticky flags
   always_ff @(posedge clk) begin
     if (rst) begin
       ta_overflow_flag <= 1'b0;
       late_start_flag <= 1'b0;
       stream_error_flag <= 1'b0;
-      occasions_done <= '0;
     end else begin
       if (ta_overflow) begin
         ta_overflow_flag <= 1'b1;
@@ -294,20 +293,29 @@ module mrtt_sequencer
       end else if (clear_command) begin
         stream_error_flag <= 1'b0;
       end
-      if (complete) begin
-        occasions_done <= occasions_done + 8'd1;
-      end
     end
   end
 
-  // performance figures of the last completed occasion
-  always_ff @(posedge clk) begin
+  // occasion count and performance figures of the last completed occasion
+  logic perf_clk;
+
+  mrtt_clock_gate u_perf_gate (
+    .clk(clk),
+    .enable(complete),
+    .reset(rst),
+    .test_enable(scan_en),
+    .gated_clk(perf_clk)
+  );
+
+  always_ff @(posedge perf_clk) begin
     if (rst) begin
+      occasions_done <= '0;
       perf_profile <= '0;
       perf_ingest <= '0;
       perf_occasion <= '0;
       perf_passes <= '0;
-    end else if (complete) begin
+    end else begin
+      occasions_done <= occasions_done + 8'd1;
       perf_profile <= profile_count;
       perf_ingest <= ingest_count;
       perf_occasion <= occasion_count;

@@ -10,7 +10,8 @@ module mrtt_skid #(
   output logic [WIDTH-1:0] out_data,
   output logic out_valid,
   input logic out_ready,
-  input logic open_gate
+  input logic open_gate,
+  input logic scan_en
 );
 
   // pin register, loaded every cycle
@@ -75,10 +76,19 @@ module mrtt_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_index] <= pin_data;
-    end
+  // entry_data has no reset, so its gate is not opened by the reset
+  logic entry_clk;
+
+  mrtt_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(push),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data[write_index] <= pin_data;
   end
 
 endmodule

@@ -71,6 +71,7 @@ module souris_mrtt
   mrtt_ring_node u_ring (
     .clk(clk_ring),
     .rst(ring_rst),
+    .scan_en(scan_en),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
@@ -98,6 +99,7 @@ module souris_mrtt
     .core_rst_next(core_rst_next),
     .ring_rst(ring_rst),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .ring_cfg(ring_cfg),
     .ring_report_first(ring_report_first),
     .ring_report_last(ring_report_last),
@@ -191,7 +193,8 @@ module souris_mrtt
     .out_data({re_user, re_last, re_data}),
     .out_valid(re_valid),
     .out_ready(re_ready),
-    .open_gate(re_open_gate)
+    .open_gate(re_open_gate),
+    .scan_en(scan_en)
   );
 
   mrtt_ingest u_ingest (
@@ -475,7 +478,8 @@ module souris_mrtt
     .out_data(event_data),
     .out_valid(event_valid),
     .out_ready(1'b1),
-    .open_gate(1'b1)
+    .open_gate(1'b1),
+    .scan_en(scan_en)
   );
 
   mrtt_timeline u_timeline (
