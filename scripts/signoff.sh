@@ -11,7 +11,7 @@ OUT=${SIGNOFF_FULL_OUT:-build/signoff/souris_mrtt}
 mkdir -p build/checks
 
 status=0
-signoff run signoff/souris_mrtt.toml --out "$OUT" ${SIGNOFF_ARGS:-} || status=1
+signoff run signoff/souris_mrtt.toml --out "$OUT" ${SIGNOFF_ARGS---record} || status=1
 
 pending_key() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
