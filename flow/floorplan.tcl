@@ -86,13 +86,23 @@ set bank_width [expr {[[[lindex $re_banks 0] getMaster] getWidth] / double($dbu)
 set bank_height [expr {[[[lindex $re_banks 0] getMaster] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_width + $channel}]
 
-# the outline is sized twice, the second time with the taps that the first one needed
+# The outline was sized at the RTL freeze for 52% utilization at aspect 1.4, with the taps that a
+# first pass needed, and stays fixed since; later netlists only report the core they would need.
+set frozen_core_width 206.442
+set frozen_core_height 146.880
 set tap_area 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
   set core_height [expr {(-2 * $margin * ($aspect - 1) + sqrt(pow(2 * $margin * ($aspect - 1), 2) + 4 * $aspect * $core_area)) / (2 * $aspect)}]
   set core_height [expr {floor($core_height / $row_height) * $row_height}]
   set core_width [expr {floor(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+  if {$pass == 0} {
+    puts [format "floorplan: the netlist alone would size the core at %.3f x %.3f um" $core_width $core_height]
+  }
+
+  # the outline is the one frozen with the RTL, the modem's slot for the block
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
   if {$core_width < 4 * $pair_width + 2 * $halo} {
     utl::error FLW 12 "core width $core_width um cannot hold the RE bank row"
   }
