@@ -8,6 +8,8 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
+include scripts/picture.mk
 
 .DEFAULT_GOAL := ci
 
@@ -43,7 +45,7 @@ lint:
 
 # the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, the signoff
 # command over every check in both modes, then the project's own checks on the final database
-signoff: route gds abstract views images
+signoff: route gds abstract views images picture
 	scripts/signoff.sh
 
 # everything CI runs, with a closing count of passed and failed steps

@@ -1,11 +1,42 @@
 Integration notes
 =================
 
-souris_mrtt is delivered as one hard macro with its GDS, LEF abstract,
-Liberty views at SS, TT and FF, gate-level netlist, SPEF and the SDC of both
-modes (``make views``). The Liberty views are written from the functional SDC
-without its driving cell, one corner a session. This
-chapter gives what the modem top level needs to place, route and time it.
+souris_mrtt is delivered as one hard macro. ``make views`` writes its views
+from the routed database into build/views, and ``make integration`` reads
+them as the top level does and compares them with the database. This
+chapter gives what the modem top level needs to place, route and time the
+block.
+
+Views
+-----
+
+=====================  ==============================================================
+File                   Contents
+=====================  ==============================================================
+souris_mrtt.gds        the final stream, with the standard cells as cell references
+                       and the SRAM cells empty (their layout is the top level's)
+souris_mrtt.lef        the abstract, with the pins below and no M7 obstruction in the
+                       bands
+souris_mrtt.v          the final netlist, without supply ports
+souris_mrtt_SS.lib     the timing model at SS, in functional mode
+souris_mrtt_TT.lib     the timing model at TT
+souris_mrtt_FF.lib     the timing model at FF
+souris_mrtt_SS.spef    the extracted parasitics
+souris_mrtt_TT.spef    the same file, since the platform's extraction rules hold one
+                       corner
+souris_mrtt_FF.spef    the same file
+souris_mrtt_func.sdc   functional mode, the functional SDC followed by the scan-input
+                       SDC
+souris_mrtt_shift.sdc  shift mode
+MANIFEST.txt           the sha256 of every file, and the database and commit they come
+                       from
+=====================  ==============================================================
+
+The SDC files name the block's ports and leaf pins, so they are read on its
+netlist and SPEF, for example when the top level is timed flat. They source
+/opt/signoff/sdc.tcl by that path, which must exist on the machine, and set
+``::clock_tree_built`` first, so that the port budgets count from the mean
+clock arrival of the routed tree.
 
 Outline and pins
 ----------------
@@ -16,7 +47,7 @@ east edges and on M5 on the north edge:
 =========  =====================================================
 Edge       Pins
 =========  =====================================================
-west       RE stream (lower half), timing events (upper half)
+west       RE stream, below the timing events
 east       report stream
 north      clk_core, clk_ring, rst_core_n, rst_ring_n, ring, scan_en, test_mode, scan_in, scan_out
 south      none
@@ -31,13 +62,13 @@ RF-interface bands
 Three vertical bands of M7 are kept free over the whole height of the block
 for the RF-interface buses to the FFT. They cover a third of the core width:
 
-=====  ====================  =====================
-Band   x from the origin     width
-=====  ====================  =====================
-0      24.000 to 46.912 um   22.912 um
-1      92.864 to 115.776 um  22.912 um
-2      161.664 to 184.576 um 22.912 um
-=====  ====================  =====================
+=====  =====================  =========
+Band   x from the origin      Width
+=====  =====================  =========
+0      24.000 to 46.912 um    22.912 um
+1      92.864 to 115.776 um   22.912 um
+2      161.664 to 184.576 um  22.912 um
+=====  =====================  =========
 
 No wire, strap or via of the block may lie on M7 inside a band, and the
 abstract is written without M7 blockage over the block, so the bands show
@@ -51,9 +82,94 @@ The port budgets are those of the specification: 380 ps in and out on the RE
 stream, 420 ps on the timing events, 470 ps on the reports and 2.5 ns on the
 ring, counted from the mean clock arrival at the port registers. Every data
 input is registered at the pin except rpt_ready. In functional mode scan_in
-has the RE stream's budget, since it drives the first scan input of its chain.
+has 470 ps, against clk_ring for scan_in[19] and clk_core for the others.
 In shift mode every port has 3.0 ns. The resets are asynchronous at the pins, and the two clocks are
 asynchronous to each other.
 
 The SRAM timing views are typical only, so every figure that depends on them
 is an estimate, and the SDC derates them by 10%.
+
+Timing views
+------------
+
+Each Liberty view is written by write_timing_model in an OpenROAD session of
+its own, with the routed database, its SPEF and the libraries of one corner.
+With several corners loaded, the fast view would take the slow corner's
+clock-to-output. The view is written from the functional SDC without its
+set_driving_cell and set_load, and the top level applies its own drivers and
+loads. The timer counts an input's driving cell into every arc from that
+input, the clock ports included (23 to 27 ps at FF), and it times each output
+at the SDC's 4 fF before the view adds the top level's load to that (12 ps too
+much at SS).
+
+The views hold functional mode only. scan_en and test_mode are 0 there, so
+scan_out has no arc, and shift mode is timed flat from the netlist, the SPEF
+and the shift-mode SDC. write_timing_model gives VDD and VSS plain input pins
+without arcs.
+
+write_timing_model also sets the SDC's derates aside, so the views carry no
+on-chip variation. With the derates, flat timing needs up to 28 ps more setup
+and hold and 29 ps more clock-to-output than the views give at SS, and 16 and
+17 ps at FF. A top level that times the block by its views must allow for
+this in its own margins.
+
+Integration check
+-----------------
+
+``make integration`` reads the views in fresh OpenROAD sessions. A top level
+made of one instance of the block reads the technology LEF, the abstract and
+the Liberty view, and the routed database is timed flat at the same corner
+with the SPEF and the functional SDC. Both sides leave out the SDC's driving
+cells and derates and keep its output load. The check fails unless:
+
+- the LEF's SIZE equals the GDS's bounding box and the die of the database,
+- every signal pin lies on its edge and layer above, with the RE stream
+  below the timing events, and VDD and VSS are on M9,
+- the LEF, the netlist and the three Liberty views have the same signal ports
+  in the same directions,
+- both SDC files read on the routed database with every name matched,
+- at SS and FF, every setup and hold value of an input and every
+  clock-to-output of an output, for rising and falling data, is within 3 ps of
+  flat timing, and neither side has a value that the other lacks.
+
+Flat setup and hold are counted as write_timing_model counts them, from an
+ideal edge at the data and clock ports. Setup is the data delay less the
+clock delay plus the setup time, and hold is the clock delay less the data
+delay plus the hold time.
+
+The tolerance follows from how the views are built. A setup or hold value is
+the same sum of the same delays as in flat timing, written to 0.00001 ps. A
+clock-to-output holds the output buffer's delay table at the buffer's own
+wire and adds the top level's load through that table, so it leaves out the
+delay of that load through the wire's resistance. This term is smaller than
+the wire's whole delay at the same load. Every timed output is driven by a
+BUFx2 near its pin, and the slowest of these wires (re_tready) takes 2.9 ps at
+SS with 4 fF, so the tolerance is 3 ps. That is well below the errors the
+check is for, such as a driving cell counted into the clock port or a view
+written with two corners loaded.
+
+The comparison below was made on a development copy of the routed database
+of run final-1, with the constraints of commit 373a057, by ``make views
+integration FLOW_BUILD=DIR`` (DIR holding the copy's 6_final files). The
+release run replaces it. Flat is the range of flat timing at the corner,
+Liberty - flat the largest difference and the port and data edge where it
+occurs, and the last column the largest excess of flat timing with the SDC's
+derates over the view.
+
+======  ===============  =====  ==============  ===================  =================  ============================
+Corner  Check            Ports  Flat (ps)       Liberty - flat (ps)  At                 Flat with OCV - Liberty (ps)
+======  ===============  =====  ==============  ===================  =================  ============================
+SS      setup            168    -288.2 to 25.1  0.00                 re_tdata[13] fall  +27.8
+SS      hold             166    3.0 to 246.6    0.00                 re_tdata[28] fall  +28.1
+SS      clock-to-output  76     231.4 to 565.0  -1.13                re_tready rise     +29.4
+FF      setup            168    -188.3 to -6.4  0.00                 re_tdata[11] fall  +16.2
+FF      hold             166    19.3 to 162.9   0.00                 scan_in[1] fall    +16.0
+FF      clock-to-output  76     135.0 to 319.6  -1.03                re_tready rise     +17.0
+======  ===============  =====  ==============  ===================  =================  ============================
+
+``make integration-fault`` builds five bad views from the good ones and
+requires the check to fail on each: an FF view written with the driving
+cells (all 820 FF values fail, clock-to-output by up to 27 ps), an abstract
+with re_tvalid moved to the east edge, an abstract one M2 pitch wider than
+the die, a TT view with rpt_valid renamed, and a shift-mode SDC that names a
+port the block lacks.

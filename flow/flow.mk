@@ -180,12 +180,7 @@ $(FLOW_BUILD)/6_final.lef: STAGE_LOG = $(FLOW_BUILD)/6_final_abstract.log
 $(FLOW_BUILD)/6_final.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/abstract.tcl
 	$(OPENROAD_STAGE) $(FLOW_DIR)/abstract.tcl
 
-# hand-off views: GDS, abstract, netlist and SPEF of the final stage, and a timing model for each corner
-views: gds abstract $(foreach corner,SS TT FF,$(FLOW_BUILD)/souris_mrtt_$(corner).lib)
-
-$(FLOW_BUILD)/souris_mrtt_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/timing_model.tcl $(CORNER_SOURCES)
-	export VIEW_CORNER=$* VIEW_LIB_FILES='$(call platform_list,$(if $(filter SS,$*),WC,$(if $(filter FF,$*),BC,TC))_NLDM_LIB_FILES)' && \
-	$(OPENROAD_STAGE) $(FLOW_DIR)/timing_model.tcl
+# hand-off views and their integration check: scripts/views.mk
 
 images: $(FLOW_BUILD)/6_final_routed.png
 

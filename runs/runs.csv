@@ -30,3 +30,7 @@ final-1,dd5ab6f,finish,0.0454,0.0,-0.0047,0,495,10077.2,"flow figures on extract
 signoff-1,dd5ab6f,sign-off,0.0454,0.0,-0.0015,0,495,10077.2,"whole run: SIGNOFF FAIL, 22 passed; routing, lvs, slack, electrical, exceptions fail, sdc open; IR 1.45%, DRC 0 in 63 of 315 windows (signoff-1.rst)"
 timing-2,e67edea,sign-off timing,0.0454,0.0,-0.0015,,,,"shift SDC corrected: shift setup met; hold -1.5 ps at FF on scan_in[9]; 187 slew misses at SS"
 own-1,41ea7e5,own checks,,,,,,,"final-1: scan-shift, fourstate, slvt-share 18.08%, outline, m7-bands pass; power-ratios idle 18.40% fails, one TRP 47.27%"
+place-6,ba21b20,global placement,,,,,,,"synth-3 netlist; macros on the M4 track phase (24 nm from the core edges)"
+cts-4,ba21b20,clock tree,-0.0208,-0.0208,0.0149,,,,"scan chains restitched in leaf order: 852 hops between leaves (8,817 before), 2,604 hold buffers (6,926 in cts-3); the one setup miss is scan_in[19] into a clk_ring flop, timed against clk_core until ba21b20 gave chain 19 the clk_ring budget; the run started before that SDC change"
+grt-4,ba21b20,global route,-0.0419,-0.0419,0.0055,0,,,"0 overflow; the only setup miss is the same scan_in[19] path"
+route-5,ba21b20,detailed route,,,,0,0,,"0 markers after 7 passes in 17 min (route-5-pin-escape.rst)"

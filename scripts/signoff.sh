@@ -12,6 +12,7 @@ mkdir -p build/checks
 
 status=0
 signoff run signoff/souris_mrtt.toml --out "$OUT" ${SIGNOFF_ARGS---record} || status=1
+make --no-print-directory integration FLOW_BUILD="$FLOW_BUILD" || status=1
 
 pending_key() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
