@@ -173,3 +173,155 @@ Second review
      - The four-phase reset handshake of R1 replaces a minimum reset length,
        so no reset length or clock phase leaves a toggle unsettled.
      - reset_core run with one-cycle core resets at several ring phases
+
+Clock gating review
+-------------------
+
+The seven register groups of the specification's Clock gating section were
+read against the specification once they had been put behind gates of their
+own. Each gate opens on the group's load enable ORed with the group's reset,
+or on the load enable alone where the group has no reset value. The cases
+below are those in which a wrong enable, a missing reset input or a gate open
+one cycle too long or too late would change a port. No case shows a defect in
+the gated RTL. The bad inputs were temporary copies of the RTL run through the
+bench, and each row names the runs that failed on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - A core reset, in functional or test mode, after a completed occasion
+       leaves the occasion count, the PERF registers or the core's copy of
+       the configuration at their old values, because the gate is not opened
+       by the reset, or it stays open one cycle after the reset and counts a
+       phantom occasion or copies the ring's configuration again. A copy left
+       at an old SLOT_COUNT changes which TA commands are due until the next
+       START.
+     - None needed. u_perf_gate and the configuration gate of u_cdc take the
+       core reset as their reset input, and the reset branch of both
+       register groups has priority over the load.
+     - reset_core run: after a core reset that cuts a held report and after
+       a core reset in test mode, STATUS counts no occasion, the PERF
+       registers read 0, and nine TA commands for a slot that a SLOT_COUNT of
+       100 would count as passed overflow the queue. Fails with either gate's
+       reset input tied to 0 or held one cycle past the reset, and with the
+       configuration gate not opened by a test-mode reset. Without these
+       checks every run passed with u_perf_gate not opened by the reset, or
+       with the configuration gate held open one cycle past it. The other two
+       faults were caught only at power-up.
+   * - G2
+     - medium
+     - A core reset while rpt_ready holds a report word, with the next word
+       staged behind it. The core reset clears rpt_valid and stage_valid, and
+       rpt_ready then rises. A report gate enabled on rpt_load alone, or
+       opened by the reset, loads the staged word into rpt_data in reset, so
+       the group is clocked outside its load.
+     - None needed. The gate opens on rpt_load and stage_valid with its reset
+       input tied to 0, and stage_valid is cleared at the edge where the reset
+       starts, so the gate stays shut for the whole reset.
+     - reset_core run: rpt_data keeps the held word through the reset and
+       after it. Fails with the gate enabled on rpt_load alone or opened by
+       the reset. Every other run passes on both.
+   * - G3
+     - high
+     - rpt_ready is low in the cycle a word is loaded, or falls while a word
+       is offered. A report gate that ignores rpt_ready overwrites the
+       offered word.
+     - None needed. The enable is rpt_load (rpt_valid low or rpt_ready high)
+       and stage_valid, as the load was before.
+     - backpressure run (rpt_ready at random, 50 %) and collisions run (a
+       report held by rpt_ready across a CLEAR): the report monitor fails a
+       word changed or withdrawn while rpt_ready is 0 and compares every word
+       with the model. Fails with the gate enabled on stage_valid alone.
+   * - G4
+     - high
+     - The RE skid pushes while its entries are being popped, or while one
+       entry is full, so both entries are in use. A dropped push, a push into
+       one entry only, or a write one cycle late into the other entry
+       corrupts REs.
+     - None needed. The gate opens on push, and write_index is sampled at the
+       same edge as the data. The timing-event skid has out_ready tied to 1,
+       so it never pushes and its gate never opens.
+     - results, ta_queue and backpressure runs, which fail on each of the
+       three faults, and one_trp, workload and reset_core runs, which fail on
+       some. The RE stream stalls at the first beat of every profile, at the
+       tail writes of combs 6 and 12 and on stream gaps, and the tuned
+       occasions move a lag power by a whole step for one wrong RE.
+   * - G5
+     - high
+     - A ring reset, functional or in test mode, in mid-occasion or with a
+       write frame on the ring, or a register write in the frames around the
+       reset. A ring gate not opened by the reset keeps the registers, and
+       one held open a cycle past the reset writes the address and data of
+       the last frame again.
+     - None needed. u_cfg_gate of u_ring takes the ring reset as its reset
+       input, and frames received in reset act on nothing. A gate opening one
+       cycle late on a write would go unseen, because the address and data
+       registers hold until byte 2 of the next frame.
+     - reset_ring run (defaults after resets in mid-ingest, of one cycle
+       with REPORT_RANGE written just before, and in test mode) and
+       reset_core run (writes sent while the ring reset is held by a core
+       reset act on nothing). Fails with the gate's reset input tied to 0 or
+       held one cycle past the reset.
+   * - G6
+     - medium
+     - START arrives as a configuration write lands, or right after the last
+       occasion ended, and the core's configuration copy misses the load or
+       takes a partly written configuration.
+     - None needed. A write needs a whole frame and is refused once START is
+       pending, so ring_cfg holds from at least one frame before the START
+       toggle until STATUS shows the START taken, and the gate opens on
+       start_event exactly as the load did.
+     - collisions run (writes and a second START refused while START is
+       pending or the core is busy) and every case with several occasions of
+       different configuration (one_trp, results, ta_queue). A copy one cycle
+       late passes every run. The sequencer first reads the copy in REQUEST,
+       two cycles after start_event, and only the transmit timeline's slot
+       arithmetic reads it in the cycle between.
+   * - G7
+     - medium
+     - An occasion completes in the cycle a new START or a CLEAR arrives, or
+       it completes at once (no row enabled) or is refused as late. The
+       occasion count and the PERF registers miss an update or take one for
+       a refused occasion.
+     - None needed. complete is raised only in the REQUEST and RESULT states,
+       where the sequencer takes no START, and the ring refuses START while
+       the core is busy. CLEAR clears only the sticky flags and the results
+       entries. A late occasion does not raise complete.
+     - collisions run (START, CLEAR and REPORT released together on an empty
+       occasion), reset_core and reset_ring runs (empty occasions counted,
+       PERF profile and ingest cycles 0) and ta_queue run (late occasions
+       leave STATUS and PERF unchanged). A load one cycle late adds one cycle
+       to PERF_OCCASION, which the bench's bounds do not resolve.
+   * - G8
+     - medium
+     - After either reset the core must send its status in the first cycle,
+       although status_held has no reset and its gate is not opened by the
+       reset.
+     - None needed. status_owed is set in reset, so status_send is 1 in the
+       first cycle after the reset and the gate opens. During a core reset
+       status_send is 1 while the ring's in-reset flag is not seen, so
+       status_held is loaded then as before.
+     - reset_core and reset_ring runs (STATUS read after every reset, the
+       ring reads the core as busy until the status has arrived, a START in
+       the first frame after either reset). A gate one cycle late passes
+       every run, because the ring takes status_held through a two-flop
+       synchronizer of the request, several core cycles after the late load.
+   * - G9
+     - high
+     - In shift, a gated flop that gets no clock edge breaks its chain.
+       While the resets are inactive only scan_en can open the three gates
+       without a reset input.
+     - None needed. Every gate takes scan_en as its test enable. In test mode
+       the reset pins reach the gates' reset inputs directly.
+     - own check scan-shift (resets inactive, scan_en and test_mode at 1).
+       Not yet run on a netlist with these gates, because the routed database
+       predates them. Test-mode resets: reset_core and reset_ring runs, and
+       G1.

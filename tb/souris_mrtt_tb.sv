@@ -1171,6 +1171,88 @@ module souris_mrtt_tb;
     stream_error_expected = 1'b0;
   endtask
 
+  // defaults behind the gated register groups
+
+  localparam logic [31:0] SHORT_SLOT_COUNT = 32'd100;
+  logic [31:0] saved_slot_count = 32'd10240;
+
+  // An empty START copies SLOT_COUNT 100 into the core. The ring keeps 100 across the core reset that follows.
+  task automatic load_short_slot_count();
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [31:0] profile;
+    ring_read(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
+    ring_read(REG_OCC_CTRL, control, ANSWER_ACK);
+    ring_write(REG_OCC_CTRL, control & 32'hFFFF_FFF0, ANSWER_ACK);
+    ring_write(REG_SLOT_COUNT, SHORT_SLOT_COUNT, ANSWER_ACK);
+    ring_command(COMMAND_START, ANSWER_ACK);
+    wait_idle("START with SLOT_COUNT 100");
+    ring_write(REG_OCC_CTRL, control, ANSWER_ACK);
+    read_status(value);
+    ring_read(REG_PERF_PROFILE, profile, ANSWER_ACK);
+    if (value[15:8] == 8'd0 || profile == 32'h0) begin
+      fail($sformatf("no occasion completed ahead of the core reset: STATUS %h, PERF_PROFILE %h", value, profile));
+    end
+  endtask
+
+  // called after a core reset and before the next START
+  task automatic check_core_defaults(input string what);
+    logic [31:0] value;
+    logic [31:0] profile;
+    logic [31:0] ingest;
+    logic [31:0] occasion;
+    read_status(value);
+    ring_read(REG_PERF_PROFILE, profile, ANSWER_ACK);
+    ring_read(REG_PERF_INGEST, ingest, ANSWER_ACK);
+    ring_read(REG_PERF_OCCASION, occasion, ANSWER_ACK);
+    if (value[15:8] != 8'd0 || profile != 32'h0 || ingest != 32'h0 || occasion != 32'h0) begin
+      fail($sformatf("%s: STATUS %h, PERF %h %h %h, expected no occasion counted and PERF at 0", what, value,
+                     profile, ingest, occasion));
+    end
+  endtask
+
+  // With the default SLOT_COUNT a command for slot 70 is ahead of slot 10, so nine of them overflow the
+  // queue. A copy still at 100 would count slot 70 as 40 slots past and apply every command at once.
+  task automatic check_default_slot_count(input string what);
+    event_queue.push_back(slot_start(20'd10));
+    for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd70, 22'(5000 + k)));
+    wait_events_sent();
+    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, $sformatf("%s: core SLOT_COUNT not at its default", what));
+    ring_write(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
+    clear_results();
+  endtask
+
+  // A core reset while rpt_ready holds a word, with the next word staged behind it. rpt_ready rises
+  // during the reset, and rpt_data must keep the held word, because its gate opens only to load a word.
+  task automatic report_across_core_reset();
+    logic [63:0] held;
+    longint limit;
+    if (report_count < 2) fail($sformatf("case %s occasion %0d has no report entry", case_name, occasion_index));
+    report_hold = 1'b1;
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    limit = core_cycle + 20000;
+    while (rpt_valid !== 1'b1) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("no report word offered while rpt_ready is held at 0");
+    end
+    core_cycles(40);
+    held = rpt_data;
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    for (int k = 0; k < 40; k++) begin
+      @(negedge clk_core);
+      if (k == 12) report_hold = 1'b0;
+      if (rpt_data !== held) fail($sformatf("rpt_data changed from %h to %h in core reset", held, rpt_data));
+    end
+    rst_core_n = 1'b1;
+    wait_core_up();
+    after_core_reset();
+    if (rpt_data !== held) fail($sformatf("rpt_data changed from %h to %h across a core reset", held, rpt_data));
+  endtask
+
   // In test mode the reset pins bypass their synchronizers and act at the next edge of their own clock.
   // The handshake of the other domain still runs, so test mode ends only after it has settled.
   task automatic core_reset_test_mode();
@@ -1432,13 +1514,17 @@ module souris_mrtt_tb;
     finish_occasion();
     run_report();
 
+    // core reset with a report word held, the occasion count and PERF set, and SLOT_COUNT 100 in the core
+    load_short_slot_count();
+    report_across_core_reset();
+    check_core_defaults("core reset during a held report");
+    check_default_slot_count("core reset during a held report");
+
     // one-cycle core resets at several phases of clk_ring, after an odd number of STARTs
     for (int phase = 0; phase < 5; phase++) begin
-      if (phase > 0) begin
-        ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
-        run_empty_occasion();
-        ring_write(REG_OCC_CTRL, occ_ctrl_value, ANSWER_ACK);
-      end
+      ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
+      run_empty_occasion();
+      ring_write(REG_OCC_CTRL, occ_ctrl_value, ANSWER_ACK);
       @(posedge clk_ring);
       repeat (phase) @(negedge clk_core);
       core_reset(1);
@@ -1546,12 +1632,16 @@ module souris_mrtt_tb;
       end
     end
 
-    // test mode: the core reset clears the sticky TA overflow flag
-    event_queue.push_back(slot_start(20'd500));
-    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd600, 22'(4000 + k)));
+    // test mode: the core reset clears the sticky TA overflow flag, the occasion count, the PERF registers
+    // and the configuration copy. The slots stay below the SLOT_COUNT of 100 in the core.
+    load_short_slot_count();
+    event_queue.push_back(slot_start(20'd10));
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd40, 22'(4000 + k)));
     wait_events_sent();
     wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, "TA overflow before the core reset in test mode");
     core_reset_test_mode();
+    check_core_defaults("core reset in test mode");
+    check_default_slot_count("core reset in test mode");
   endtask
 
   task automatic test_reset_ring();
