@@ -16,7 +16,7 @@ foreach obstruction [$block getObstructions] {
   incr removed
 }
 if {!$removed} {
-  utl::error FLW 70 "no M7 band obstruction found in 6_final.odb"
+  utl::error FLW 88 "no M7 band obstruction found in 6_final.odb"
 }
 puts "abstract: $removed M7 band obstructions left out"
 write_abstract_lef $build_dir/6_final.lef

@@ -82,7 +82,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {$tail eq ""} {
-    utl::error FLW 85 "scan_out\[$chain\] is not driven from a chain"
+    utl::error FLW 70 "scan_out\[$chain\] is not driven from a chain"
   }
   lappend tails $tail
 }
@@ -157,7 +157,7 @@ foreach entry $chains head $heads tail $tails {
   incr crossings [expr {$leaf_count - 1}]
   set last [lindex $flops end]
   if {[regexp {/meta(\$|_reg|$)} [$last getName]]} {
-    utl::error FLW 86 "a chain ends on synchronizer stage [$last getName]"
+    utl::error FLW 71 "a chain ends on synchronizer stage [$last getName]"
   }
   puts $report [format "%-6d %-9s %6d %6d  %s / %s" [lsearch $chains $entry] $domain [llength $flops] $leaf_count \
     [[lindex $flops 0] getName] [$last getName]]
@@ -188,7 +188,7 @@ while {$changed} {
 
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst] && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
-    utl::error FLW 87 "[$inst getName] is left off the chains"
+    utl::error FLW 72 "[$inst getName] is left off the chains"
   }
 }
 puts "scan: restitched in leaf order over $core_leaves clk_core and $ring_leaves clk_ring leaves, $crossings hops between leaves, $removed buffers removed"
