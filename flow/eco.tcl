@@ -129,11 +129,18 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
   destroy_wires [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isSpecial] ? "" : $net}}] {}]
   route_eco
+  if {![design_is_routed]} {
+    utl::error FLW 81 "the design has unrouted nets after the ECO"
+  }
+  report_design_area
+
+  # Saved before the next extraction: a database saved after extract_parasitics streamed without
+  # twelve of its M2 shapes (lvs gds/wires).
+  save_stage 5_3_eco
+  set routed 1
 }
 
-if {![design_is_routed]} {
-  utl::error FLW 81 "the design has unrouted nets after the ECO"
+# with nothing to repair the routed database goes on unchanged
+if {![info exists routed]} {
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
 }
-report_design_area
-
-save_stage 5_3_eco
