@@ -114,6 +114,16 @@ clock tree stage stops on an SRAM that is not clocked by clk_core, so it needs
 a change to that stage as well. The 26 delay buffers of the free-running tree
 (0.37 mW) are a further target for the tree settings, not estimated here.
 
+Of these, commit 43e59fc gates the configuration copy, the skid entries, the
+held status, the report output register, the performance figures (with the
+occasion count, 69 registers) and the ring configuration (with the report
+range, 298 registers), together about 1.76 mW by this estimate. The skid pin
+registers stay free-running, because their enable would come straight from an
+input port with 380 to 420 ps of budget. The results valid bits stay too,
+since their reset and CLEAR behaviour was a review fix, and the SRAM clocks and
+delay buffers are left for a later change. The ratios on the changed netlist
+are those of the closing run's own checks.
+
 Not checked
 -----------
 
