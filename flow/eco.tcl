@@ -143,4 +143,5 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 # with nothing to repair the routed database goes on unchanged
 if {![info exists routed]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
 }
