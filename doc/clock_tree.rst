@@ -83,7 +83,11 @@ loaded together (the SRAMs' typical views in both), with margins of 10 ps for
 setup and 15 ps for hold, and the placement is legalized again. The same
 repair is repeated on the global-route parasitics before detailed routing.
 
-Hold on the scan inputs needs most of the hold buffers. Each chain joins QN
+Hold on the scan inputs needed most of the hold buffers. Each chain joins QN
 to the next SI with no logic between, so a skew of a few tens of
 picoseconds between neighbouring registers breaks the SI hold check, which
-is the same in both modes.
+is the same in both modes. Stitched by placement, most hops joined registers
+on different leaves, so the chains are stitched again once the tree is built,
+leaf by leaf: only the hops between leaves can then need a hold buffer. In
+run final-3 that left 873 of 9,623 hops between leaves and 1,729 hold
+buffers, against 6,545 in final-1.

@@ -101,8 +101,9 @@ First review
        register behind its own gate could never reopen it.
      - Enable, valid-skew and port registers are on ungated clocks.
      - idle and one_trp runs (the second occasion of one_trp re-enables all
-       rows); own check power-ratios on the routed netlist (run own-1: one TRP
-       47.27%, idle 18.40%, which misses the 15% bar and stands open)
+       rows); own check power-ratios on the routed netlist (run own-2: one TRP
+       43.83%, idle 13.67%, after the clock-gating change of 43e59fc; run
+       own-1 had read idle 18.40%)
    * - R11
      - medium
      - The profile figure leaves out the 4,096-beat ingest.

@@ -148,24 +148,22 @@ SS with 4 fF, so the tolerance is 3 ps. That is well below the errors the
 check is for, such as a driving cell counted into the clock port or a view
 written with two corners loaded.
 
-The comparison below was made on a development copy of the routed database
-of run final-1, with the constraints of commit 373a057, by ``make views
-integration FLOW_BUILD=DIR`` (DIR holding the copy's 6_final files). The
-release run replaces it. Flat is the range of flat timing at the corner,
-Liberty - flat the largest difference and the port and data edge where it
-occurs, and the last column the largest excess of flat timing with the SDC's
-derates over the view.
+The comparison below is that of run integration-1, on the routed database of
+run final-3 (commit 1233c22), made by ``make integration`` inside ``make
+signoff``. Flat is the range of flat timing at the corner, Liberty - flat the
+largest difference and the port and data edge where it occurs, and the last
+column the largest excess of flat timing with the SDC's derates over the view.
 
-======  ===============  =====  ==============  ===================  =================  ============================
-Corner  Check            Ports  Flat (ps)       Liberty - flat (ps)  At                 Flat with OCV - Liberty (ps)
-======  ===============  =====  ==============  ===================  =================  ============================
-SS      setup            168    -288.2 to 25.1  0.00                 re_tdata[13] fall  +27.8
-SS      hold             166    3.0 to 246.6    0.00                 re_tdata[28] fall  +28.1
-SS      clock-to-output  76     231.4 to 565.0  -1.13                re_tready rise     +29.4
-FF      setup            168    -188.3 to -6.4  0.00                 re_tdata[11] fall  +16.2
-FF      hold             166    19.3 to 162.9   0.00                 scan_in[1] fall    +16.0
-FF      clock-to-output  76     135.0 to 319.6  -1.03                re_tready rise     +17.0
-======  ===============  =====  ==============  ===================  =================  ============================
+======  ===============  =====  ===============  ===================  =================  ============================
+Corner  Check            Ports  Flat (ps)        Liberty - flat (ps)  At                 Flat with OCV - Liberty (ps)
+======  ===============  =====  ===============  ===================  =================  ============================
+SS      setup            168    -304.1 to 17.2   0.00                 re_tdata[36] rise  +27.2
+SS      hold             166    47.2 to 253.8    0.00                 re_tdata[20] fall  +27.5
+SS      clock-to-output  76     306.8 to 543.2   -1.35                re_tready rise     +28.5
+FF      setup            168    -200.2 to -27.6  0.00                 re_tdata[12] fall  +15.6
+FF      hold             166    53.6 to 151.0    0.00                 re_tdata[40] rise  +15.8
+FF      clock-to-output  76     183.0 to 314.4   -1.14                re_tready rise     +16.8
+======  ===============  =====  ===============  ===================  =================  ============================
 
 ``make integration-fault`` builds five bad views from the good ones and
 requires the check to fail on each: an FF view written with the driving
@@ -173,3 +171,76 @@ cells (all 820 FF values fail, clock-to-output by up to 27 ps), an abstract
 with re_tvalid moved to the east edge, an abstract one M2 pitch wider than
 the die, a TT view with rpt_valid renamed, and a shift-mode SDC that names a
 port the block lacks.
+
+Clock insertion
+---------------
+
+The top level balances its clock ports against the block's mean clock
+arrival at the registers, which the port budgets are counted from (run
+signoff-2):
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+clk_core   375.8 ps  275.8 ps  219.9 ps
+clk_ring   230.9 ps  168.6 ps  134.2 ps
+=========  ========  ========  ========
+
+The port registers lie within 30.1 ps of the clk_core mean at SS (the limit
+is 5% of the period, 47.1 ps), and the clock-pin slew is at most 28.6 ps at TT.
+
+Hold margin
+-----------
+
+The block closes with +5.0 ps of hold at FF and +5.6 ps at SS. The views carry
+no on-chip variation, and flat timing with the SDC's derates needs up to
+15.8 ps more hold than the FF view gives and 27.5 ps more than the SS view
+(table above). A top level that times the block by its views must keep at
+least that much hold margin at the block's inputs beyond what the views
+state, and one that times it flat reads the derates from the SDC directly.
+
+Power and IR drop
+-----------------
+
+At TT, in the full-load workload, the block draws 64.8 mW, of which the ten
+SRAMs take 43.9 mW by their Liberty and power figures and the standard cells
+the rest (run signoff-2). The standard-cell power of the idle and one-TRP
+workloads relative to full load is that of the own check power-ratios (run
+own-2):
+
+==========  =======================  ================
+Workload    Standard cells at TT     Of full load
+==========  =======================  ================
+full load   22.14 mW                 100%
+one TRP     9.70 mW                  43.83%
+idle        3.03 mW                  13.67%
+==========  =======================  ================
+
+The block's own static IR drop at that power is 1.44% of the supply (10.1 mV)
+on VSS and 1.43% on VDD, with ideal supplies at its 13 M9 pin shapes on each
+rail, so the top level's grid and bumps may take up to 1.56% of the 3% budget
+at the block's pins.
+
+Resets and test
+---------------
+
+The resets are asynchronous at the pins and synchronized inside, in any
+order and for any length of at least one cycle of their clock; the interface
+description's Resets section gives what each one clears and how the two
+domains answer each other. Both clocks must run during reset.
+
+In functional mode scan_en and test_mode are 0. For scan, test_mode is 1,
+which makes each reset pin act directly on its domain, and scan_en is 1 to
+shift. Both clock ports run at 10 ns in shift mode, and the shift-mode SDC
+times it. Each scan_in[i] enters chain i, and scan_out[i] is the chain's last
+output ANDed with scan_en, so it is 0 in functional mode. Each flop inverts,
+because the scan flops have only QN, and the chains are ordered by clock leaf:
+
+=======  ========  ============================================
+Chains   Clock     Length
+=======  ========  ============================================
+0 to 18  clk_core  482 or 483 flops (482 on chains 3, 6, 9, 12, 15 and 18)
+19       clk_ring  472 flops
+=======  ========  ============================================
+
+A chain of odd length returns its scan_in inverted at scan_out.

@@ -38,29 +38,30 @@ Reports leave on the report stream when the ring issues REPORT.
 Units
 -----
 
-================  =========  ====================================================
-Unit              Clock      Function
-================  =========  ====================================================
-ring node         clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
-ring CDC          both       reset handshake, command toggles, configuration copy, status transfer
-sequencer         clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
-ingest            clk_core   stream slave, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
-RE banks          clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
-row feeders       clk_core   one per row, one bank read per cycle, REs in subcarrier order
-lag NCOs          clk_core   one per lag column, phase accumulator and quarter-wave table
-correlator array  clk_core   TRP_ROWS x LAG_COLS output-stationary PEs
-power unit        clk_core   shadow unload, I\ :sup:`2` + Q\ :sup:`2`, profile bank read-modify-write
-first-path unit   clk_core   peak, noise floor, threshold, earliest lag, 1/16-lag interpolation
-transmit timeline clk_core   timing-event slave, TA queue, slot records, occasion N_TA
-result unit       clk_core   Rx-Tx correction, results bank, report master
-================  =========  ====================================================
+=================  =========  ====================================================
+Unit               Clock      Function
+=================  =========  ====================================================
+ring node          clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
+ring CDC           both       reset handshake, command toggles, configuration copy, status transfer
+sequencer          clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
+ingest             clk_core   stream slave, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
+RE banks           clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
+row feeders        clk_core   one per row, one bank read per cycle, REs in subcarrier order
+lag NCOs           clk_core   one per lag column, phase accumulator and quarter-wave table
+correlator array   clk_core   TRP_ROWS x LAG_COLS output-stationary PEs
+power unit         clk_core   shadow unload, I\ :sup:`2` + Q\ :sup:`2`, profile bank read-modify-write
+first-path unit    clk_core   peak, noise floor, threshold, earliest lag, 1/16-lag interpolation
+transmit timeline  clk_core   timing-event slave, TA queue, slot records, occasion N_TA
+result unit        clk_core   Rx-Tx correction, results bank, report master
+=================  =========  ====================================================
 
 LAG_COLS is a parameter of the package (3 to 5). It sets the lag columns, the
 NCOs and so the PE count. It is 3. The first synthesis gave 75,860 cells with
 four columns and 66,417 with three (OpenROAD-flow-scripts, ASAP7, the settings
 of the flow), and three columns come nearest the planned 50,000 cells. The
-frozen RTL synthesizes to 66,724 cells, and routed, the design holds 72,717
-standard cells besides 4,158 tap cells and the fill.
+frozen RTL with its clock gates synthesizes to 65,169 cells, and routed
+(run final-3), the design holds 67,267 standard cells besides the tap cells
+and the fill.
 
 Ingest
 ------
@@ -168,7 +169,7 @@ phase that starts at 0 for subcarrier 0 and grows by the increment
     inc(L) = (lag phase base + L x lag phase step) mod 2^16
 
 per subcarrier, so subcarrier k has phase (k inc(L)) mod 2^16. The top eight
-phase bits p index the twiddle:
+phase bits p index the twiddle::
 
     T[i] = round(31 sin(2 pi i / 256)),  i = 0 ... 64
     S(p) = T[p mod 64] for quadrant 0,  T[64 - p mod 64] for 1,
@@ -411,15 +412,17 @@ scan_en. In test mode the reset synchronizers are bypassed.
 Floorplan
 ---------
 
-The block is a rectangle of aspect 1.4 sized for 52% utilization, counting
-standard cells (flops at the size of their scan flops), tap cells and macros
-over the core. The core is 206.442 x 146.880 um inside a 1.08 um margin, so
-the die is 208.602 x 149.040 um (31,090 um\ :sup:`2`).
+The block is a rectangle of aspect 1.4, sized at the RTL freeze for 52%
+utilization, counting standard cells (flops at the size of their scan flops),
+tap cells and macros over the core. The core is 206.442 x 146.880 um inside a
+1.08 um margin, so the die is 208.602 x 149.040 um (31,090 um\ :sup:`2`).
+The outline is the modem's slot and stays fixed: the netlist with the clock
+gates of the Clock gating section fills 51.56% of it.
 
 ============================  ====================================================
 Area                          Contents
 ============================  ====================================================
-south band                    the eight RE banks (16.72 x 42.0 um) flush with the south core edge, as four face-to-face pairs; in pair t bank 2t is mirrored (MY) so both pin edges face an 8.128 um channel that holds row t's feeder in a placement region; the pinless edges of neighbouring pairs abut, so the band is 166.3 um wide, and every pin edge lies 8 nm inside an M5 track, the only access to the macro pins
+south band                    the eight RE banks (16.72 x 42.0 um) 24 nm above the south core edge (see Macro pin escape), as four face-to-face pairs; in pair t bank 2t is mirrored (MY) so both pin edges face an 8.128 um channel that holds row t's feeder in a placement region; the pinless edges of neighbouring pairs abut, so the band is 166.3 um wide, and every pin edge lies 8 nm inside an M5 track, the only access to the macro pins
 centre                        the correlator array above the banks, row t in a placement region above pair t, with the NCOs west of their lag lines; between the bank row and the array runs a lane of eight rows (2.16 um) for the write bus, its mid-span register and its buffers
 west                          the ingest above pair 0 and the transmit timeline above it, beside the RE stream and timing-event pins
 north                         the profile bank centred on the north core edge, with the power and first-path units below it, and the ring node, CDC and sequencer at the north-west beside the ring pins

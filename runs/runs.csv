@@ -34,3 +34,17 @@ place-6,ba21b20,global placement,,,,,,,"synth-3 netlist; macros on the M4 track 
 cts-4,ba21b20,clock tree,-0.0208,-0.0208,0.0149,,,,"scan chains restitched in leaf order: 852 hops between leaves (8,817 before), 2,604 hold buffers (6,926 in cts-3); the one setup miss is scan_in[19] into a clk_ring flop, timed against clk_core until ba21b20 gave chain 19 the clk_ring budget; the run started before that SDC change"
 grt-4,ba21b20,global route,-0.0419,-0.0419,0.0055,0,,,"0 overflow; the only setup miss is the same scan_in[19] path"
 route-5,ba21b20,detailed route,,,,0,0,,"0 markers after 7 passes in 17 min (route-5-pin-escape.rst)"
+eco-1,ba21b20,routed ECO,0.0518,0.0,0.0072,,,,"run A: extraction read hold -6.5 ps (SS) and -5.1 ps (FF) on 13 endpoints; 14 hold buffers, every signal wire rerouted in 17 min; hold +7.2 / +8.4 ps after; saved after extraction (closure-1.rst)"
+final-2,ba21b20,finish,0.0518,0.0,0.0072,0,0,9762.5,"run A: 68,323 cells; GDS and abstract"
+check-1,9a8c3a1,sign-off layout checks,0.0518,0.0,,,,,"signoff --only on final-2: lvs gds/wires 12 M2 shapes missing from the GDS, DRC M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3 markers, 30,863 routing-rule markers; route-5 saved without extraction streamed clean, saved after extraction showed the same classes (closure-1.rst)"
+synth-4,957f5fb,synthesis,,,,,,,"gated RTL of 43e59fc: 65,169 cells; clean checkout, make signoff"
+place-7,957f5fb,global placement,,,,,,,"frozen outline 208.602 x 149.040 um, 51.56% utilization at the floorplan"
+cts-5,957f5fb,clock tree,0.0234,0.0,0.0129,,,,"873 hops between clock leaves; 2,764 hold buffers; clock-pin slew 36.0 ps"
+grt-5,957f5fb,global route,0.0082,0.0,0.0101,0,,,"0 overflow (grt-5-congestion.png)"
+route-6,957f5fb,detailed route,,,,0,0,,"0 markers after 5 passes (16,402, 1,614, 822, 9, 0) in 17.9 min"
+eco-2,1233c22,routed ECO,0.0280,0.0,0.0016,,,,"extraction: no slew, capacitance, setup or hold miss (hold +1.6 ps SS, +5.0 ps FF); routed database kept unchanged"
+final-3,1233c22,finish,0.0280,0.0,0.0016,0,0,9653.8,"67,267 cells, 1,729 hold buffers (126.6 um2); GDS, abstract, views and pictures"
+signoff-2,1233c22,sign-off,0.0280,0.0,0.0050,0,0,9653.8,"whole run from make signoff on the clean checkout: SIGNOFF FAIL only on pending rows under which nothing failed (routing, lvs, slack, electrical); 24 passed; IR 1.44% at 64.8 mW"
+integration-1,1233c22,integration,,,,,,,"INTEGRATION PASS: views against flat timing, setup and hold equal, clock-to-output within 1.35 ps"
+own-2,1233c22,own checks,,,,,,,"scan-shift (20 chains, 9,643 flops), fourstate, slvt-share 17.90%, outline, m7-bands, power-ratios idle 13.67% and one TRP 43.83% pass"
+release-1,ca431f7,release,0.0280,0.0,0.0050,0,0,9653.8,"signoff run --release on final-3: SIGNOFF PASS, 29 passed"
