@@ -33,12 +33,14 @@ What was run
 ------------
 
 On the release layout: the whole signoff run in both modes at SS, TT and FF
-(signoff-2, then signoff-3 after the stale pending rows were removed), the
-release run (release-1), the integration check of the views against flat
-timing (integration-1) and the own checks scan-shift, four-state,
-slvt-share, power-ratios, outline and m7-bands (own-2). CI (``.ci/run`` on a
-clean clone with an empty HOME) ran on the code of the release commit. The
-figures are in the README's target table and in runs/closure-1.rst.
+(signoff-2, which failed only on pending rows under which nothing failed, then
+signoff-3 after those rows were removed, SIGNOFF PASS with 28 checks passed),
+the release run (release-1), the integration check of the views against flat
+timing (integration-1 and integration-2) and the own checks scan-shift,
+four-state, slvt-share, power-ratios, outline and m7-bands (own-2 and own-3).
+CI (``.ci/run`` on a clean clone with an empty HOME) passed its 8 steps on
+commit ca431f7, whose code the release holds except the ECO stage's date fix.
+The figures are in the README's target table and in runs/closure-1.rst.
 
 What was not run
 ----------------

@@ -48,3 +48,6 @@ signoff-2,1233c22,sign-off,0.0280,0.0,0.0050,0,0,9653.8,"whole run from make sig
 integration-1,1233c22,integration,,,,,,,"INTEGRATION PASS: views against flat timing, setup and hold equal, clock-to-output within 1.35 ps"
 own-2,1233c22,own checks,,,,,,,"scan-shift (20 chains, 9,643 flops), fourstate, slvt-share 17.90%, outline, m7-bands, power-ratios idle 13.67% and one TRP 43.83% pass"
 release-1,ca431f7,release,0.0280,0.0,0.0050,0,0,9653.8,"signoff run --release on final-3: SIGNOFF PASS, 29 passed"
+signoff-3,89f9961,sign-off,0.0280,0.0,0.0050,0,0,9653.8,"make signoff on the same checkout after the stale pending rows were removed: every stage up to date, SIGNOFF PASS with 28 passed; figures recorded in runs/signoff.csv"
+integration-2,89f9961,integration,,,,,,,"INTEGRATION PASS on final-3, inside signoff-3's make signoff"
+own-3,89f9961,own checks,,,,,,,"all six pass; power-ratios idle 13.67%, one TRP 43.83% of 22.14 mW"

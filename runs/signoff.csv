@@ -3,17 +3,17 @@ souris_mrtt,bench_ingest_cycles,4117
 souris_mrtt,bench_occasion_cycles,99683
 souris_mrtt,bench_profile_cycles,45110
 souris_mrtt,bench_profile_passes,22
-souris_mrtt,cell_area_um2,10077.2
+souris_mrtt,cell_area_um2,9653.81
 souris_mrtt,core_area_um2,30322.2
 souris_mrtt,die_area_um2,31090
 souris_mrtt,excepted_endpoints,4810
 souris_mrtt,exceptions,14
-souris_mrtt,hold_slack_ns,-0.001489
+souris_mrtt,hold_slack_ns,0.004972
 souris_mrtt,max_delays_ns,5.94118
 souris_mrtt,period_ns,0.941176
-souris_mrtt,power_mw,68.0986
+souris_mrtt,power_mw,64.7721
 souris_mrtt,profile_cycles_per_16_passes,32807.3
-souris_mrtt,setup_slack_ns,0.045428
-souris_mrtt,synth_cells,66714
-souris_mrtt,timed_endpoints,40258
-souris_mrtt,wire_length_um,609311
+souris_mrtt,setup_slack_ns,0.027963
+souris_mrtt,synth_cells,65169
+souris_mrtt,timed_endpoints,40260
+souris_mrtt,wire_length_um,368957

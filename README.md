@@ -8,54 +8,60 @@ force at the occasion and accumulates the receive-minus-transmit time per TRP.
 It is one flat ASAP7 macro (`souris_mrtt`) at 1.0625 GHz with ten SRAM macros,
 configured over the modem's 8-bit register ring at 200 MHz.
 
-![layout](runs/layout.png)
+![layout](runs/souris_mrtt.png)
 
-The routed macro, M2 to M7 of the GDS (run final-1): the eight RE banks along
-the south edge in face-to-face pairs, the profile bank at the north edge and
-the results bank in the north-east corner; the teal M7 straps leave the three
-bands of the modem's RF-interface buses free.
+The routed macro of run final-3 (`make picture`): the eight RE banks along
+the south edge in face-to-face pairs with the row feeders between them, the
+four correlator rows above them, the profile bank at the north edge and the
+results bank in the north-east corner. Cells are coloured by unit, the three
+hatched strips are the M7 bands kept free for the modem's RF-interface buses,
+and the ticks on the die edge are the pins by interface. runs/layout.png shows
+M2 to M7 of the stream.
 
 ## Status
 
-The RTL is frozen at commit ce0a664 (die 208.602 x 149.040 um, 31,090 um²,
-core 206.442 x 146.880 um; the specification's RTL freeze section). The first
-full pass has run from synthesis to GDS, abstract and timing models, and the
-whole `signoff run` has judged it. The design is not signed off: the last
-whole run (signoff-1) ended in SIGNOFF FAIL on routing, LVS, slack,
-electrical and exceptions, with sdc open; after the shift-mode SDC was
-corrected, a timing run (timing-2) left slack failing on one hold path and
-electrical on slew, with exceptions passing. Every miss stands in
-signoff/pending, and the own check power-ratios misses on idle power.
+Release 1.0 is signed off. Its layout is final-3, built by `make signoff` on a
+clean checkout from the committed files (runs synth-4 to final-3, flow files
+of commit 1233c22; the commits since change only records, documents, pending
+rows and the date the ECO stage gives a copied database). The release run
+`signoff run --release` (release-1, commit ca431f7) gave SIGNOFF PASS with 29
+checks passed. The whole run inside that `make signoff` (signoff-2) failed only
+on pending rows under which nothing failed any more; once they were removed,
+`make signoff` on the same checkout (signoff-3, commit 89f9961) gave SIGNOFF
+PASS with 28 checks passed, and the own checks (own-2 and own-3) and the
+integration check (integration-1 and integration-2) passed. The release
+notes are in doc/release_notes.rst. The RTL is the frozen RTL of ce0a664 with
+one change for the idle power ratio (43e59fc, the specification's Clock gating
+and RTL freeze sections). signoff/pending is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | signoff bench and goals, run signoff-1 |
-| Bench runs, RTL and netlists | all pass | 10 of 10 on RTL, 20 of 20 on the synthesized and final netlists | signoff bench and gatesim, run signoff-1 |
-| RTL line and branch coverage | 90% | 98.9% lines, 98.0% branches | signoff coverage, run signoff-1 |
-| Mutants caught | 85% and 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | signoff mutants, run signoff-1 |
-| Cells | near 50,000 (ceiling 100,000) | 66,714 synthesized, 72,717 routed (61,700 logic cells) | signoff size and placement, run signoff-1 |
-| Outline aspect and starting utilization | 1.4 and 52% | 1.3996 and 52.12% | own check outline, run own-1 |
-| Setup at SS, TT and FF, functional mode | 0 ps | +45.4, +197.5 and +269.3 ps | signoff slack, run signoff-1 |
-| Hold, functional mode | 0 ps | +10.4 (SS), +8.4 (TT), -1.5 ps (FF, one endpoint, scan_in[9]) | signoff slack, run signoff-1 |
-| Setup and hold, shift mode | 0 ps | setup met at every corner; hold -1.5 ps at FF on the same endpoint | signoff slack, run timing-2 |
-| Port registers near the mean clock arrival | 5% of the period | within 27.8 ps (limit 47.1) | signoff clocks, run signoff-1 |
-| Clock-pin slew at TT | 60 ps | 44.9 ps; latency 384.8 ps and skew 71.7 ps at SS | signoff clocks, run signoff-1 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 187 pins over 320 ps of slew at SS | signoff electrical, run signoff-1 |
-| Routing | no marker | 495 router markers, 349 of them on the results bank's pin edge | signoff routing, run signoff-1 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 (63 of 315 windows); LVS 31 shorts at the same markers | signoff drc and lvs, run signoff-1 |
-| Static IR drop per rail | 3% | 1.45% (10.2 mV) at 68.1 mW | signoff ir and power, run signoff-1 |
-| SLVT share of placed cells | at most 32% | 18.08% (13,144 of 72,717) | own check slvt-share, run own-1 |
-| Idle and one-TRP power at TT | 15% and 50% of full load | idle 18.40% (misses), one TRP 47.27%, of 25.19 mW | own check power-ratios, run own-1 |
-| Scan chains | per domain, about 500 flops | 19 of 482-483 on clk_core, 1 of 472 on clk_ring; all 9,645 flops shift | stitch of final-1, own check scan-shift, run own-1 |
-| M7 bands free after routing and in the abstract | no shape | 0 shapes in 73,352 routed nets, 0 in the abstract | own check m7-bands, run own-1 |
-| Control outputs known after reset | all | 1,804 cycles, none unknown | own check fourstate, run own-1 |
+| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | signoff goals, run signoff-2 |
+| Die area and outline | at most 31,100 um², aspect 1.4 at 52% | 31,090 um² (208.602 x 149.040 um), aspect 1.3996, 51.56% at the floorplan | signoff goals and own check outline, runs signoff-2 and own-2 |
+| Bench runs, RTL and netlists | all pass | 10 of 10 on RTL, 20 of 20 on the synthesized and final netlists | signoff bench and gatesim, run signoff-2 |
+| RTL line and branch coverage | 90% | 98.9% lines, 98.0% branches | signoff coverage, run signoff-2 |
+| Mutants caught | 85% and 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | signoff mutants, run signoff-2 |
+| Cells | near 50,000 (ceiling 100,000) | 65,169 synthesized, 67,267 placed (60,466 logic cells) | signoff size and placement, run signoff-2 |
+| Setup, functional mode, SS / TT / FF | 0 ps | +28.0 / +172.5 / +239.5 ps | signoff slack, run signoff-2 |
+| Hold, functional mode, SS / TT / FF | 0 ps | +5.6 / +9.8 / +5.0 ps | signoff slack, run signoff-2 |
+| Setup and hold, shift mode | 0 ps | setup +659.2 ps at SS; hold as in functional mode | signoff slack, run signoff-2 |
+| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | within 30.1 ps at SS | signoff clocks, run signoff-2 |
+| Clock-pin slew at TT | 60 ps | 28.6 ps; clk_core insertion 375.8 ps at SS | signoff clocks, run signoff-2 |
+| Slew and capacitance | Liberty's (320 ps, 23.04 fF) | worst 271.6 ps and 9.4 fF, none over | signoff electrical, run signoff-2 |
+| Routing | no marker, no short | 0 router markers, 0 shorts, 0 opens | signoff routing, run signoff-2 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 in the 63 windows drawn; LVS clean | signoff drc and lvs, run signoff-2 |
+| Static IR drop per rail | 3% | 1.44% (10.1 mV) at 64.8 mW | signoff ir and power, run signoff-2 |
+| SLVT share of placed cells | at most 32% | 17.90% (12,040 of 67,267) | own check slvt-share, run own-2 |
+| Idle and one-TRP power at TT | 15% and 50% of full load | idle 13.67%, one TRP 43.83%, of 22.14 mW | own check power-ratios, run own-2 |
+| Scan chains | per domain, about 500 flops | 19 of 482-483 on clk_core, 1 of 472 on clk_ring, in clock-leaf order; all 9,643 flops shift | own check scan-shift, run own-2 |
+| M7 bands free after routing and in the abstract | no shape | 0 shapes in 67,902 routed nets, the abstract free on M7 in every band | own check m7-bands, run own-2 |
+| Control outputs known after reset | all | 1,804 cycles, none unknown | own check fourstate, run own-2 |
+| Views against flat timing | 3 ps | setup and hold equal, clock-to-output within 1.35 ps | make integration, run integration-1 |
 
-The layout comes from the flow at commit dd5ab6f and was judged by run
-signoff-1. Run timing-2 used the shift-mode SDC of e67edea, and the own checks
-(run own-1) the scripts of 41ea7e5. The commits since change only records,
-documents and a comment in flow/route.tcl. Every run is listed in
-[runs/runs.csv](runs/runs.csv) with its record in runs/, and runs/signoff.csv
-holds the figures that signoff-1 and timing-2 recorded.
+Every run is listed in [runs/runs.csv](runs/runs.csv) with its record in
+runs/. The closing runs are recorded in runs/closure-1.rst, the worst paths of
+signoff-2 in runs/signoff-2-paths.txt, and runs/signoff.csv holds the figures
+that the last recorded run wrote.
 
 ## Layout of the repository
 
@@ -78,7 +84,7 @@ holds the figures that signoff-1 and timing-2 recorded.
 The project needs the machine's `signoff` command (sign-off, which judges
 every check), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and
-Python 3 with numpy and pytest. Only `SIGNOFF PASS` from `signoff` counts as
+Python 3 with numpy and pytest, and the klayout module of `$PYTHON_EXE`. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
 ## Commands
@@ -86,15 +92,18 @@ signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-checks, case reproducibility, four-state run and its fault, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds to GDS, abstract and timing models, runs `signoff run` over every check in both modes, then the own checks (scripts/signoff.sh) |
+| `make signoff` | rebuilds to GDS with the ECO stage, the abstract, the views and the pictures, runs `signoff run --record` over every check in both modes, `make integration`, then the own checks (scripts/signoff.sh) |
 | `make function` | the function checks under signoff |
 | `make place` | synthesis through global placement in build/flow |
-| `make stitch cts grt route` | scan stitch, clock tree, global route, detailed route and finish, each saving its database |
-| `make gds abstract views images` | the GDS, the LEF abstract, timing models at SS, TT and FF, and the layout pictures |
+| `make stitch cts grt eco route` | scan stitch, clock tree, global route, detailed route, the ECO on the routed database and finish, each saving its database |
+| `make gds abstract images picture` | the GDS, the LEF abstract and the layout pictures |
+| `make views` | the hand-off views in build/views, with a manifest |
+| `make integration` | the views read as the top level reads them and compared with flat timing; `make integration-fault` shows it failing on five bad views |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database |
 | `make fourstate` | the four-state Icarus run (no control output unknown after reset) |
 | `make own-checks DB=... LEF=...` | scan-shift, slvt-share, power-ratios, outline and m7-bands on a database; each has a `-fault` target that must fail |
+| `make power-breakdown DB=...` | idle, one-TRP and full-load power by group and unit, from the traces of the last power-ratios run |
 | `make cases` | regenerates tests/cases from the model |
 
 build/ may be a link to a folder elsewhere; every result is rebuilt from the
@@ -102,38 +111,27 @@ committed files.
 
 ## Open items
 
-Each miss of the whole run stands in signoff/pending with its figure and
-cause. In short:
+Nothing stands in signoff/pending for the release layout. What was
+not run or stays weak:
 
-- Routing and LVS: detailed routing stops after pass 8 with 495 markers, 349
-  on the results bank's pin edge (140 pins at a 0.144 um pitch) and about 18
-  on each RE bank's, and LVS counts 31 shorts among them. The results bank
-  needs a wider pin escape and an ECO route; neither has run
-  (runs/route-3-final-1.rst).
-- Electrical: 187 pins exceed the 320 ps slew limit at SS on the extracted
-  database; the flow repairs slew last at global route. A scripted ECO on
-  the routed database (repair_design and repair_timing on the extracted
-  parasitics, then an incremental route) is the next stage to write.
-- Hold: one path misses by 1.5 ps at FF in both modes, from scan_in[9] to
-  the first scan input of its chain; the same ECO is to pad it.
-- Idle power is 18.40% of full load at TT on the final netlist (limit 15%);
-  it was 13.45% on the placed netlist without a clock tree, so the tree's
-  free-running branches are the likely cause. No breakdown or further gating
-  has been done.
-- The limits give scan_in no functional input budget. Without one the
-  constrained check fails once the chains are stitched, so the SDC gives it
-  the RE stream's budget and the sdc check stays open.
-- DRC ran on 63 of the die's 315 windows, as the command draws them; 42,889
+- DRC ran on the 63 of the die's 315 windows that signoff draws; 41,470
   markers of 17 rules that stock blocks break too were not judged.
-- `make signoff` has not yet run end to end from a clean checkout: the
-  stages of final-1 ran one by one in this build, and the whole run and the
-  own checks were started separately. The timing models of `make views` were
-  written but not compared with the flat timing.
+- The ECO stage's repair branch was not needed on the release layout. It ran
+  on run A's layout (eco-1), where it closed hold but showed that the router
+  reroutes every net with a guide, so the stage removes every signal wire and
+  routes the whole block again, and that a database saved after extraction
+  streams with missing M2 shapes and DRC markers. The stage now saves before
+  extracting; that branch has not run since (runs/closure-1.rst).
+- Hold closes with +5.0 ps at FF. The timing views carry no on-chip
+  variation; doc/integration.rst gives the margin the top level must keep.
 - Power and IR drop use the SRAMs' Liberty and the limits' macro figures, and
-  the timing views of the SRAMs are typical only, so paths through them are
+  the SRAMs' timing views are typical only, so paths through them are
   estimates.
+- Larger clock-tree leaves, which the power breakdown names as a further
+  saving (the 26 delay buffers of the free-running tree), were not tried.
 - Five mutants survive: a results-bank write bit that nothing reads, the
   unreachable negative Rx-Tx clamp, and three whose effect no port shows
-  (runs/mutants-3-survivors.rst).
+  (runs/mutants-3-survivors.rst); no better test could be written for them.
 - The bench never lands a REPORT in the middle of an accumulation, because
   the result unit holds a REPORT until the accumulation ends.
+- `make lint` stops on the ICG cell, for which the lint command has no model.
