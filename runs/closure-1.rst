@@ -45,7 +45,7 @@ routed database unchanged. The hold buffers went with the leaf-order chains.
 ECO stage
 ---------
 
-The ECO stage ran its repair branch once, in run A (eco-1, commit ba21b20, the
+The ECO stage ran its repair branch once, on the route-5 layout (eco-1, commit ba21b20, the
 netlist before the gating change): extraction read hold at -6.5 ps (SS) and
 -5.1 ps (FF) on 13 endpoints, repair put in 14 hold buffers and one repair
 buffer, and after the reroute hold was +7.2 and +8.4 ps. Two findings came out
@@ -57,7 +57,7 @@ of it:
   the touched nets given new guides by the incremental global route. The
   reroute of the touched nets alone was not achieved.
 - A database saved after extract_parasitics streams without some of its M2
-  shapes and breaks DRC rules it met before. Signoff on run A's final database
+  shapes and breaks DRC rules it met before. Signoff on that final database (final-2)
   found 12 M2 shapes missing from the GDS, and 153 M2.S.6, 1,026 M3.S.6,
   18,161 V1.M2.EN.2 and 4 V1.S.3 markers, and the routing check 30,863 rule markers (26,393 of them minimum area). The
   same routed database of route-5 streamed clean when saved without extraction

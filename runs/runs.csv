@@ -34,8 +34,8 @@ place-6,ba21b20,global placement,,,,,,,"synth-3 netlist; macros on the M4 track 
 cts-4,ba21b20,clock tree,-0.0208,-0.0208,0.0149,,,,"scan chains restitched in leaf order: 852 hops between leaves (8,817 before), 2,604 hold buffers (6,926 in cts-3); the one setup miss is scan_in[19] into a clk_ring flop, timed against clk_core until ba21b20 gave chain 19 the clk_ring budget; the run started before that SDC change"
 grt-4,ba21b20,global route,-0.0419,-0.0419,0.0055,0,,,"0 overflow; the only setup miss is the same scan_in[19] path"
 route-5,ba21b20,detailed route,,,,0,0,,"0 markers after 7 passes in 17 min (route-5-pin-escape.rst)"
-eco-1,ba21b20,routed ECO,0.0518,0.0,0.0072,,,,"run A: extraction read hold -6.5 ps (SS) and -5.1 ps (FF) on 13 endpoints; 14 hold buffers, every signal wire rerouted in 17 min; hold +7.2 / +8.4 ps after; saved after extraction (closure-1.rst)"
-final-2,ba21b20,finish,0.0518,0.0,0.0072,0,0,9762.5,"run A: 68,323 cells; GDS and abstract"
+eco-1,ba21b20,routed ECO,0.0518,0.0,0.0072,,,,"route-5 layout: extraction read hold -6.5 ps (SS) and -5.1 ps (FF) on 13 endpoints; 14 hold buffers, every signal wire rerouted in 17 min; hold +7.2 / +8.4 ps after; saved after extraction (closure-1.rst)"
+final-2,ba21b20,finish,0.0518,0.0,0.0072,0,0,9762.5,"after eco-1: 68,323 cells; GDS and abstract"
 check-1,9a8c3a1,sign-off layout checks,0.0518,0.0,,,,,"signoff --only on final-2: lvs gds/wires 12 M2 shapes missing from the GDS, DRC M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3 markers, 30,863 routing-rule markers; route-5 saved without extraction streamed clean, saved after extraction showed the same classes (closure-1.rst)"
 synth-4,957f5fb,synthesis,,,,,,,"gated RTL of 43e59fc: 65,169 cells; clean checkout, make signoff"
 place-7,957f5fb,global placement,,,,,,,"frozen outline 208.602 x 149.040 um, 51.56% utilization at the floorplan"

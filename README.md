@@ -117,7 +117,7 @@ not run or stays weak:
 - DRC ran on the 63 of the die's 315 windows that signoff draws; 41,470
   markers of 17 rules that stock blocks break too were not judged.
 - The ECO stage's repair branch was not needed on the release layout. It ran
-  on run A's layout (eco-1), where it closed hold but showed that the router
+  on the route-5 layout (eco-1), where it closed hold but showed that the router
   reroutes every net with a guide, so the stage removes every signal wire and
   routes the whole block again, and that a database saved after extraction
   streams with missing M2 shapes and DRC markers. The stage now saves before
@@ -127,8 +127,8 @@ not run or stays weak:
 - Power and IR drop use the SRAMs' Liberty and the limits' macro figures, and
   the SRAMs' timing views are typical only, so paths through them are
   estimates.
-- Larger clock-tree leaves, which the power breakdown names as a further
-  saving (the 26 delay buffers of the free-running tree), were not tried.
+- Larger clock-tree leaves, and fewer of the delay buffers that balance the
+  free-running tree (0.37 mW in the power breakdown), were not tried.
 - Five mutants survive: a results-bank write bit that nothing reads, the
   unreachable negative Rx-Tx clamp, and three whose effect no port shows
   (runs/mutants-3-survivors.rst); no better test could be written for them.
