@@ -10,10 +10,11 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/picture.mk
+include scripts/lint.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: all ci function model-test cases fourstate fourstate-fault lint signoff
+.PHONY: all ci function model-test cases fourstate fourstate-fault signoff
 
 all: ci
 
@@ -39,9 +40,6 @@ fourstate-fault:
 	sed 's/^    if (rst) begin$$/    if (1'"'"'b0) begin/' rtl/mrtt_skid.sv > build/fourstate-fault/rtl/mrtt_skid.sv
 	! cmp -s rtl/mrtt_skid.sv build/fourstate-fault/rtl/mrtt_skid.sv
 	! FOURSTATE_OVERRIDE=build/fourstate-fault/rtl FOURSTATE_OUT=build/fourstate-fault scripts/fourstate.sh
-
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module souris_mrtt $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') models/*.sv
 
 # the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, the signoff
 # command over every check in both modes, then the project's own checks on the final database
