@@ -541,14 +541,22 @@ class Engine:
         self.stream_error = False
         self.late_start = False
         self.occasions = 0
+        self.report_pending = False
+        self.report_waiting = None
 
     def ring_reset(self):
+        # a REPORT already in the core still waits for the result unit, but the ring no longer shows it pending
         self.registers = dict(DEFAULTS)
+        self.report_pending = False
 
     def write(self, address, data):
+        """Writes a configuration register or REPORT_RANGE. Returns False for a write the ring refuses."""
         if address not in WRITE_MASK:
             raise ValueError(f"write to {address:#06x} is not a configuration write")
+        if address == ADDRESS["REPORT_RANGE"] and self.report_pending:
+            return False
         self.registers[address] = data & WRITE_MASK[address]
+        return True
 
     def event(self, word):
         self.timeline.event(word, self.core_config.slot_count)
@@ -559,9 +567,32 @@ class Engine:
         self.late_start = False
         self.timeline.overflow = False
 
-    def report(self):
+    # REPORT queue: the result unit holds one REPORT until it can start it, and the ring shows that REPORT
+    # pending and refuses the next one until then. A report that has started no longer counts.
+
+    def issue_report(self):
+        """REPORT written to COMMAND. Returns False if the ring refuses it."""
+        if self.report_pending:
+            return False
         value = self.registers[ADDRESS["REPORT_RANGE"]]
-        return self.results.report(value & 0x3F, (value >> 8) & 0x3F)
+        self.report_pending = True
+        self.report_waiting = (value & 0x3F, (value >> 8) & 0x3F)
+        return True
+
+    def start_report(self):
+        """The result unit starts the waiting REPORT. Returns its words."""
+        if self.report_waiting is None:
+            return []
+        first, last = self.report_waiting
+        self.report_pending = False
+        self.report_waiting = None
+        return self.results.report(first, last)
+
+    def report(self):
+        """REPORT with the result unit idle: taken at once"""
+        if not self.issue_report():
+            raise ValueError("REPORT refused while an earlier REPORT is pending")
+        return self.start_report()
 
     def _ingest_profile(self, config, beats, position, first_profile):
         while position < len(beats):

@@ -221,3 +221,56 @@ def test_timeline_queue_and_records():
     assert timeline.ahead(50 + count // 2 - 1, count)
     assert not timeline.ahead(50 + count // 2, count)
     assert timeline.recorded(49) == 0 and timeline.recorded(48) is None
+
+
+def report_engine():
+    engine = model.Engine()
+    for trp_id in (0, 1, 5, 10):
+        engine.results.hit(trp_id, 100 + trp_id)
+    return engine
+
+
+def report_ids(words):
+    return [(word >> 56) & 0x3F for word in words[0::2]]
+
+
+def test_report_queue_refuses_while_waiting():
+    engine = report_engine()
+    address = model.ADDRESS["REPORT_RANGE"]
+    assert engine.write(address, 0x0100) and engine.issue_report()
+    assert report_ids(engine.start_report()) == [0, 1]
+
+    # the first report streams, the second waits behind it, the third is refused with its range
+    assert engine.write(address, 0x0505) and engine.issue_report()
+    assert not engine.write(address, 0x0A0A)
+    assert not engine.issue_report()
+    assert report_ids(engine.start_report()) == [5]
+    assert engine.write(address, 0x0A0A) and engine.issue_report()
+    assert report_ids(engine.start_report()) == [10]
+    assert engine.start_report() == []
+
+
+def test_report_waits_across_an_accumulation():
+    engine = report_engine()
+    engine.write(model.ADDRESS["REPORT_RANGE"], 0x0A00)
+    assert engine.issue_report()
+    engine.results.hit(7, -3)
+    assert not engine.issue_report()
+    assert report_ids(engine.start_report()) == [0, 1, 5, 7, 10]
+
+
+def test_report_queue_after_resets():
+    engine = report_engine()
+    address = model.ADDRESS["REPORT_RANGE"]
+    engine.write(address, 0x0100)
+    engine.issue_report()
+
+    # after a ring reset the ring takes a REPORT again, which replaces the one still waiting in the core
+    engine.ring_reset()
+    assert engine.write(address, 0x0505) and engine.issue_report()
+    assert report_ids(engine.start_report()) == [5]
+
+    engine.issue_report()
+    engine.core_reset()
+    assert engine.start_report() == []
+    assert engine.issue_report()
