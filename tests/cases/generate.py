@@ -810,6 +810,21 @@ def reset(rng):
     return occasions
 
 
+def report_queue(rng):
+    # The occasion slot is still ahead at START and only the events after START record it, so a bench that
+    # holds those events back keeps the result unit waiting for the N_TA.
+    rows = [
+        make_row(0, 4, 1, 2, 0, 1400, 16.3, rng=rng),
+        make_row(1, 6, 2, 5, 1, 2100, 27.8, snr_db=9.0, rng=rng),
+        make_row(2, 12, 4, 0, 5, 350, 38.5, rng=rng),
+        make_row(3, 2, 1, 9, 10, 3900, 9.6, snr_db=6.0, rng=rng),
+    ]
+    slot = 6100
+    after = [ta_absolute(slot, 512 * 30)] + begin_slot(slot)
+    occasion = make_occasion(rows, slot, begin_slot(slot - 3), after, tag=0xC, clear=True)
+    return [occasion]
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "one_trp": one_trp,
@@ -817,6 +832,7 @@ CASE_BUILDERS = {
     "results": results,
     "ta_queue": ta_queue,
     "reset": reset,
+    "report_queue": report_queue,
 }
 
 
