@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/picture.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 
