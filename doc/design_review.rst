@@ -326,3 +326,37 @@ bench, and each row names the runs that failed on them.
        Not yet run on a netlist with these gates, because the routed database
        predates them. Test-mode resets: reset_core and reset_ring runs, and
        G1.
+
+Release 1.0 reading
+-------------------
+
+The release RTL was read against the interface chapter after release 1.0. The
+case below is a defect of releases 1.0 and 1.0.1. Release 1.1 fixes it by a
+change that is made as an ECO on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - With valid entries at TRP IDs 0, 1, 5 and 10 and rpt_ready held at 0,
+       a REPORT of IDs 0 to 1 offers its first word. A REPORT of ID 5 is then
+       acknowledged and stops being pending, and a REPORT of ID 10 is
+       acknowledged as well. The result unit keeps one request flag and
+       overwrites its range at every REPORT, so ID 5 is never sent. Two
+       REPORTs issued while the result unit waits for an occasion's N_TA lose
+       the first the same way.
+     - The REPORT echo to the ring is held while the result unit holds a
+       REPORT it has not started, so the REPORT stays pending and the ring
+       refuses the next REPORT and REPORT_RANGE write until then. No new flop,
+       one multiplexer (specification, Report queue).
+     - report_queue runs with two and with three REPORTs while a report
+       waits at rpt_ready, and report_advance run with two REPORTs during an
+       N_TA wait, in the ECO bench. All three fail on the release RTL (run
+       eco-rtl-1) and pass on the patched RTL. The model's REPORT queue tests.

@@ -145,6 +145,15 @@ the last ID of REPORT_RANGE, in ascending order, whose results entry is valid,
 two words leave in this order. A range whose last ID is below its first sends
 nothing. A report leaves the entries unchanged.
 
+The result unit runs one report at a time and holds one more REPORT while it
+sends a report, accumulates an occasion or waits for the occasion's N_TA. That
+REPORT stays pending until the result unit starts it, and until then the ring
+refuses a further REPORT and every REPORT_RANGE write. Every acknowledged
+REPORT therefore sends the valid entries of its own range exactly once, after
+the words of the REPORTs acknowledged before it. The entries are read as the
+report runs, so a REPORT that waits behind an accumulation includes its
+results.
+
 =======  =====================================================================
 Word     Fields
 =======  =====================================================================
@@ -255,8 +264,9 @@ STATUS  Meaning
 ======  ===================================================================
 
 A command is pending from its COMMAND write until the core's status shows
-that the core has taken it. The sticky flags are set in the core, and cleared
-by a core reset and by CLEAR. An occasion with no enabled row completes at
+that the core has taken it. The core takes START and CLEAR as they arrive,
+and a REPORT when the result unit starts it. The sticky flags are set in the
+core, and cleared by a core reset and by CLEAR. An occasion with no enabled row completes at
 once and is counted, with profile and ingest cycles of 0. The PERF registers are written by the core at the
 end of every occasion. Profile cycles run from the start of the last profile's
 first pass, one cycle before its first RE-bank read, to the end of its drain,
@@ -287,6 +297,7 @@ TA command and slot start together      cannot happen, the port takes one event 
 configuration write and START           the write is refused once START is pending or the core is busy; a write before START is taken by that START
 START and a running occasion            refused in the ring; the STATUS busy bit is set while refused
 report request during an occasion       served by the result unit between accumulations
+REPORT during a report or accumulation  the REPORT waits in the result unit and stays pending until it starts, and a further REPORT or REPORT_RANGE write is refused until then
 ======================================  ====================================================
 
 Resets
@@ -305,7 +316,10 @@ core has left reset and sent its status. A START in that window is refused.
 
 A ring reset returns the ring registers to their defaults, holds
 ring_out_valid at 0 and drops any pending command. The core keeps its copy of
-the configuration and any running occasion runs to its end.
+the configuration and any running occasion runs to its end. A REPORT that
+already waits in the result unit still runs, unless a REPORT acknowledged
+after the ring reset reaches the result unit first, in which case only the
+later one runs.
 
 The reset inputs may be asserted at any time and for any length of time of
 at least one cycle of their own clock. A core reset ends only once the ring
@@ -314,3 +328,15 @@ likewise ends only once the core has seen it. While the other domain is
 itself in reset, a reset is held until the other reset ends. After a reset
 ends, the ports accept transfers from the first cycle, and a ring access in
 the first frame after a ring reset is served.
+
+Earlier releases
+----------------
+
+This chapter describes release 1.1. In releases 1.0 and 1.0.1 a REPORT stops
+being pending as soon as the core has received it, a few ring cycles after the
+write, even when the result unit cannot start it yet. A second REPORT issued
+while a report is being sent, or while the result unit accumulates or waits
+for an N_TA, is then acknowledged and replaces the range of the REPORT that
+waits. The earlier REPORT sends nothing. With those releases a REPORT must not
+be issued until every word of the previous report has been taken, and during
+an occasion only one REPORT may be issued until the occasion has completed.

@@ -313,6 +313,37 @@ miss, entry valid          misses + 1, held at 255
 The entry becomes valid in every case. The sum is 40 bits, which holds 65,535
 values of 24 bits without overflow.
 
+Report queue
+------------
+
+The result unit serves one request at a time, and a report and an
+accumulation never overlap. It holds one REPORT request, a flag and the range
+copied at the command, and starts it from idle once no accumulation is
+pending. The core takes a REPORT when the result unit starts it, and the
+ring's REPORT pending bit stays set until then. The ring therefore refuses a
+further REPORT and every REPORT_RANGE write while one REPORT waits, and every
+acknowledged REPORT sends the valid entries of its own range.
+
+The ring CDC returns a synchronized command toggle to the ring through a
+four-stage echo delay. While the result unit's REPORT flag is set, the REPORT
+echo is held in the second stage. The flag rises in the cycle after the core's
+REPORT pulse, which is also the cycle in which the toggle reaches the first
+stage, so the toggle cannot pass the second stage before it is held. In the
+idle case the echo leaves one clk_core cycle later than it did before.
+
+This variant was chosen because it is the smallest change that keeps the
+interface's rule that REPORT is refused only while one is pending. It adds no
+flop and one multiplexer, on the echo's second stage, plus a wire from the
+existing flag, which suits a gate-level ECO on the routed layout. Keeping
+every REPORT instead would have needed a second range register (13 flops) and
+its select logic.
+
+This is the behaviour of release 1.1. In releases 1.0 and 1.0.1 the echo is
+not held, so REPORT stops being pending as soon as the core has received it.
+A REPORT issued while a report is being sent, or while the result unit
+accumulates or waits for an N_TA, then replaces the range of the REPORT that
+waits, and the earlier REPORT is lost.
+
 Sequencer and throughput
 ------------------------
 
@@ -504,3 +535,9 @@ measured idle at 18.40% of full load (limit 15%), and its breakdown (run
 record power-1) put 4.34 of the 4.63 mW of idle power in clock power that no
 gate switched off. The seven register groups of the Clock gating section were
 then put behind gates of their own, with every port cycle-for-cycle unchanged.
+
+Release 1.1 adds the change of the Report queue section, for REPORTs that the
+bench showed lost. The change is made as a gate-level ECO on the routed layout
+of release 1.0, so the RTL under rtl/ stays that of release 1.0 and the change
+is kept as the patch eco/report_queue.patch, which ``make eco-copy`` applies
+to a copy.
