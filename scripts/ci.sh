@@ -32,6 +32,8 @@ step cases-reproducible cases_unchanged
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault
 step function signoff run signoff/souris_mrtt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+step eco-bench make eco-bench
+step eco-bench-released make eco-bench-released
 step place make place FLOW_THREADS=8
 step early make early
 step check-floorplan make check-floorplan
