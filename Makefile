@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/picture.mk
 include scripts/lint.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 
