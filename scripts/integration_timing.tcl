@@ -1,12 +1,15 @@
 set side $::env(INTEGRATION_SIDE)
 set views $::env(INTEGRATION_VIEWS)
+set view $::env(INTEGRATION_VIEW)
 set table_file $::env(INTEGRATION_TABLE)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 1
+if {[llength [info commands set_thread_count]]} {
+  set_thread_count 1
+}
 
-# The timing models are written without the SDC's driving cells, so each session reads the SDC
-# without them and every port sees an ideal edge. Names that match nothing are collected.
+# The SDC is read as a top level reads it. Names that match nothing, errors and any file that it
+# sources are collected, and a sourced file is not read.
 set unmatched {}
+set sourced {}
 proc read_view_sdc {file} {
   rename ::sta::sta_warn ::sta::sta_warn_view
   proc ::sta::sta_warn {id message} {
@@ -15,11 +18,13 @@ proc read_view_sdc {file} {
     }
     ::sta::sta_warn_view $id $message
   }
-  rename set_driving_cell view_set_driving_cell
-  proc set_driving_cell {args} {}
+  rename ::source ::source_view
+  proc ::source {args} {
+    lappend ::sourced [lindex $args end]
+  }
   set failed [catch {read_sdc $file} message]
-  rename set_driving_cell {}
-  rename view_set_driving_cell set_driving_cell
+  rename ::source {}
+  rename ::source_view ::source
   rename ::sta::sta_warn {}
   rename ::sta::sta_warn_view ::sta::sta_warn
   if {$failed} {
@@ -31,19 +36,21 @@ proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
 }
 
-# worst value of each check at each port, kept under kind, port, clock and transition
+# worst value of each check at each port, kept under kind, port, clock and transition; the earliest
+# for the early clock-to-output
 proc keep {kind port clock rf value} {
   set key [list $kind $port $clock $rf]
-  if {![dict exists $::figures $key] || $value > [dict get $::figures $key]} {
+  set early [expr {$kind eq "clock_to_output_min"}]
+  if {![dict exists $::figures $key] || ($early ? $value < [dict get $::figures $key] : $value > [dict get $::figures $key])} {
     dict set ::figures $key $value
   }
 }
 
-# Setup and hold at an input count from an ideal edge at the port and from the clock edge at the
-# clock port, as write_timing_model counts them. Setup is the data delay less the clock delay plus the
-# setup time, and hold is the clock delay less the data delay plus the hold time. Clock-to-output is
-# the arrival at the output from the launching edge at time 0.
-proc measure_ports {suffix} {
+# Setup and hold at an input count from the input's arrival at the port and from the clock edge at
+# the clock port, as the Liberty arcs count them. Setup is the data delay less the clock delay plus
+# the setup time, and hold is the clock delay less the data delay plus the hold time. Clock-to-output
+# is the arrival at the output from the launching edge at time 0, latest and earliest.
+proc measure_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -58,7 +65,7 @@ proc measure_ports {suffix} {
     foreach rf {rise fall} {
       if {$direction eq "input"} {
         foreach delay {max min} kind {setup hold} {
-          foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 10000 -endpoint_path_count 1] {
+          foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
             if {[$end target_clk_edge] eq "NULL"} continue
             set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
             if {$kind eq "setup"} {
@@ -66,71 +73,76 @@ proc measure_ports {suffix} {
             } else {
               set value [expr {[$end target_clk_delay] - $data + [$end margin]}]
             }
-            keep $kind$suffix $name [get_name [$end target_clk]] $rf [ps $value]
+            keep $kind $name [get_name [$end target_clk]] $rf [ps $value]
           }
         }
       } elseif {$direction eq "output"} {
-        foreach end [find_timing_paths -${rf}_to $port -path_delay max -group_path_count 100 -endpoint_path_count 100] {
-          set clock [get_property $end startpoint_clock]
-          if {$clock eq "" || $clock eq "NULL"} continue
-          keep clock_to_output$suffix $name [get_name $clock] $rf [ps [$end data_arrival_time]]
+        foreach delay {max min} kind {clock_to_output clock_to_output_min} {
+          foreach end [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
+            set clock [get_property $end startpoint_clock]
+            if {$clock eq "" || $clock eq "NULL"} continue
+            keep $kind $name [get_name $clock] $rf [ps [$end data_arrival_time]]
+          }
         }
       }
     }
   }
 }
 
-set figures {}
-set lines {}
-
-if {$side eq "flat"} {
-  # the routed database at one corner, with the SPEF and functional SDC views
-  set corner $::env(INTEGRATION_CORNER)
-  read_db $::env(INTEGRATION_DB)
-  foreach lib $::env(INTEGRATION_LIBS) {
-    read_liberty $lib
+proc write_slacks {file} {
+  set table [open $file w]
+  foreach pin [sta::endpoints] {
+    set figures {}
+    foreach check {max min} {
+      set slack [get_property $pin slack_$check]
+      lappend figures [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.3f $slack] : "none"}]
+    }
+    if {$figures ne {none none}} {
+      puts $table [join [concat [list [get_full_name $pin]] $figures] "\t"]
+    }
   }
-  read_spef $views/souris_mrtt_$corner.spef
-  read_view_sdc $views/souris_mrtt_func.sdc
-
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lappend lines [list die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-
-  # write_timing_model sets the derates aside, so the Liberty is compared with flat timing without
-  # them. The figures with them give the margin that a top level must add.
-  measure_ports _ocv
-  unset_timing_derate
-  measure_ports ""
-} elseif {$side eq "top"} {
-  # the block as the macro of a top level that passes every port through
-  set corner $::env(INTEGRATION_CORNER)
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  read_lef $views/souris_mrtt.lef
-  foreach lib $::env(INTEGRATION_LIBS) {
-    read_liberty $lib
-  }
-  read_liberty $views/souris_mrtt_$corner.lib
-  read_verilog $::env(INTEGRATION_TOP)
-  link_design souris_mrtt_top
-  read_view_sdc $views/souris_mrtt_func.sdc
-  unset_timing_derate
-  set_propagated_clock [all_clocks]
-  measure_ports ""
-} else {
-  # the shift-mode SDC on the routed database, for its names only
-  read_db $::env(INTEGRATION_DB)
-  foreach lib $::env(INTEGRATION_LIBS) {
-    read_liberty $lib
-  }
-  read_view_sdc $views/souris_mrtt_shift.sdc
+  close $table
 }
 
-set sdc_name [expr {$side eq "sdc" ? "shift" : "func"}]
-lappend lines [list sdc $sdc_name [llength $unmatched]]
+set figures {}
+set lines {}
+set corner [lindex [split $view _] 1]
+set sdc $views/souris_mrtt_$view.sdc
+foreach lib $::env(INTEGRATION_LIBS) {
+  read_liberty $lib
+}
+
+if {$side eq "flat"} {
+  # the views' netlist and SPEF, flat, under the view's SDC
+  read_verilog $views/souris_mrtt.v
+  link_design souris_mrtt
+  read_spef $views/souris_mrtt_nominal.spef
+  read_view_sdc $sdc
+  write_slacks $::env(INTEGRATION_SLACKS)
+  if {$::env(INTEGRATION_PORTS)} {
+    measure_ports
+  }
+} else {
+  # the block as the macro of a top level that passes every port through; OpenROAD places it by its abstract
+  if {[llength [info commands ::ord::get_db]]} {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+    read_lef $views/souris_mrtt.lef
+  }
+  read_liberty $views/souris_mrtt_$::env(INTEGRATION_LIBERTY).lib
+  read_verilog $::env(INTEGRATION_TOP)
+  link_design souris_mrtt_top
+  read_view_sdc $sdc
+  if {$::env(INTEGRATION_PORTS)} {
+    measure_ports
+  }
+}
+
+lappend lines [list sdc $view [expr {[llength $unmatched] + [llength $sourced]}]]
 foreach message $unmatched {
-  lappend lines [list unmatched $sdc_name $message]
+  lappend lines [list unmatched $view $message]
+}
+foreach file $sourced {
+  lappend lines [list sourced $view $file]
 }
 dict for {key value} $figures {
   lappend lines [concat $key $value]

@@ -6,16 +6,41 @@ INTEGRATION_FAULT_OUT ?= $(INTEGRATION_OUT)/fault
 VIEW_THREADS ?= 1
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# the Liberty grid: slews at the clock and data ports in ps, loads at the outputs in fF
+VIEW_SLEWS ?= 0 40 120
+VIEW_LOADS ?= 1 2 4 8 16 32
+
 VIEW_CORNERS = SS TT FF
-VIEW_SOURCES = $(addprefix $(FLOW_BUILD)/6_final.,odb gds lef v spef)
-VIEW_FILES = $(addprefix $(VIEWS_OUT)/souris_mrtt,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-	_func.sdc _shift.sdc)
+LIBERTY_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
+SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SOURCES = $(addprefix $(FLOW_BUILD)/6_final.,odb gds lef spef)
+LIBERTY_FILES = $(foreach view,$(LIBERTY_VIEWS),$(VIEWS_OUT)/souris_mrtt_$(view)_late.lib $(VIEWS_OUT)/souris_mrtt_$(view)_early.lib)
+VIEW_FILES = $(addprefix $(VIEWS_OUT)/souris_mrtt,.gds .lef .v _nominal.spef $(foreach view,$(SDC_VIEWS),_$(view).sdc)) \
+	$(LIBERTY_FILES)
 
 corner_libs = $(call platform_list,$(if $(filter SS,$(1)),WC,$(if $(filter FF,$(1)),BC,TC))_NLDM_LIB_FILES)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-# a timing model of one corner in its own session, written to the folder VIEWS_OUT
-timing_model = cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(VIEW_THREADS) \
-	openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit -log $(1) $(FLOW_DIR)/timing_model.tcl > /dev/null
+# one mode at one corner in a session of its own, writing into VIEWS_OUT or the folder given third
+view_session = cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(VIEW_THREADS) VIEWS_OUT=$(or $(3),$(VIEWS_OUT)) \
+	VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) $(4) \
+	VIEW_LIB_FILES='$(call corner_libs,$(call view_corner,$(2)))' VIEW_SLEWS='$(VIEW_SLEWS)' VIEW_LOADS='$(VIEW_LOADS)' \
+	openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit -log $(or $(3),$(VIEWS_OUT))/log/$(1)_$(2).log \
+	$(FLOW_DIR)/$(1).tcl > /dev/null
+
+# the late and early Liberty of one mode and corner from its session's model and arcs, in the folder given second
+liberty_view = $(VIEWS_PYTHON) $(PROJECT_DIR)/scripts/liberty_view.py $(2)/log/souris_mrtt_$(1)_nominal.lib \
+	$(2)/log/souris_mrtt_$(1)_arcs.tsv $(2)/souris_mrtt_$(1) \
+	$$(awk '/^ *SIZE/ {print $$2 * $$4}' $(VIEWS_OUT)/souris_mrtt.lef)
+
+# A session reruns when the content of its inputs changes, not their dates, so that a copied views
+# folder is brought up to date by what changed.
+define view_digest
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); echo '$(VIEW_SLEWS) / $(VIEW_LOADS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 .PHONY: views integration integration-fault
 
@@ -38,40 +63,52 @@ $(VIEWS_OUT)/souris_mrtt.gds: $(VIEWS_OUT)/source.digest $(PROJECT_DIR)/scripts/
 $(VIEWS_OUT)/souris_mrtt.lef: $(VIEWS_OUT)/source.digest
 	cp $(FLOW_BUILD)/6_final.lef $@
 
+# the netlist with its supply ports, which the LEF and the Liberty name too
 $(VIEWS_OUT)/souris_mrtt.v: $(VIEWS_OUT)/source.digest
-	cp $(FLOW_BUILD)/6_final.v $@
+	printf 'read_db %s\nwrite_verilog -include_pwr_gnd %s\n' $(FLOW_BUILD)/6_final.odb $@ | \
+	  openroad -no_init -no_splash -exit > $(VIEWS_OUT)/log/netlist.log 2>&1
+	grep -q '^ *inout VDD;' $@ && grep -q '^ *inout VSS;' $@
 
-# the platform's extraction rules hold one corner, so every corner gets the same extraction
-$(VIEWS_OUT)/souris_mrtt_%.spef: $(VIEWS_OUT)/source.digest
+# the platform's extraction rules hold one corner, the nominal interconnect, which serves at SS, TT and FF
+$(VIEWS_OUT)/souris_mrtt_nominal.spef: $(VIEWS_OUT)/source.digest
 	cp $(FLOW_BUILD)/6_final.spef $@
 
-$(VIEWS_OUT)/souris_mrtt_%.lib: $(VIEWS_OUT)/source.digest $(FLOW_DIR)/timing_model.tcl $(CORNER_SOURCES)
-	@echo "timing model at $*: $(VIEWS_OUT)/log/souris_mrtt_$*.log"
-	@export VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* VIEW_LIB_FILES='$(call corner_libs,$*)' && \
-	  $(call timing_model,$(VIEWS_OUT)/log/souris_mrtt_$*.log)
+# each mode's SDC at each corner with its budgets as numbers, and every endpoint's slack under the
+# project's SDC for the integration check
+$(VIEWS_OUT)/log/constraints_%.digest: $(VIEWS_OUT)/source.digest $(FLOW_DIR)/view_constraints.tcl $(FLOW_DIR)/common.tcl \
+	$(wildcard $(PROJECT_DIR)/constraints/*.sdc) FORCE
+	$(view_digest)
+
+$(VIEWS_OUT)/souris_mrtt_%.sdc: $(VIEWS_OUT)/log/constraints_%.digest
+	@echo "view constraints $*: $(VIEWS_OUT)/log/view_constraints_$*.log"
+	@$(call view_session,view_constraints,$*)
+	test -s $@ && test -s $(VIEWS_OUT)/reference/slack_$*.tsv
+
+# the timer's model and the arcs measured with the SDC's derates, then the late and early Liberty
+$(VIEWS_OUT)/log/model_%.digest: $(VIEWS_OUT)/souris_mrtt_%.sdc $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/common.tcl FORCE
+	$(view_digest)
+
+$(VIEWS_OUT)/log/souris_mrtt_%_arcs.tsv: $(VIEWS_OUT)/log/model_%.digest
+	@echo "timing model $*: $(VIEWS_OUT)/log/timing_model_$*.log"
+	@$(call view_session,timing_model,$*)
 	test -s $@
 
-# each mode's SDC as the flow reads it, after the line that sdc.tcl needs to count the budgets from the
-# mean clock arrival of the built tree
-$(VIEWS_OUT)/souris_mrtt_func.sdc: $(PROJECT_DIR)/constraints/souris_mrtt_func.sdc $(PROJECT_DIR)/constraints/souris_mrtt_func_scan.sdc
-$(VIEWS_OUT)/souris_mrtt_shift.sdc: $(PROJECT_DIR)/constraints/souris_mrtt_shift.sdc
-$(VIEWS_OUT)/souris_mrtt_func.sdc $(VIEWS_OUT)/souris_mrtt_shift.sdc:
-	mkdir -p $(@D)
-	{ echo '# souris_mrtt: $(notdir $^), read on the routed netlist and its SPEF'; \
-	  echo 'set ::clock_tree_built 1'; \
-	  for file in $^; do echo; echo "# $$(basename $$file)"; cat $$file; done; } > $@
+$(VIEWS_OUT)/souris_mrtt_%_late.lib $(VIEWS_OUT)/souris_mrtt_%_early.lib: $(VIEWS_OUT)/log/souris_mrtt_%_arcs.tsv \
+	$(PROJECT_DIR)/scripts/liberty_view.py $(VIEWS_OUT)/souris_mrtt.lef
+	$(call liberty_view,$*,$(VIEWS_OUT))
 
 $(VIEWS_OUT)/MANIFEST.txt: $(VIEW_FILES) $(PROJECT_DIR)/scripts/integration.py
 	cd $(PROJECT_DIR) && $(VIEWS_PYTHON) scripts/integration.py manifest $(VIEWS_OUT) $(FLOW_BUILD)/6_final.odb
 	cat $@
 
-# the views read as a top level reads them, against flat timing of the routed database
-INTEGRATION_RUN = env PYTHON=$(VIEWS_PYTHON) INTEGRATION_DB=$(FLOW_BUILD)/6_final.odb \
-	INTEGRATION_LIBS_SS='$(call corner_libs,SS)' INTEGRATION_LIBS_FF='$(call corner_libs,FF)' \
+# the views read as a top level reads them, against flat timing of the views' netlist and SPEF
+INTEGRATION_RUN = env PYTHON=$(VIEWS_PYTHON) INTEGRATION_LIBS_SS='$(call corner_libs,SS)' \
+	INTEGRATION_LIBS_TT='$(call corner_libs,TT)' INTEGRATION_LIBS_FF='$(call corner_libs,FF)' \
+	INTEGRATION_LIBERTY='$(LIBERTY_VIEWS)' INTEGRATION_SDC='$(SDC_VIEWS)' \
 	$(PROJECT_DIR)/scripts/integration.sh
 
 integration: $(VIEWS_OUT)/MANIFEST.txt
-	@echo "integration: $(VIEWS_OUT) against $(FLOW_BUILD)/6_final.odb"
+	@echo "integration: $(VIEWS_OUT)"
 	@$(INTEGRATION_RUN) $(VIEWS_OUT) $(INTEGRATION_OUT)
 
 # the check on one bad view must fail with the given line; it keeps the flat timing of the last run
@@ -82,20 +119,21 @@ define integration_fails
 	grep -q "^INTEGRATION FAIL" $(INTEGRATION_FAULT_OUT)/$(1).log
 endef
 
-INTEGRATION_FAULTS = driver pin outline port sdc
+INTEGRATION_FAULTS = driver pin outline port sdc nominal source supply
 
 integration-fault: $(VIEWS_OUT)/MANIFEST.txt
-	@test -s $(INTEGRATION_OUT)/flat_SS.tsv || $(INTEGRATION_RUN) $(VIEWS_OUT) $(INTEGRATION_OUT) || true
+	@test -s $(INTEGRATION_OUT)/flat_func_SS.tsv || $(INTEGRATION_RUN) $(VIEWS_OUT) $(INTEGRATION_OUT) || true
 	rm -rf $(INTEGRATION_FAULT_OUT)
 	for fault in $(INTEGRATION_FAULTS); do \
-	  mkdir -p $(INTEGRATION_FAULT_OUT)/$$fault/check && ln -s $(VIEW_FILES) $(INTEGRATION_FAULT_OUT)/$$fault/ && \
-	  cp $(INTEGRATION_OUT)/flat_*.tsv $(INTEGRATION_OUT)/sdc_shift.tsv $(INTEGRATION_FAULT_OUT)/$$fault/check/ || exit 1; done
+	  mkdir -p $(INTEGRATION_FAULT_OUT)/$$fault/check $(INTEGRATION_FAULT_OUT)/$$fault/log && \
+	  ln -s $(VIEW_FILES) $(VIEWS_OUT)/reference $(INTEGRATION_FAULT_OUT)/$$fault/ && \
+	  cp $(INTEGRATION_OUT)/flat_*.tsv $(INTEGRATION_FAULT_OUT)/$$fault/check/ || exit 1; done
 
-# a timing model written with the SDC's driving cells
-	rm $(INTEGRATION_FAULT_OUT)/driver/souris_mrtt_FF.lib
-	@export VIEWS_OUT=$(INTEGRATION_FAULT_OUT)/driver VIEW_CORNER=FF VIEW_LIB_FILES='$(call corner_libs,FF)' VIEW_DRIVING_CELL=1 && \
-	  $(call timing_model,$(INTEGRATION_FAULT_OUT)/driver/model.log)
-	$(call integration_fails,driver,^fail timing FF: clock-to-output)
+# a timing model measured with the SDC's driving cells
+	rm $(INTEGRATION_FAULT_OUT)/driver/souris_mrtt_func_FF_*.lib
+	@$(call view_session,timing_model,func_FF,$(INTEGRATION_FAULT_OUT)/driver,VIEW_DRIVING_CELL=1)
+	$(call liberty_view,func_FF,$(INTEGRATION_FAULT_OUT)/driver)
+	$(call integration_fails,driver,^fail liberty func_FF: clock-to-output)
 
 # one RE stream pin moved to the east edge
 	rm $(INTEGRATION_FAULT_OUT)/pin/souris_mrtt.lef
@@ -108,13 +146,30 @@ integration-fault: $(VIEWS_OUT)/MANIFEST.txt
 	$(call integration_fails,outline,^fail outline: LEF)
 
 # a Liberty view with a port renamed
-	rm $(INTEGRATION_FAULT_OUT)/port/souris_mrtt_TT.lib
-	sed 's/pin("rpt_valid")/pin("rpt_valid_n")/' $(VIEWS_OUT)/souris_mrtt_TT.lib > $(INTEGRATION_FAULT_OUT)/port/souris_mrtt_TT.lib
-	$(call integration_fails,port,^fail ports: the Liberty TT)
+	rm $(INTEGRATION_FAULT_OUT)/port/souris_mrtt_func_TT_late.lib
+	sed 's/pin ("rpt_valid")/pin ("rpt_valid_n")/' $(VIEWS_OUT)/souris_mrtt_func_TT_late.lib > $(INTEGRATION_FAULT_OUT)/port/souris_mrtt_func_TT_late.lib
+	$(call integration_fails,port,^fail ports: the Liberty func_TT_late)
 
 # a shift-mode SDC that names a port the block lacks
-	rm $(INTEGRATION_FAULT_OUT)/sdc/souris_mrtt_shift.sdc $(INTEGRATION_FAULT_OUT)/sdc/check/sdc_shift.tsv
-	{ cat $(VIEWS_OUT)/souris_mrtt_shift.sdc; echo 'set_false_path -to [get_ports rpt_valid_n]'; } \
-	  > $(INTEGRATION_FAULT_OUT)/sdc/souris_mrtt_shift.sdc
-	$(call integration_fails,sdc,^fail sdc: shift)
+	rm $(INTEGRATION_FAULT_OUT)/sdc/souris_mrtt_shift_SS.sdc
+	{ cat $(VIEWS_OUT)/souris_mrtt_shift_SS.sdc; echo 'set_false_path -to [get_ports rpt_valid_n]'; } \
+	  > $(INTEGRATION_FAULT_OUT)/sdc/souris_mrtt_shift_SS.sdc
+	$(call integration_fails,sdc,^fail sdc shift_SS: .*rpt_valid_n)
+
+# the timer's model of release 1.0, without the block's variation, as both views of one corner
+	rm $(INTEGRATION_FAULT_OUT)/nominal/souris_mrtt_func_SS_*.lib
+	for side in late early; do \
+	  cp $(VIEWS_OUT)/log/souris_mrtt_func_SS_nominal.lib $(INTEGRATION_FAULT_OUT)/nominal/souris_mrtt_func_SS_$$side.lib; done
+	$(call integration_fails,nominal,^fail liberty func_SS: .* optimistic)
+
+# a functional SDC that sources the sign-off command's procedures
+	rm $(INTEGRATION_FAULT_OUT)/source/souris_mrtt_func_TT.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS_OUT)/souris_mrtt_func_TT.sdc; } > $(INTEGRATION_FAULT_OUT)/source/souris_mrtt_func_TT.sdc
+	$(call integration_fails,source,^fail sdc func_TT: sources)
+
+# a Liberty view that gives VDD as a signal input
+	rm $(INTEGRATION_FAULT_OUT)/supply/souris_mrtt_func_FF_early.lib
+	$(VIEWS_PYTHON) $(PROJECT_DIR)/scripts/integration.py signal-supply $(VIEWS_OUT)/souris_mrtt_func_FF_early.lib \
+	  $(INTEGRATION_FAULT_OUT)/supply/souris_mrtt_func_FF_early.lib VDD
+	$(call integration_fails,supply,^fail supplies: the Liberty func_FF_early)
 	@echo "integration-fault: the check failed on each of $(INTEGRATION_FAULTS)"
