@@ -28,6 +28,8 @@ cases_unchanged() {
 }
 
 step model-test make model-test
+step lint make lint
+step lint-fault make lint-fault
 step cases-reproducible cases_unchanged
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault

@@ -9,6 +9,7 @@ from pathlib import Path
 
 LIBERTY_VIEWS = tuple(os.environ.get("INTEGRATION_LIBERTY", "func_SS func_TT func_FF shift_SS shift_FF").split())
 SDC_VIEWS = tuple(os.environ.get("INTEGRATION_SDC", "func_SS func_TT func_FF shift_SS shift_TT shift_FF").split())
+LIBERTY_FILES = tuple(f"{view}_{side}" for view in LIBERTY_VIEWS for side in ("late", "early"))
 
 # Each kind of figure, and whether the Liberty may stand above flat timing (True) or below it. A
 # Liberty figure on the other side of flat timing is optimistic.
@@ -16,9 +17,11 @@ KINDS = {"setup": ("setup", True), "hold": ("hold", True), "clock_to_output": ("
          "clock_to_output_min": ("clock-to-output, early", False)}
 
 # Liberty against flat timing with the SDC's derates, in ps (Integration notes, Timing views): never
-# optimistic beyond the tables' resolution, and pessimistic by at most the tolerance
+# optimistic beyond the tables' resolution, and pessimistic by at most twice the view's interpolation
+# guard plus its port allowance and 1 ps more for the ports' lumped capacitance
 RESOLUTION = 0.002
-TOLERANCE = 3.0
+PORT_ALLOWANCE = 1.0
+GUARD_LIMIT = 5.0
 
 # the standalone SDCs against the project's on the routed database, at every endpoint, in ps
 SLACK_TOLERANCE = 1.0
@@ -40,8 +43,9 @@ VIEW_NOTES = {
     "souris_mrtt.lef": "6_final.lef, the abstract without the M7 band obstructions",
     "souris_mrtt.v": "the routed netlist with its supply ports VDD and VSS",
     "souris_mrtt_nominal.spef": "6_final.spef, the nominal interconnect, the one corner of the platform's extraction rules",
-    **{f"souris_mrtt_{view}.lib": f"{MODE_NAMES[view[:-3]]} mode at {view[-2:]} ({CORNER_LIBRARIES[view[-2:]]} "
-       "libraries), measured with the SDC's derates" for view in LIBERTY_VIEWS},
+    **{f"souris_mrtt_{view}_{side}.lib": f"{MODE_NAMES[view[:-3]]} mode at {view[-2:]} ({CORNER_LIBRARIES[view[-2:]]} "
+       f"libraries), {side} clock-to-output, measured with the SDC's derates"
+       for view in LIBERTY_VIEWS for side in ("late", "early")},
     **{f"souris_mrtt_{view}.sdc": f"{MODE_NAMES[view[:-3]]} mode at {view[-2:]}, budgets as numbers for the routed tree"
        for view in SDC_VIEWS},
 }
@@ -63,6 +67,25 @@ def sha256(path):
     with open(path, "rb") as source:
         for block in iter(lambda: source.read(1 << 20), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+# The stream's digest with the time stamps of its library and structures cleared: the stream is written
+# anew with the date of writing, so its plain digest changes while its content does not.
+def gds_content_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        data = source.read()
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            sys.exit(f"{path}: a record of {length} bytes at {position}")
+        record = data[position:position + length]
+        if record[2] in (0x01, 0x05):
+            record = record[:4] + bytes(length - 4)
+        digest.update(record)
+        position += length
     return digest.hexdigest()
 
 
@@ -102,6 +125,7 @@ def write_manifest(views, database):
                                  else " (clean checkout)"),
         f"database  {database.name}  {sha256(database)}",
         f"stream    {database.with_suffix('.gds').name}  {sha256(database.with_suffix('.gds'))}",
+        f"          content with the time stamps cleared  {gds_content_sha256(database.with_suffix('.gds'))}",
         "",
     ]
     width = max(len(name) for name in VIEW_NOTES)
@@ -255,6 +279,8 @@ def read_table(path):
             problems.append(f"{fields[2]}")
         elif fields[0] == "sourced":
             problems.append(f"sources {fields[2]}")
+        elif fields[0] == "port_slack":
+            continue
         else:
             kind, port, clock, rf, value = fields
             figures[(kind, port, clock, rf)] = float(value)
@@ -356,7 +382,7 @@ def check_ports(result, views, lef_pins):
         result.fail("ports: the netlist has no ports")
     others = {"LEF": {name: pin["direction"] for name, pin in lef_pins.items()
                       if pin["use"] not in ("POWER", "GROUND")}}
-    for view in LIBERTY_VIEWS:
+    for view in LIBERTY_FILES:
         others[f"Liberty {view}"] = liberty_ports(views / f"souris_mrtt_{view}.lib")
     for view, ports in others.items():
         turned = {name for name in set(netlist) & set(ports) if ports[name] != netlist[name]}
@@ -365,14 +391,14 @@ def check_ports(result, views, lef_pins):
                             ("gives {} ports another direction", turned)):
             if names:
                 result.fail(f"ports: the {view} {text.format(len(names))}: {' '.join(sorted(names)[:8])}")
-    print(f"ports: {len(netlist)} signal ports of the netlist in the LEF and the Liberty views {', '.join(LIBERTY_VIEWS)}")
+    print(f"ports: {len(netlist)} signal ports of the netlist in the LEF and the {len(LIBERTY_FILES)} Liberty views")
 
 
 # VDD and VSS as supplies in every view: pg_pin groups in the Liberty, POWER and GROUND pins in the LEF,
 # inout ports of the netlist and labels in the stream
 def check_supplies(result, views, lef_pins):
     found = []
-    for view in LIBERTY_VIEWS:
+    for view in LIBERTY_FILES:
         path = views / f"souris_mrtt_{view}.lib"
         pins, voltages = liberty_supplies(path)
         signals = set(liberty_ports(path)) & set(SUPPLIES)
@@ -458,9 +484,29 @@ def compare_slacks(result, views, out):
     return rows
 
 
-def compare_timing(result, out):
+# the view's guard and port allowance, from the header of each of its two files
+def view_margins(result, views, view):
+    guards = []
+    allowances = []
+    for side in ("late", "early"):
+        text = (views / f"souris_mrtt_{view}_{side}.lib").read_text()
+        guard = re.search(r"interpolation guard: ([\d.]+) ps", text)
+        allowance = re.search(r"port allowance: ([\d.]+) ps", text)
+        if not guard or not allowance:
+            result.fail(f"liberty {view}: the {side} view states no interpolation guard or port allowance")
+            return GUARD_LIMIT, 0.0
+        guards.append(float(guard.group(1)))
+        allowances.append(float(allowance.group(1)))
+    if max(guards) > GUARD_LIMIT:
+        result.fail(f"liberty {view}: an interpolation guard of {max(guards)} ps, above {GUARD_LIMIT} ps: the grid is too coarse")
+    return max(guards), max(allowances)
+
+
+def compare_timing(result, views, out):
     rows = []
     for view in LIBERTY_VIEWS:
+        guard, allowance = view_margins(result, views, view)
+        tolerance = 2 * guard + allowance + PORT_ALLOWANCE
         flat = read_table(out / f"flat_{view}.tsv")[2]
         model = read_table(out / f"top_{view}.tsv")[2]
         for kind, (label, above) in KINDS.items():
@@ -481,14 +527,14 @@ def compare_timing(result, out):
                 if pessimism[key] < -RESOLUTION:
                     result.fail(f"liberty {view}: {label} at {key[1]} ({key[2]}, {key[3]}) Liberty {model[key]:.3f} ps, "
                                 f"flat {flat[key]:.3f} ps, optimistic by {-pessimism[key]:.3f} ps")
-                elif pessimism[key] > TOLERANCE:
+                elif pessimism[key] > tolerance:
                     result.fail(f"liberty {view}: {label} at {key[1]} ({key[2]}, {key[3]}) Liberty {model[key]:.3f} ps, "
-                                f"flat {flat[key]:.3f} ps, pessimistic beyond {TOLERANCE} ps")
+                                f"flat {flat[key]:.3f} ps, pessimistic beyond {tolerance:.3f} ps")
             low = min(common, key=lambda key: pessimism[key])
             high = max(common, key=lambda key: pessimism[key])
             values = [flat[key] for key in common]
             rows.append((view, label, len({key[1] for key in common}), min(values), max(values),
-                         pessimism[low], pessimism[high], f"{high[1]} {high[3]}"))
+                         pessimism[low], pessimism[high], f"{high[1]} {high[3]}", tolerance))
     return rows
 
 
@@ -508,13 +554,16 @@ def write_table(header, rows, path, mode="w"):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("gds", "manifest", "move-pin", "signal-supply", "top", "check"))
+    parser.add_argument("step", choices=("gds", "gds-content", "manifest", "move-pin", "signal-supply", "top", "check"))
     parser.add_argument("arguments", nargs="+")
     arguments = parser.parse_args()
     paths = [Path(argument) for argument in arguments.arguments]
 
     if arguments.step == "gds":
         check_gds(*paths)
+    elif arguments.step == "gds-content":
+        for path in paths:
+            print(f"{gds_content_sha256(path)}  {path}")
     elif arguments.step == "manifest":
         write_manifest(*paths)
     elif arguments.step == "move-pin":
@@ -544,14 +593,16 @@ def main():
                       f"{worst_setup[0]:+.3f}", f"{worst_hold[0]:+.3f}")
                      for view, count, compared, setup, hold, worst_setup, worst_hold in slack_rows],
                     out / "table.rst")
-        timing_rows = compare_timing(result, out)
+        timing_rows = compare_timing(result, views, out)
         write_table(("View", "Check", "Ports", "Flat with derates (ps)", "Least pessimism (ps)",
-                     "Most pessimism (ps)", "At"),
-                    [(view, label, str(ports), f"{low:.1f} to {high:.1f}", f"{least:+.3f}", f"{most:+.3f}", where)
-                     for view, label, ports, low, high, least, most, where in timing_rows],
+                     "Most pessimism (ps)", "At", "Tolerance (ps)"),
+                    [(view, label, str(ports), f"{low:.1f} to {high:.1f}", f"{least:+.3f}", f"{most:+.3f}", where,
+                      f"{tolerance:.3f}")
+                     for view, label, ports, low, high, least, most, where, tolerance in timing_rows],
                     out / "table.rst", "a")
         print(f"integration: {len(result.failures)} failures; Liberty never optimistic beyond {RESOLUTION} ps and "
-              f"pessimistic by at most {TOLERANCE} ps, standalone SDC slack within {SLACK_TOLERANCE} ps")
+              f"pessimistic by at most twice its guard plus its port allowance and {PORT_ALLOWANCE} ps, standalone SDC slack within "
+              f"{SLACK_TOLERANCE} ps")
         return 1 if result.failures else 0
     return 0
 

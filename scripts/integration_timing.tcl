@@ -89,18 +89,43 @@ proc measure_ports {} {
   }
 }
 
-proc write_slacks {file} {
+# Every endpoint of the search, then those of the project's table that the search did not list: the
+# endpoints of path delay exceptions inside the logic appear in one reader's list and not the other's.
+proc pin_slacks {pin} {
+  set figures {}
+  foreach check {max min} {
+    set slack [get_property $pin slack_$check]
+    lappend figures [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.3f $slack] : "none"}]
+  }
+  return $figures
+}
+
+proc write_slacks {file reference} {
+  sta::worst_slack_cmd max
   set table [open $file w]
+  set written {}
   foreach pin [sta::endpoints] {
-    set figures {}
-    foreach check {max min} {
-      set slack [get_property $pin slack_$check]
-      lappend figures [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.3f $slack] : "none"}]
-    }
+    set figures [pin_slacks $pin]
     if {$figures ne {none none}} {
-      puts $table [join [concat [list [get_full_name $pin]] $figures] "\t"]
+      set name [get_full_name $pin]
+      puts $table [join [concat [list $name] $figures] "\t"]
+      dict set written $name 1
     }
   }
+  set source [open $reference]
+  foreach line [split [string trim [read $source]] "\n"] {
+    set name [lindex [split $line "\t"] 0]
+    if {[dict exists $written $name]} continue
+    # the netlist is flat, so every divider but the last one is part of an instance's name
+    set last [string last / $name]
+    set pin [get_pins -quiet "[string map {/ \\/} [string range $name 0 [expr {$last - 1}]]][string range $name $last end]"]
+    if {![llength $pin]} {
+      puts $table [join [list $name none none] "\t"]
+      continue
+    }
+    puts $table [join [concat [list $name] [pin_slacks $pin]] "\t"]
+  }
+  close $source
   close $table
 }
 
@@ -118,9 +143,14 @@ if {$side eq "flat"} {
   link_design souris_mrtt
   read_spef $views/souris_mrtt_nominal.spef
   read_view_sdc $sdc
-  write_slacks $::env(INTEGRATION_SLACKS)
+  write_slacks $::env(INTEGRATION_SLACKS) $views/reference/slack_$view.tsv
   if {$::env(INTEGRATION_PORTS)} {
     measure_ports
+  }
+
+  # the worst slack of the paths through each port, for the integration notes
+  foreach port [get_ports *] {
+    lappend lines [concat [list port_slack [get_full_name $port]] [pin_slacks $port]]
   }
 } else {
   # the block as the macro of a top level that passes every port through; OpenROAD places it by its abstract
@@ -128,7 +158,8 @@ if {$side eq "flat"} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
     read_lef $views/souris_mrtt.lef
   }
-  read_liberty $views/souris_mrtt_$::env(INTEGRATION_LIBERTY).lib
+  read_liberty -max $views/souris_mrtt_$::env(INTEGRATION_LIBERTY)_late.lib
+  read_liberty -min $views/souris_mrtt_$::env(INTEGRATION_LIBERTY)_early.lib
   read_verilog $::env(INTEGRATION_TOP)
   link_design souris_mrtt_top
   read_view_sdc $sdc

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Liberty view of souris_mrtt from the timer's model and the arcs measured with the SDC's derates.
 
-usage: liberty_view.py NOMINAL_LIB ARCS_TSV TARGET_LIB LIBRARY_NAME DIE_AREA
+usage: liberty_view.py NOMINAL_LIB ARCS_TSV TARGET DIE_AREA PORT_ALLOWANCE, writing TARGET_late.lib and TARGET_early.lib
 """
 import math
 import re
@@ -78,14 +78,34 @@ def rounded(value, up):
     return (math.ceil if up else math.floor)(value * 1000 - 1e-9 * (1 if up else -1)) / 1000
 
 
-def table(values, rows, columns, up, indent):
+# The largest error of linear interpolation along one axis: |f''| h^2 / 8 on each interval next to an
+# inner point, with f'' from the second divided difference there.
+def axis_bound(points, values):
+    bound = 0.0
+    for index in range(1, len(points) - 1):
+        left, middle, right = points[index - 1:index + 2]
+        second = ((values[index + 1] - values[index]) / (right - middle)
+                  - (values[index] - values[index - 1]) / (middle - left)) / (right - left)
+        for width in (middle - left, right - middle):
+            bound = max(bound, abs(2 * second) * width * width / 8)
+    return bound
+
+
+# the guard of one table: the interpolation bound along its rows plus that along its columns
+def guard(values, rows, columns):
+    along_columns = max(axis_bound(columns, [values[(row, column)] for column in columns]) for row in rows)
+    along_rows = max(axis_bound(rows, [values[(row, column)] for row in rows]) for column in columns)
+    return along_columns + along_rows
+
+
+def table(values, rows, columns, up, indent, margin=0.0):
     lines = []
     for row in rows:
         cells = []
         for column in columns:
             if (row, column) not in values:
                 raise KeyError((row, column))
-            cells.append(f"{rounded(values[(row, column)], up):.3f}")
+            cells.append(f"{rounded(values[(row, column)] + (margin if up else -margin), up):.3f}")
         lines.append('"' + ", ".join(cells) + '"')
     joined = (", \\\n" + " " * (indent + 9)).join(lines)
     return f"{' ' * indent}values ({joined});"
@@ -95,7 +115,17 @@ def axis(values):
     return '"' + ", ".join(f"{value:g}" for value in values) + '"'
 
 
-def timing_groups(port, arcs, slews, grid, indent):
+class Guards:
+    def __init__(self):
+        self.largest = (0.0, "none")
+
+    def add(self, value, where):
+        if value > self.largest[0]:
+            self.largest = (value, where)
+        return value
+
+
+def timing_groups(port, arcs, slews, grid, indent, late, guards, allowance):
     pad = " " * indent
     out = []
     keys = [key for key in arcs if key[1] == port]
@@ -107,37 +137,45 @@ def timing_groups(port, arcs, slews, grid, indent):
             trees[kind][rf] = arcs[(kind, port, clock, edge, rf)][()]
         elif kind in ("setup", "hold"):
             checks[(kind, clock, edge)][rf] = arcs[(kind, port, clock, edge, rf)]
-        else:
-            delays[(kind, clock, edge)][rf] = (arcs[(kind, port, clock, edge, rf)],
-                                                slews[(kind, port, clock, edge, rf)])
+        elif (kind == "delay_max") == late:
+            delays[(clock, edge)][rf] = (arcs[(kind, port, clock, edge, rf)], slews[(kind, port, clock, edge, rf)])
+
     # the earliest and latest clock arrival at the registers, for the top level's tree
     for kind, by_rf in sorted(trees.items(), reverse=True):
-        late = kind == "tree_max"
+        latest = kind == "tree_max"
         out += [f"{pad}timing () {{", f"{pad}  timing_sense : positive_unate;",
-                f"{pad}  timing_type : {'max' if late else 'min'}_clock_tree_path;"]
+                f"{pad}  timing_type : {'max' if latest else 'min'}_clock_tree_path;"]
         for rf, value in sorted(by_rf.items(), reverse=True):
-            out += [f"{pad}  cell_{rf} (scalar) {{", f'{pad}    values ("{rounded(value, late):.3f}");', f"{pad}  }}"]
+            out += [f"{pad}  cell_{rf} (scalar) {{", f'{pad}    values ("{rounded(value, latest):.3f}");', f"{pad}  }}"]
         out.append(f"{pad}}}")
+
+    # setup and hold in both views, so that either one serves alone
     for (kind, clock, edge), by_rf in sorted(checks.items()):
         out += [f"{pad}timing () {{",
                 f'{pad}  related_pin : "{clock}";',
                 f"{pad}  timing_type : {kind}_{'rising' if edge == 'rise' else 'falling'};"]
         for rf, values in sorted(by_rf.items(), reverse=True):
+            margin = guards.add(guard(values, grid["slews"], grid["slews"]), f"{kind} {port} {rf}")
+            if kind == "setup":
+                margin += allowance
             out += [f"{pad}  {rf}_constraint (check_slews) {{",
-                    table(values, grid["slews"], grid["slews"], True, indent + 4),
+                    table(values, grid["slews"], grid["slews"], True, indent + 4, margin),
                     f"{pad}  }}"]
         out.append(f"{pad}}}")
 
-    # the late and early arcs side by side: a timer takes the larger for setup and the smaller for hold
-    for (kind, clock, edge), by_rf in sorted(delays.items()):
-        late = kind == "delay_max"
+    # clock-to-output: the latest arrival in the late view, the earliest in the early one
+    for (clock, edge), by_rf in sorted(delays.items()):
         out += [f"{pad}timing () {{",
                 f'{pad}  related_pin : "{clock}";',
                 f"{pad}  timing_type : {'rising' if edge == 'rise' else 'falling'}_edge;",
                 f"{pad}  timing_sense : non_unate;"]
         for rf, (values, transitions) in sorted(by_rf.items(), reverse=True):
+            margin = guards.add(guard(values, grid["slews"], grid["loads"]),
+                                f"clock-to-output {'late' if late else 'early'} {port} {rf}")
+            if not late:
+                margin += allowance
             out += [f"{pad}  cell_{rf} (output_loads) {{",
-                    table(values, grid["slews"], grid["loads"], late, indent + 4),
+                    table(values, grid["slews"], grid["loads"], late, indent + 4, margin),
                     f"{pad}  }}",
                     f"{pad}  {rf}_transition (output_loads) {{",
                     table(transitions, grid["slews"], grid["loads"], late, indent + 4),
@@ -146,7 +184,7 @@ def timing_groups(port, arcs, slews, grid, indent):
     return out
 
 
-def pin_lines(pin, arcs, slews, grid, indent):
+def pin_lines(pin, arcs, slews, grid, indent, late, guards, allowance):
     pad = " " * indent
     lines = [f'{pad}pin ("{pin["name"]}") {{', f"{pad}  direction : {pin['direction']};"]
     if pin.get("clock") == "true":
@@ -154,26 +192,32 @@ def pin_lines(pin, arcs, slews, grid, indent):
     lines += [f"{pad}  capacitance : {pin['capacitance']};",
               f"{pad}  related_power_pin : VDD;",
               f"{pad}  related_ground_pin : VSS;"]
-    lines += timing_groups(pin["name"], arcs, slews, grid, indent + 2)
+    lines += timing_groups(pin["name"], arcs, slews, grid, indent + 2, late, guards, allowance)
     lines.append(f"{pad}}}")
     return lines
 
 
-def main():
-    nominal, arcs_file, target, library, area = sys.argv[1:6]
-    header, buses, ports = read_ports(nominal)
-    grid, arcs, slews = read_arcs(arcs_file)
-    names = {port["name"] for port in ports}
-    for supply in SUPPLIES:
-        if supply not in names:
-            sys.exit(f"{nominal}: no {supply} port, so the supplies can't be matched to the block's")
-    known = {member["name"] for port in ports for member in port["members"]} | names
-    for key in arcs:
-        if key[1] not in known:
-            sys.exit(f"{arcs_file}: {key[1]} is no port of the model")
+def write_view(target, library, late, header, buses, ports, grid, arcs, slews, area, allowance):
+    guards = Guards()
+    body = []
+    for port in ports:
+        if port["name"] in SUPPLIES:
+            continue
+        if port["kind"] == "bus":
+            body += [f'    bus ("{port["name"]}") {{', f"      bus_type : {port['bus_type']};",
+                     f"      direction : {port['direction']};"]
+            for member in port["members"]:
+                body += pin_lines(member, arcs, slews, grid, 6, late, guards, allowance)
+            body.append("    }")
+        else:
+            body += pin_lines(port, arcs, slews, grid, 4, late, guards, allowance)
 
-    lines = [f"/* generated by scripts/liberty_view.py from the timer's model and the arcs measured on the",
-             "   routed database with the SDC's derates; every figure holds the block's on-chip variation */",
+    side = "latest" if late else "earliest"
+    lines = ["/* generated by scripts/liberty_view.py from the timer's model and the arcs measured on the",
+             "   routed database with the SDC's derates; every figure holds the block's on-chip variation.",
+             f"   Clock-to-output is the {side} arrival; setup and hold are those of both views.",
+             f"   interpolation guard: {guards.largest[0]:.3f} ps at most ({guards.largest[1]})",
+             f"   port allowance: {allowance:.3f} ps on setup and the earliest clock-to-output */",
              f"library ({library}) {{",
              "  delay_model : table_lookup;",
              '  time_unit : "1ps";',
@@ -209,20 +253,28 @@ def main():
               "    interface_timing : true;"]
     for supply, kind in SUPPLIES.items():
         lines += [f"    pg_pin ({supply}) {{", f"      voltage_name : {supply};", f"      pg_type : {kind};", "    }"]
-    for port in ports:
-        if port["name"] in SUPPLIES:
-            continue
-        if port["kind"] == "bus":
-            lines += [f'    bus ("{port["name"]}") {{', f"      bus_type : {port['bus_type']};",
-                      f"      direction : {port['direction']};"]
-            for member in port["members"]:
-                lines += pin_lines(member, arcs, slews, grid, 6)
-            lines.append("    }")
-        else:
-            lines += pin_lines(port, arcs, slews, grid, 4)
-    lines += ["  }", "}", ""]
+    lines += body + ["  }", "}", ""]
     Path(target).write_text("\n".join(lines))
-    print(f"liberty view: {target}, {len(arcs)} measured arcs")
+    print(f"liberty view: {target}, interpolation guard {guards.largest[0]:.3f} ps at most ({guards.largest[1]})")
+
+
+def main():
+    nominal, arcs_file, target, area, allowance = sys.argv[1:6]
+    header, buses, ports = read_ports(nominal)
+    grid, arcs, slews = read_arcs(arcs_file)
+    names = {port["name"] for port in ports}
+    for supply in SUPPLIES:
+        if supply not in names:
+            sys.exit(f"{nominal}: no {supply} port, so the supplies can't be matched to the block's")
+    known = {member["name"] for port in ports for member in port["members"]} | names
+    for key in arcs:
+        if key[1] not in known:
+            sys.exit(f"{arcs_file}: {key[1]} is no port of the model")
+    library = Path(target).name
+    for late in (True, False):
+        side = "late" if late else "early"
+        write_view(f"{target}_{side}.lib", f"{library}_{side}", late, header, buses, ports, grid, arcs, slews, area,
+                   float(allowance))
 
 
 if __name__ == "__main__":

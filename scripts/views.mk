@@ -10,6 +10,10 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_SLEWS ?= 0 40 120
 VIEW_LOADS ?= 1 2 4 8 16 32
 
+# A top level's driver meets a view's clock pin as one lumped capacitance, where the block's clock net
+# has its resistance, so the top level sees a slower edge at the pin (Integration notes, Timing views).
+VIEW_PORT_ALLOWANCE ?= 7
+
 VIEW_CORNERS = SS TT FF
 LIBERTY_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 SDC_VIEWS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -24,15 +28,15 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 
 # one mode at one corner in a session of its own, writing into VIEWS_OUT or the folder given third
 view_session = cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(VIEW_THREADS) VIEWS_OUT=$(or $(3),$(VIEWS_OUT)) \
-	VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) $(4) \
-	VIEW_LIB_FILES='$(call corner_libs,$(call view_corner,$(2)))' VIEW_SLEWS='$(VIEW_SLEWS)' VIEW_LOADS='$(VIEW_LOADS)' \
+	VIEW_MODE=$(call view_mode,$(2)) VIEW_CORNER=$(call view_corner,$(2)) \
+	VIEW_LIB_FILES='$(call corner_libs,$(call view_corner,$(2)))' VIEW_SLEWS='$(VIEW_SLEWS)' VIEW_LOADS='$(VIEW_LOADS)' $(4) \
 	openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit -log $(or $(3),$(VIEWS_OUT))/log/$(1)_$(2).log \
 	$(FLOW_DIR)/$(1).tcl > /dev/null
 
 # the late and early Liberty of one mode and corner from its session's model and arcs, in the folder given second
 liberty_view = $(VIEWS_PYTHON) $(PROJECT_DIR)/scripts/liberty_view.py $(2)/log/souris_mrtt_$(1)_nominal.lib \
 	$(2)/log/souris_mrtt_$(1)_arcs.tsv $(2)/souris_mrtt_$(1) \
-	$$(awk '/^ *SIZE/ {print $$2 * $$4}' $(VIEWS_OUT)/souris_mrtt.lef)
+	$$(awk '/^ *SIZE/ {print $$2 * $$4}' $(VIEWS_OUT)/souris_mrtt.lef) $(VIEW_PORT_ALLOWANCE)
 
 # A session reruns when the content of its inputs changes, not their dates, so that a copied views
 # folder is brought up to date by what changed.
@@ -93,6 +97,10 @@ $(VIEWS_OUT)/log/souris_mrtt_%_arcs.tsv: $(VIEWS_OUT)/log/model_%.digest
 	@$(call view_session,timing_model,$*)
 	test -s $@
 
+# the digests and measured arcs stay, so that the next run compares against them
+.SECONDARY: $(foreach view,$(SDC_VIEWS),$(VIEWS_OUT)/log/constraints_$(view).digest) \
+	$(foreach view,$(LIBERTY_VIEWS),$(VIEWS_OUT)/log/model_$(view).digest $(VIEWS_OUT)/log/souris_mrtt_$(view)_arcs.tsv)
+
 $(VIEWS_OUT)/souris_mrtt_%_late.lib $(VIEWS_OUT)/souris_mrtt_%_early.lib: $(VIEWS_OUT)/log/souris_mrtt_%_arcs.tsv \
 	$(PROJECT_DIR)/scripts/liberty_view.py $(VIEWS_OUT)/souris_mrtt.lef
 	$(call liberty_view,$*,$(VIEWS_OUT))
@@ -127,11 +135,11 @@ integration-fault: $(VIEWS_OUT)/MANIFEST.txt
 	for fault in $(INTEGRATION_FAULTS); do \
 	  mkdir -p $(INTEGRATION_FAULT_OUT)/$$fault/check $(INTEGRATION_FAULT_OUT)/$$fault/log && \
 	  ln -s $(VIEW_FILES) $(VIEWS_OUT)/reference $(INTEGRATION_FAULT_OUT)/$$fault/ && \
-	  cp $(INTEGRATION_OUT)/flat_*.tsv $(INTEGRATION_FAULT_OUT)/$$fault/check/ || exit 1; done
+	  cp $(INTEGRATION_OUT)/flat_*.tsv $(INTEGRATION_OUT)/slack_*.tsv $(INTEGRATION_FAULT_OUT)/$$fault/check/ || exit 1; done
 
-# a timing model measured with the SDC's driving cells
+# a timing model measured with the SDC's driving cells, at the clock port's slew of 0 alone to save time
 	rm $(INTEGRATION_FAULT_OUT)/driver/souris_mrtt_func_FF_*.lib
-	@$(call view_session,timing_model,func_FF,$(INTEGRATION_FAULT_OUT)/driver,VIEW_DRIVING_CELL=1)
+	@$(call view_session,timing_model,func_FF,$(INTEGRATION_FAULT_OUT)/driver,VIEW_DRIVING_CELL=1 VIEW_SLEWS=0)
 	$(call liberty_view,func_FF,$(INTEGRATION_FAULT_OUT)/driver)
 	$(call integration_fails,driver,^fail liberty func_FF: clock-to-output)
 

@@ -20,19 +20,34 @@ M2 to M7 of the stream.
 
 ## Status
 
-Release 1.0 is signed off. Its layout is final-3, built by `make signoff` on a
-clean checkout from the committed files (runs synth-4 to final-3, flow files
-of commit 1233c22; the commits since change only records, documents, pending
-rows and the date the ECO stage gives a copied database). The release run
-`signoff run --release` (release-1, commit ca431f7) gave SIGNOFF PASS with 29
-checks passed. The whole run inside that `make signoff` (signoff-2) failed only
-on pending rows under which nothing failed any more; once they were removed,
-`make signoff` on the same checkout (signoff-3, commit 89f9961) gave SIGNOFF
-PASS with 28 checks passed, and the own checks (own-2 and own-3) and the
-integration check (integration-1 and integration-2) passed. The release
-notes are in doc/release_notes.rst. The RTL is the frozen RTL of ce0a664 with
-one change for the idle power ratio (43e59fc, the specification's Clock gating
-and RTL freeze sections). signoff/pending is empty.
+Release 1.0.1 is the layout of release 1.0 with new hand-off views, and it
+is signed off. The layout was rebuilt by `make route gds abstract` on a clean
+checkout of a574fd8 (run final-4): its database is byte-identical to that of
+release 1.0 (sha256 a083611f...), and the stream differs only in the time
+stamps that the writer puts in (runs/release-1.0.1-views.rst). The release
+run `signoff run --release` on it (release-2) gave SIGNOFF PASS with 29 checks
+passed and every figure of release 1.0. The views are those of
+runs/release-1.0.1-MANIFEST.txt: SDC views that read alone with every budget
+a number, Liberty views that hold the block's on-chip variation as late and
+early libraries at SS, TT and FF in both modes, supplies as pg_pin groups,
+and one SPEF of the nominal interconnect. `make integration` passed on them
+(integration-3) and failed on each of its eight bad view sets
+(integration-fault-1). `make lint` runs to the end (lint-1).
+
+Release 1.0 was built by `make signoff` on a clean checkout (runs synth-4 to
+final-3, flow files of commit 1233c22); its release run (release-1, commit
+ca431f7) and `make signoff` (signoff-3, commit 89f9961) gave SIGNOFF PASS, and
+the own checks (own-2 and own-3) passed. The RTL is the frozen RTL of ce0a664
+with one change for the idle power ratio (43e59fc, the specification's Clock
+gating and RTL freeze sections). signoff/pending is empty. The release notes
+are in doc/release_notes.rst.
+
+Release 1.1 is in progress: a REPORT issued while another is queued can be
+lost (doc/design_review.rst, row A1). The fix is a patch in eco/ that make
+applies to a copy of the RTL and bench; its three bench runs fail on the
+released RTL and pass on the patched copy (eco-rtl-1 and eco-rtl-2). The
+layout ECO on the release database and its sign-off configuration are not
+done yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,7 +71,8 @@ and RTL freeze sections). signoff/pending is empty.
 | Scan chains | per domain, about 500 flops | 19 of 482-483 on clk_core, 1 of 472 on clk_ring, in clock-leaf order; all 9,643 flops shift | own check scan-shift, run own-2 |
 | M7 bands free after routing and in the abstract | no shape | 0 shapes in 67,902 routed nets, the abstract free on M7 in every band | own check m7-bands, run own-2 |
 | Control outputs known after reset | all | 1,804 cycles, none unknown | own check fourstate, run own-2 |
-| Views against flat timing | 3 ps | setup and hold equal, clock-to-output within 1.35 ps | make integration, run integration-1 |
+| Views against flat timing with the SDC's derates | never optimistic, pessimistic by at most twice the view's guard plus 1 ps | INTEG_LIBERTY_FIGURE | make integration, run integration-3 |
+| SDC views against the project's SDC | every endpoint within 1 ps | INTEG_SLACK_FIGURE | make integration, run integration-3 |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv) with its record in
 runs/. The closing runs are recorded in runs/closure-1.rst, the worst paths of
@@ -77,7 +93,8 @@ that the last recorded run wrote.
 | scripts/ | own checks, CI script and picture scripts |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review |
-| runs/ | run table, run records, pictures and report excerpts |
+| eco/ | the release 1.1 REPORT queue patch to the RTL and bench, its bench script and function configuration |
+| runs/ | run table, run records, pictures, report excerpts and the release manifests of the views |
 
 ## Tools
 
@@ -91,14 +108,16 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case reproducibility, four-state run and its fault, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model self-checks, lint and its fault, case reproducibility, four-state run and its fault, the REPORT queue runs, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
 | `make signoff` | rebuilds to GDS with the ECO stage, the abstract, the views and the pictures, runs `signoff run --record` over every check in both modes, `make integration`, then the own checks (scripts/signoff.sh) |
 | `make function` | the function checks under signoff |
 | `make place` | synthesis through global placement in build/flow |
 | `make stitch cts grt eco route` | scan stitch, clock tree, global route, detailed route, the ECO on the routed database and finish, each saving its database |
 | `make gds abstract images picture` | the GDS, the LEF abstract and the layout pictures |
-| `make views` | the hand-off views in build/views, with a manifest |
-| `make integration` | the views read as the top level reads them and compared with flat timing; `make integration-fault` shows it failing on five bad views |
+| `make views` | the hand-off views in build/views, with a manifest (doc/integration.rst) |
+| `make integration` | the views read as the top level reads them, in fresh sessions from build/views and the kit alone, and compared with flat timing; `make integration-fault` shows it failing on eight bad view sets |
+| `make lint` | Verilator lint of the RTL with the kit's ICG model read in place; waivers in scripts/lint.vlt; `make lint-fault` must fail |
+| `make eco-bench eco-bench-released` | the release 1.1 REPORT queue runs on the patched copy (must pass) and on the released RTL (must fail) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database |
 | `make fourstate` | the four-state Icarus run (no control output unknown after reset) |
@@ -122,8 +141,8 @@ not run or stays weak:
   routes the whole block again, and that a database saved after extraction
   streams with missing M2 shapes and DRC markers. The stage now saves before
   extracting; that branch has not run since (runs/closure-1.rst).
-- Hold closes with +5.0 ps at FF. The timing views carry no on-chip
-  variation; doc/integration.rst gives the margin the top level must keep.
+- Hold closes with +5.0 ps at FF with the SDC's derates. The views now hold
+  that variation, so the top level adds no margin of its own for the block.
 - Power and IR drop use the SRAMs' Liberty and the limits' macro figures, and
   the SRAMs' timing views are typical only, so paths through them are
   estimates.
@@ -134,4 +153,10 @@ not run or stays weak:
   (runs/mutants-3-survivors.rst); no better test could be written for them.
 - The bench never lands a REPORT in the middle of an accumulation, because
   the result unit holds a REPORT until the accumulation ends.
-- `make lint` stops on the ICG cell, for which the lint command has no model.
+- Releases 1.0 and 1.0.1 lose a REPORT issued while another is queued
+  (doc/interface.rst). The release 1.1 layout ECO is not done; its bench runs
+  build with a latch model of the ICG cell (eco/icg_cell.sv), and they sit as
+  an extra bench that does not count at a release.
+- The timing views are one-sided against flat timing of the block alone; no
+  modem top level was timed with them. The SRAMs' Liberty has no supply pins,
+  so the netlist's SRAM supply connections find no pin in a timer.
