@@ -51,3 +51,13 @@ release-1,ca431f7,release,0.0280,0.0,0.0050,0,0,9653.8,"signoff run --release on
 signoff-3,89f9961,sign-off,0.0280,0.0,0.0050,0,0,9653.8,"make signoff on the same checkout after the stale pending rows were removed: every stage up to date, SIGNOFF PASS with 28 passed; figures recorded in runs/signoff.csv"
 integration-2,89f9961,integration,,,,,,,"INTEGRATION PASS on final-3, inside signoff-3's make signoff"
 own-3,89f9961,own checks,,,,,,,"all six pass; power-ratios idle 13.67%, one TRP 43.83% of 22.14 mW"
+final-4,a574fd8,finish,0.0280,0.0,0.0050,0,0,9653.8,"make route gds abstract on a clean clone, build/ empty: database byte-identical to final-3 (a083611f...), stream equal with its time stamps cleared (release-1.0.1-views.rst)"
+release-2,a574fd8,release,0.0280,0.0,0.0050,0,0,9653.8,"signoff run --release on final-4: SIGNOFF PASS, 29 passed, every figure of release-1"
+views-1,6365905,views,,,,,,,"first Liberty views measured with the derates; shift mode against flat timing with driving cells: setup and early clock-to-output optimistic by up to 5.49 ps (SS), 859 values; led to the 7 ps port allowance"
+views-2,8a24195,views,,,,,,,"make views on a clean checkout: SDC views of both modes at SS, TT, FF, ten Liberty views with guards of 3.2 to 3.7 ps (release-1.0.1-MANIFEST.txt)"
+integration-3,8a24195,integration,,,,,,,"INTEGRATION PASS: all endpoints' slack within 0.001 ps of the project's SDC in both modes at SS, TT, FF; Liberty pessimistic by 0.96 to 7.90 ps, never optimistic"
+integration-fault-1,8a24195,integration,,,,,,,"make integration-fault: the check failed on each of the eight bad view sets"
+lint-1,8a24195,lint,,,,,,,"make lint: pass with 73 waived warnings (18 lint_off lines); make lint-fault fails on the planted unused signal"
+eco-rtl-1,aed7722,bench,,,,,,,"make eco-bench-released: the three REPORT queue runs fail on the release RTL as required, losing TRP ID 5, IDs 5 and 10, and IDs 0 and 1 (eco-rtl-1-report-loss.rst)"
+eco-rtl-2,8c8c9e5,bench,,,,,,,"patched copy: make eco-bench passes the three runs; make eco-function passes lock, design and the ten release runs"
+eco-rtl-3,85d573b,mutants,,,,,,,"patched copy with the three runs as extra bench: coverage 98.9% lines, 98.1% branches; mutants 28 of 30 and 17 of 20, same survivors as mutants-3"
