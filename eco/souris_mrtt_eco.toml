@@ -23,8 +23,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_cdc/_2137_"]
 reason = "the REPORT queue patch changes the D input of u_cdc/report_echo[1] only, and its old reset AND gate u_cdc/_2137_ (NOR2) is left without a load and removed; the three new cells (eco_report_queue_1 to _3) add no flop"
 
-# bounds derived from the patch before the layout run (eco/cone.py on the resynthesized netlist):
-# three cells added, one removed, and eight nets whose pins change
+# Bounds derived from the patch before the layout run: eco/cone.py on the resynthesized netlist gives
+# three cells added, one removed, and nine nets whose pins change (three new, five that gain or lose a
+# pin, and the old D net, which loses its last pins and goes). A first bound of eight left out the net
+# that goes, which the figure counts as rerouted (runs/eco-layout-1.rst).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -35,7 +37,7 @@ max = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 9
 
 [[mode]]
 name = "func"
