@@ -79,17 +79,13 @@ $(ECO_LAYOUT)/5_4_eco_place.odb: $(ECO_LAYOUT)/place.digest
 	$(ECO_STAGE) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_LAYOUT)/plan.tsv openroad -no_init -no_splash \
 	  -threads $(ECO_THREADS) -exit -log $(ECO_LAYOUT)/5_4_eco_place.log eco/layout_eco.tcl > /dev/null
 
-$(ECO_LAYOUT)/route.digest: $(ECO_LAYOUT)/5_4_eco_place.odb $(PROJECT_DIR)/eco/route_held.py \
-	$(PROJECT_DIR)/eco/apply_routes.py FORCE
+$(ECO_LAYOUT)/route.digest: $(ECO_LAYOUT)/5_4_eco_place.odb $(PROJECT_DIR)/eco/route_rounds.sh \
+	$(PROJECT_DIR)/eco/route_held.py $(PROJECT_DIR)/eco/apply_routes.py $(PROJECT_DIR)/eco/check_routes.tcl FORCE
 	$(digest)
 
-# routed in a scratch session from the DEF, then written into the placed database
+# routed in a scratch session from the DEF, written into the placed database and checked, in rounds
 $(ECO_LAYOUT)/5_5_eco_route.odb: $(ECO_LAYOUT)/route.digest
-	$(ECO_STAGE) openroad -python -no_init -no_splash -threads $(ECO_THREADS) -exit eco/route_held.py \
-	  > $(ECO_LAYOUT)/5_5_eco_route.log 2>&1 || { tail -20 $(ECO_LAYOUT)/5_5_eco_route.log; exit 1; }
-	$(ECO_STAGE) openroad -python -no_init -no_splash -threads $(ECO_THREADS) -exit eco/apply_routes.py \
-	  >> $(ECO_LAYOUT)/5_5_eco_route.log 2>&1 || { tail -20 $(ECO_LAYOUT)/5_5_eco_route.log; exit 1; }
-	grep -E "^(route_held|apply_routes)" $(ECO_LAYOUT)/5_5_eco_route.log
+	$(ECO_STAGE) eco/route_rounds.sh
 
 $(ECO_LAYOUT)/final.digest: $(ECO_LAYOUT)/5_5_eco_route.odb $(PROJECT_DIR)/eco/finish_eco.tcl $(CORNER_SOURCES) FORCE
 	$(digest)

@@ -42,6 +42,25 @@ for name in changed:
     if net.getWire() is not None:
         fail("changed net %s still has wires" % name)
 
+# The places where an earlier round's wires broke a rule against a held wire (eco/check_routes.tcl) are
+# blocked on their layer, with 0.04 um around them, twice the M2 and M3 corner spacing.
+blocked = 0
+markers_file = os.path.join(out, "markers_held.tsv")
+if os.path.exists(markers_file):
+    scale = block.getDbUnitsPerMicron()
+    bloat = 0.04
+    with open(markers_file) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            layer = block.getTech().findLayer(fields[0])
+            if layer is None:
+                fail("marker on unknown layer %s" % fields[0])
+            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+            odb.dbObstruction_create(block, layer, int((x0 - bloat) * scale), int((y0 - bloat) * scale),
+                                     int((x1 + bloat) * scale), int((y1 + bloat) * scale))
+            blocked += 1
+print("route_held: %d places blocked from earlier rounds" % blocked)
+
 # every other signal net that the release routed is held as a special net
 changed_set = set(changed)
 held = 0
