@@ -360,3 +360,7 @@ change that is made as an ECO on the routed layout.
        waits at rpt_ready, and report_advance run with two REPORTs during an
        N_TA wait, in the ECO bench. All three fail on the release RTL (run
        eco-rtl-1) and pass on the patched RTL. The model's REPORT queue tests.
+       Release 1.1's ECO netlist (eco-layout-1) was proved equivalent to the
+       resynthesized patched RTL and compared with the patched RTL in
+       eco-signoff-2. The three runs themselves ran on the RTL only, not on
+       that netlist.

@@ -1,6 +1,74 @@
 souris_mrtt release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 fixes a REPORT that releases 1.0 and 1.0.1 lose. In those
+releases, a REPORT issued while another waits behind a running report or an
+N_TA wait replaces the waiting one's range. From release 1.1, a REPORT stays
+pending until the result unit starts it, and until then the ring refuses
+the next REPORT and REPORT_RANGE write (the specification's Report queue
+section; the interface description's Report stream section; design review
+row A1).
+
+The fix is a functional ECO on the routed database of release 1.0.1. The RTL
+under rtl/ stays that of release 1.0. The change is the patch
+eco/report_queue.patch, which ``make eco-copy`` applies to a copy under
+build/eco, and the layout comes from ``make eco-layout`` (run eco-layout-1,
+commit b94e6bd):
+
+============================  ======================================================
+Change                        In release 1.1
+============================  ======================================================
+logic                         u_cdc/report_echo[1] holds while the result unit's
+                              REPORT flag is set: three new cells
+                              (eco_report_queue_1 to _3: INV, NAND2, OA211), the
+                              old D gate u_cdc/_2137_ removed, no flop added
+placement                     no start cell moved or resized; nine fill cells
+                              differ around the new cells
+routing                       eight nets routed again (184 um), one removed; the
+                              other 68,041 signal nets and the supply wiring are
+                              unchanged word for word
+timing                        worst setup +27.956 ps and hold +4.972 ps, as in
+                              release 1.0.1 within 0.11 ps at every corner and
+                              mode
+views                         written from the ECO layout:
+                              runs/release-1.1-MANIFEST.txt
+============================  ======================================================
+
+What was run
+------------
+
+- The ECO configuration (eco/souris_mrtt_eco.toml). It has release 1.0.1's
+  locked limits and a [frozen] table on its database. Its run gave SIGNOFF
+  PASS with 29 checks passed (eco-signoff-2), including equivalence with the
+  resynthesized patched RTL, frozen ports, pins, pin order, outline,
+  placement and clock tree, and the goals cells_moved 0, cells_added at most
+  3 and nets_rerouted at most 9.
+- The release run ``signoff run --release`` on the ECO configuration
+  (release-3, on a clean clone of 4b627e2): SIGNOFF PASS with 30 checks
+  passed.
+- The own checks on the ECO's database (own-eco-1), all passed:
+  scan-shift (9,643 flops on 20 chains), slvt-share (17.90%), power-ratios
+  (idle 13.67% and one TRP 43.83% of 22.14 mW), outline, m7-bands, and
+  four-state on the patched RTL.
+- ``make integration`` on the views written from the ECO layout
+  (integration-eco-1): INTEGRATION PASS. Every endpoint is within 0.001 ps,
+  and the Liberty views are 0.96 to 7.90 ps pessimistic and never
+  optimistic, as in release 1.0.1.
+
+The goal on nets_rerouted was first set to 8, the nets that are routed
+again. signoff's figure also counts the D net that the ECO removes, and
+measured 9, so the bound became the nine nets whose pins the plan changes
+(runs/eco-layout-1.rst). The first ECO layout failed the routing check on
+three corner-spacing markers against held wires. The route now goes in
+rounds, each checked by the router's rule check (eco/check_routes.tcl).
+
+Known limits of release 1.1 are those of release 1.0.1, except for the lost
+REPORT. The three REPORT queue runs are an extra bench that does not count at
+a release, because the release bench is full.
+
 Release 1.0.1
 -------------
 

@@ -151,7 +151,7 @@ eco-checks:
 	FOURSTATE_OVERRIDE=$(ECO_OUT)/rtl FOURSTATE_OUT=$(ECO_CHECKS_OUT)/fourstate scripts/fourstate.sh \
 	  > $(ECO_CHECKS_OUT)/fourstate.log 2>&1 && verdict=PASS || { verdict=FAIL; failed="$$failed fourstate"; }; \
 	echo "$$verdict  fourstate on the patched RTL (log $(ECO_CHECKS_OUT)/fourstate.log)"; \
-	tail -1 $(ECO_CHECKS_OUT)/fourstate.log | sed 's/^/      /'; \
+	grep "^FOURSTATE" $(ECO_CHECKS_OUT)/fourstate.log | sed 's/^/      /'; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; echo "eco checks: all passed"
 
 # the held-layout check fails when one held net's wire moves by one database unit

@@ -1,10 +1,13 @@
 # The ECO's picture: the die with the ECO's place marked, and beside it the window around the ECO with
 # its new cells, the removed cell's footprint, the rerouted wires by layer and the held wires in grey.
 # Usage: picture.py BOXES OUT.png (boxes from eco/picture_dump.py)
+import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from picture_canvas import Canvas  # noqa: E402
 
 boxes_file, out = sys.argv[1], sys.argv[2]
 width = 1200
@@ -54,31 +57,8 @@ frame = db.DBox(die.left - 4, die.bottom - legend_height, zoom_frame.right + 4, 
 height = round(width * frame.height() / frame.width())
 scale = width / frame.width()
 
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("picture")
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.set_config("default-font-size", "1")
-view.set_config("text-color", "#000000")
-view.show_layout(layout, False)
-view.clear_layers()
-numbers = iter(range(1, 1000))
-
-
-# the view draws the layer listed last on top
-def layer(colour, outline=None, fill=True, line_width=1):
-    number = next(numbers)
-    properties = lay.LayerProperties()
-    properties.source = f"{number}/0@1"
-    properties.frame_color = colour if outline is None else outline
-    properties.fill_color = colour
-    properties.dither_pattern = 0 if fill else 1
-    properties.width = line_width
-    view.insert_layer(view.end_layers(), properties)
-    return top.shapes(layout.layer(number, 0))
+canvas = Canvas()
+layer = canvas.layer
 
 
 frames = layer(0xffffff, outline=0x000000, line_width=2)
@@ -148,6 +128,5 @@ for shapes, label in entries:
 text_shapes.insert(db.DBox(x, y - 0.3, x + 2.0 * zoom, y + 0.3))
 text("2 um in the window", x + 2.0 * zoom + 2, y)
 
-view.max_hier()
-view.save_image_with_options(out, width, height, 1, oversampling, 1.0 / oversampling, frame, False)
+canvas.save(out, width, height, oversampling, frame)
 print("picture: %s, %d x %d px, %d new cells, %d rerouted wire shapes" % (out, width, height, len(added), len(changed)))

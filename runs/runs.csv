@@ -61,3 +61,13 @@ lint-1,8a24195,lint,,,,,,,"make lint: pass with 73 waived warnings (18 lint_off 
 eco-rtl-1,aed7722,bench,,,,,,,"make eco-bench-released: the three REPORT queue runs fail on the release RTL as required, losing TRP ID 5, IDs 5 and 10, and IDs 0 and 1 (eco-rtl-1-report-loss.rst)"
 eco-rtl-2,8c8c9e5,bench,,,,,,,"patched copy: make eco-bench passes the three runs; make eco-function passes lock, design and the ten release runs"
 eco-rtl-3,85d573b,mutants,,,,,,,"patched copy with the three runs as extra bench: coverage 98.9% lines, 98.1% branches; mutants 28 of 30 and 17 of 20, same survivors as mutants-3"
+eco-logic-1,c432436,logic,,,,,,,"signoff --only equiv,rtl,frozen,goals,structure,crossings on the first ECO layout: all pass but goals, nets_rerouted 9 against the first bound of 8 (the removed D net counts); bound set to the plan's 9 nets (eco-layout-1.rst)"
+eco-signoff-1,cd381c5,signoff,0.0280,0.0,0.0050,0,3,9653.9,"ECO configuration on the first ECO layout (c432436 stages): 28 passed, routing failed on 3 M2/M3 corner-spacing markers between rerouted and held nets; led to routing in rounds"
+views-eco-0,cd381c5,views,,,,,,,"make eco-views on the first ECO layout, clean clone: 41 min 39 s"
+integration-eco-0,cd381c5,integration,,,,,,,"INTEGRATION PASS on views-eco-0"
+eco-layout-1,b94e6bd,eco,0.0280,0.0,0.0050,0,0,9653.9,"make eco-layout on a clean clone: 3 cells added, 1 removed, 8 nets routed with every other wire held (two rounds: 4 router markers, then 0), database sha256 5eba9d50... (eco-layout-1.rst)"
+eco-signoff-2,b94e6bd,signoff,0.0280,0.0,0.0050,0,0,9653.9,"signoff run --record on eco/souris_mrtt_eco.toml: SIGNOFF PASS, 29 passed; frozen 0 changes, cells_added 3, nets_rerouted 9, cells_moved 0"
+views-eco-1,b94e6bd,views,,,,,,,"make eco-views on a clean clone: 45 min 44 s; release-1.1-MANIFEST.txt"
+integration-eco-1,b94e6bd,integration,,,,,,,"INTEGRATION PASS on views-eco-1: every endpoint within 0.001 ps; Liberty pessimistic by 0.96 to 7.90 ps, never optimistic"
+own-eco-1,b94e6bd,own checks,,,,,,,"make eco-checks on the ECO database: all pass; power-ratios idle 13.67%, one TRP 43.83% of 22.14 mW; slvt 17.90%; 9,643 flops shift; fourstate on the patched RTL; make eco-held-fault fails as required"
+release-3,4b627e2,release,0.0280,0.0,0.0050,0,0,9653.9,"signoff run --release on eco/souris_mrtt_eco.toml, clean clone: SIGNOFF PASS, 30 passed (record included)"

@@ -2,7 +2,7 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+from picture_canvas import Canvas
 
 boxes_file, out = sys.argv[1], sys.argv[2]
 width = 900
@@ -73,32 +73,9 @@ legend_top = die.bottom - pin_room
 frame = db.DBox(die.left - margin, legend_top - rows * row_pitch - 4 / scale, die.right + margin, die.top + pin_room)
 height = round(width * frame.height() / frame.width())
 
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("picture")
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.set_config("default-font-size", "1")
-view.set_config("text-color", "#000000")
-view.set_config("apply-text-trans", "true")
-view.show_layout(layout, False)
-view.clear_layers()
-layer_numbers = iter(range(1, 1000))
-
-
-# the view draws the layer listed last on top
-def layer(colour, outline=None, fill=True, line_width=1):
-    number = next(layer_numbers)
-    properties = lay.LayerProperties()
-    properties.source = f"{number}/0@1"
-    properties.frame_color = colour if outline is None else outline
-    properties.fill_color = colour
-    properties.dither_pattern = 0 if fill else 1
-    properties.width = line_width
-    view.insert_layer(view.end_layers(), properties)
-    return top.shapes(layout.layer(number, 0))
+canvas = Canvas()
+layout = canvas.layout
+layer = canvas.layer
 
 
 def text(shapes, string, x, y, centre=False):
@@ -226,7 +203,6 @@ for index, (label, kind, key) in enumerate(entries):
     if label:
         text(text_shapes, label, swatch.right + 5 / scale, y)
 
-view.max_hier()
-view.save_image_with_options(out, width, height, 1, oversampling, 1.0 / oversampling, frame, False)
+canvas.save(out, width, height, oversampling, frame)
 print(f"layout_picture: {out}, {width} x {height} px, {len(cells)} cells, {len(macros)} macros, {len(pins)} pins, "
       f"{sum(counts.values())} cells in units")
