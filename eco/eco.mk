@@ -4,7 +4,7 @@
 
 ECO_OUT = build/eco
 
-.PHONY: eco-copy eco-bench eco-bench-released eco-function eco-cells
+.PHONY: eco-copy eco-bench eco-bench-released eco-bench-final eco-bench-final-released eco-function eco-cells
 
 # patched copy of rtl/ and tb/, with a design file naming it for the signoff command
 eco-copy:
@@ -21,6 +21,13 @@ eco-bench: eco-copy
 # the same runs fail on the released RTL, each naming the TRP IDs it lost
 eco-bench-released: eco-copy
 	eco/bench.sh fail rtl $(ECO_OUT)/bench-released
+
+# the same runs on the routed netlists: they pass on the ECO's and fail on the release's
+eco-bench-final: eco-copy
+	ECO_JOBS=6 eco/bench.sh pass $(ECO_LAYOUT)/6_final.v $(ECO_OUT)/bench-final
+
+eco-bench-final-released: eco-copy
+	ECO_JOBS=6 eco/bench.sh fail $(RELEASE_BUILD)/6_final.v $(ECO_OUT)/bench-final-released
 
 # design and every bench run on the patched copy
 eco-function: eco-copy
