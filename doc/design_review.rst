@@ -362,5 +362,6 @@ change that is made as an ECO on the routed layout.
        eco-rtl-1) and pass on the patched RTL. The model's REPORT queue tests.
        Release 1.1's ECO netlist (eco-layout-1) was proved equivalent to the
        resynthesized patched RTL and compared with the patched RTL in
-       eco-signoff-2. The three runs themselves ran on the RTL only, not on
-       that netlist.
+       eco-signoff-2. The three runs pass on that routed netlist and fail on
+       release 1.0.1's, losing the same IDs as on the RTL (eco-gate-1 and
+       eco-gate-released-1).

@@ -53,6 +53,10 @@ What was run
   scan-shift (9,643 flops on 20 chains), slvt-share (17.90%), power-ratios
   (idle 13.67% and one TRP 43.83% of 22.14 mW), outline, m7-bands, and
   four-state on the patched RTL.
+- The three REPORT queue runs at gate level, on the kit's cell models
+  (eco-gate-1 and eco-gate-released-1). They pass on the ECO's routed
+  netlist. On release 1.0.1's they lose TRP IDs 5; 5 and 10; and 0 and 1,
+  as on the RTL.
 - ``make integration`` on the views written from the ECO layout
   (integration-eco-1): INTEGRATION PASS. Every endpoint is within 0.001 ps,
   and the Liberty views are 0.96 to 7.90 ps pessimistic and never

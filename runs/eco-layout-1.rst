@@ -206,6 +206,28 @@ Own checks
 ``make eco-held-fault`` failed the held-layout check on its planted fault, as
 required.
 
+REPORT queue runs on the routed netlists
+----------------------------------------
+
+The three REPORT queue runs were also simulated on the routed netlists, with
+the kit's cell models, as the power-ratios check does. They ran in the
+working tree at 7371f3d, on netlists byte-identical to the clean clone's. A
+build at -O0 had not finished its first run after 26 min, so the bench is
+built optimized, in 34 min, and the three runs go side by side, about 7 min
+each at 132 to 139 ns/s.
+
+- **The ECO's netlist** (``make eco-bench-final``, eco-gate-1): all three
+  pass.
+- **Release 1.0.1's netlist** (``make eco-bench-final-released``,
+  eco-gate-released-1): all three fail on the REPORT queue check, as on the
+  RTL:
+
+::
+
+   FAILS test=report_queue,reports=2: the words of TRP IDs 5 never came out
+   FAILS test=report_queue,reports=3: the words of TRP IDs 5 and 10 never came out
+   FAILS test=report_advance: the words of TRP IDs 0 1 never came out
+
 Release run
 -----------
 

@@ -71,3 +71,5 @@ views-eco-1,b94e6bd,views,,,,,,,"make eco-views on a clean clone: 45 min 44 s; r
 integration-eco-1,b94e6bd,integration,,,,,,,"INTEGRATION PASS on views-eco-1: every endpoint within 0.001 ps; Liberty pessimistic by 0.96 to 7.90 ps, never optimistic"
 own-eco-1,b94e6bd,own checks,,,,,,,"make eco-checks on the ECO database: all pass; power-ratios idle 13.67%, one TRP 43.83% of 22.14 mW; slvt 17.90%; 9,643 flops shift; fourstate on the patched RTL; make eco-held-fault fails as required"
 release-3,4b627e2,release,0.0280,0.0,0.0050,0,0,9653.9,"signoff run --release on eco/souris_mrtt_eco.toml, clean clone: SIGNOFF PASS, 30 passed (record included)"
+eco-gate-1,7371f3d,bench,,,,,,,"make eco-bench-final: the three REPORT queue runs pass on the ECO's routed netlist (kit cell models, optimized build 34 min, runs about 7 min each)"
+eco-gate-released-1,7371f3d,bench,,,,,,,"make eco-bench-final-released: the three runs fail on release 1.0.1's routed netlist, losing TRP IDs 5; 5 and 10; 0 and 1, as on the RTL"

@@ -27,7 +27,9 @@ Report queue section). It is signed off:
 
 - The patch eco/report_queue.patch changes the RTL and bench in a copy under
   build/eco. Its three bench runs fail on the released RTL (eco-rtl-1) and
-  pass on the patched copy (eco-rtl-2).
+  pass on the patched copy (eco-rtl-2). They also fail on release 1.0.1's
+  routed netlist and pass on release 1.1's (eco-gate-released-1,
+  eco-gate-1).
 - The layout ECO (`make eco-layout`, run eco-layout-1 at b94e6bd) copied the
   changed register's cone from the resynthesized netlist as three new cells
   and swept one dead gate. It placed them with every start cell locked, and
@@ -129,12 +131,14 @@ Every other wire in the window is in grey and was held.
 
 Figures from the ECO configuration's run eco-signoff-2 and the own checks
 and integration check on the same layout (own-eco-1, integration-eco-1), all
-at commit b94e6bd. runs/eco-layout-1.rst compares them with release 1.0.1.
+at commit b94e6bd, and from the gate-level runs at 7371f3d (eco-gate-1 and
+eco-gate-released-1). runs/eco-layout-1.rst compares them with release 1.0.1.
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
 | Frozen against the release 1.0.1 database | ports, pins, pin order, outline, placement and clock tree unchanged; exceptions by name | 0 changes in each; one exception, the removed gate u_cdc/_2137_ | signoff frozen, run eco-signoff-2 |
 | ECO size, bounds derived from the patch before the run | cells_moved 0, cells_added at most 3, nets_rerouted at most 9 | 0 moved, 3 added, 1 removed, 0 resized, 9 nets rerouted (8 routed again, 1 removed); the other 68,041 signal nets unchanged word for word | signoff goals and frozen, run eco-signoff-2; eco/held.py, run eco-layout-1 |
+| REPORT queue runs on the routed netlists | pass on release 1.1, fail on release 1.0.1 | the three runs pass on the ECO's netlist, and lose TRP IDs 5; 5 and 10; 0 and 1 on the release's, as on the RTL | `make eco-bench-final eco-bench-final-released`, runs eco-gate-1 and eco-gate-released-1 |
 | Equivalence | the ECO netlist equals the resynthesized patched RTL | proved, 6 of 6 items; against the patched RTL, 132 of 29,733 compare points rest on 20,000 random cycles | signoff equiv and rtl, run eco-signoff-2 |
 | Setup, functional mode, SS / TT / FF | 0 ps | +28.0 / +172.6 / +239.5 ps (release 1.0.1: +28.0 / +172.5 / +239.5) | signoff slack, run eco-signoff-2 |
 | Hold, functional mode, SS / TT / FF | 0 ps | +5.6 / +9.9 / +5.0 ps (release 1.0.1: +5.6 / +9.8 / +5.0) | signoff slack, run eco-signoff-2 |
@@ -192,6 +196,7 @@ signed off.
 | `make integration` | the views read as the top level reads them, in fresh sessions from build/views and the kit alone, and compared with flat timing; `make integration-fault` shows it failing on eight bad view sets |
 | `make lint` | Verilator lint of the RTL with the kit's ICG model read in place; waivers in scripts/lint.vlt; `make lint-fault` must fail |
 | `make eco-bench eco-bench-released` | the release 1.1 REPORT queue runs on the patched copy (must pass) and on the released RTL (must fail) |
+| `make eco-bench-final eco-bench-final-released` | the REPORT queue runs on the ECO's routed netlist (must pass) and the release's (must fail), on the kit's cell models; about 35 min |
 | `make eco-all` | release 1.1 from the committed files: the patched copy and its synthesis, the layout ECO on the released database (`make eco-layout`, with `eco-held` comparing it with the release), `eco-held-fault`, `eco-picture`, the views and integration check in build/eco/views (`eco-views`, `eco-integration`), the own checks (`eco-checks`) and `eco-signoff` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database |
@@ -240,9 +245,6 @@ not run or stays weak:
   places it finds: the first round left four markers, the second none
   (runs/eco-layout-1.rst). The check covers a box 2 um around the changed
   nets' cells, and the signoff routing check covers the whole die.
-- The three REPORT queue runs ran on the patched RTL only. The ECO netlist
-  was proved equivalent to the resynthesized patched RTL and compared with
-  the patched RTL, but the three runs were not simulated on it.
 - The layout ECO is not part of CI. It needs the released layout in
   build/flow, which takes 1 h 36 min to rebuild; `make eco-all` runs it.
 - The timing views are one-sided against flat timing of the block alone; no
