@@ -12,6 +12,7 @@ include scripts/views.mk
 include scripts/picture.mk
 include scripts/lint.mk
 include eco/eco.mk
+include scripts/pins.mk
 
 .DEFAULT_GOAL := ci
 

@@ -300,17 +300,32 @@ for {set band 0} {$band < 3} {incr band} {
   puts [format "floorplan: M7 band %d at x %.3f to %.3f um" $band $x0 [expr {$x0 + $band_width}]]
 }
 
-# pins by interface
-set bank_top [expr {$core_y0 + $bank_height + $halo}]
-set west_split [expr {($bank_top + $core_y1) / 2}]
-set re_pins [get_ports {re_tdata[*] re_tvalid re_tready re_tlast re_tuser[*]}]
-set tev_pins [get_ports {tev_data[*] tev_valid tev_ready}]
-set rpt_pins [get_ports {rpt_data[*] rpt_valid rpt_ready}]
-set north_pins [get_ports {clk_core rst_core_n clk_ring rst_ring_n ring_* scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $re_pins -region [format "left:%.3f-%.3f" [expr {$bank_top + 2}] [expr {$west_split - 1}]]
-set_io_pin_constraint -pin_names $tev_pins -region [format "left:%.3f-%.3f" [expr {$west_split + 1}] [expr {$core_y1 - 4}]]
-set_io_pin_constraint -pin_names $rpt_pins -region [format "right:%.3f-%.3f" [expr {$bank_top + 2}] [expr {$results_y - $halo - 2}]]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [expr {$core_x0 + 4}] [expr {$profile_x - $halo - 2}]]
-place_pins -hor_layers M4 -ver_layers M5
+# Pins by interface, at the places of release 1.1's pin map: the modem top level takes the macro in the
+# same slot. The map holds one shape a port; the supply straps that it lists come from the grid.
+set pin_map [open constraints/souris_mrtt_pins.csv]
+set placed_pins 0
+while {[gets $pin_map line] >= 0} {
+  lassign [split $line ,] record name direction layer x0 y0 x1 y1 edge
+  if {$record eq "die"} {
+    if {abs($x1 - $die_width) > 0.001 || abs($y1 - $die_height) > 0.001} {
+      utl::error FLW 19 "the pin map's die $x1 x $y1 um differs from the floorplan's"
+    }
+  }
+  if {$record ne "pin" || $edge eq "inside"} continue
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed_pins
+}
+close $pin_map
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$placed_pins != $signal_ports} {
+  utl::error FLW 20 "the pin map places $placed_pins pins for $signal_ports signal ports"
+}
+puts "floorplan: $placed_pins pins placed from the pin map"
 
 save_stage 2_1_floorplan

@@ -37,7 +37,8 @@ FORCE:
 $(FLOW_BUILD)/synth.digest: $(SYNTH_SOURCES) FORCE
 	$(digest)
 
-$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_SOURCES) FORCE
+$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(PROJECT_DIR)/constraints/souris_mrtt_pins.csv \
+	$(FLOW_SOURCES) FORCE
 	$(digest)
 
 $(FLOW_BUILD)/pdn.digest: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_SOURCES) FORCE
