@@ -100,14 +100,14 @@ Timing events
 tev_ready is 1 at all times except while the core is in reset. Every event is
 taken in the cycle it is offered.
 
-==============  ============  ==================================================
-tev_data[63:60] Event         Fields
-==============  ============  ==================================================
-4'h1            slot start    [19:0] slot number
-4'h2            TA absolute   [19:0] slot at which it applies, [45:24] N_TA in Tc
-4'h3            TA relative   [19:0] slot at which it applies, [47:24] signed change of N_TA in Tc
-other           none          ignored
-==============  ============  ==================================================
+===============  ============  ==================================================
+tev_data[63:60]  Event         Fields
+===============  ============  ==================================================
+4'h1             slot start    [19:0] slot number
+4'h2             TA absolute   [19:0] slot at which it applies, [45:24] N_TA in Tc
+4'h3             TA relative   [19:0] slot at which it applies, [47:24] signed change of N_TA in Tc
+other            none          ignored
+===============  ============  ==================================================
 
 Bits not listed are ignored. A slot start makes its slot the current slot.
 A timing-advance (TA) command is placed in the eight-entry TA queue. A command
@@ -137,6 +137,14 @@ without taking any RE. A refused occasion is not counted in STATUS and leaves
 the PERF registers unchanged. The result stage waits for the N_TA if
 the occasion slot has not yet been recorded.
 
+The wait ends without an N_TA at the first slot record that lies past the
+occasion slot, that is with (recorded slot - occasion slot) mod SLOT_COUNT
+between 1 and SLOT_COUNT / 2 - 1. A record of a slot before the occasion slot
+keeps the wait. The occasion's results are then dropped, and no results entry
+is written or changed by it, not even a miss. The core sets the sticky
+late-start flag, and the occasion completes, is counted in STATUS and writes
+the PERF registers.
+
 Report stream
 -------------
 
@@ -148,7 +156,7 @@ nothing. A report leaves the entries unchanged.
 The result unit runs one report at a time and holds one more REPORT while it
 sends a report, accumulates an occasion or waits for the occasion's N_TA. That
 REPORT stays pending until the result unit starts it, and until then the ring
-refuses a further REPORT and every REPORT_RANGE write. Every acknowledged
+refuses a further REPORT, every REPORT_RANGE write and CLEAR. Every acknowledged
 REPORT therefore sends the valid entries of its own range exactly once, after
 the words of the REPORTs acknowledged before it. The entries are read as the
 report runs, so a REPORT that waits behind an accumulation includes its
@@ -194,7 +202,8 @@ Byte    Contents
 ======  ======================================================================
 
 Every byte leaves on ring_out_data exactly two clk_ring cycles after it
-arrived, with ring_out_valid equal to the arriving ring_in_valid. A frame is
+arrived, with ring_out_valid equal to the arriving ring_in_valid, except
+around a ring reset (see Resets). A frame is
 for this block when its node ID equals 6'h15 and its command is a read or a
 write. Other frames pass unchanged. For a read, bytes 3 to 6 leave carrying the
 register's value. For a write, the register is written when byte 6 has
@@ -246,8 +255,10 @@ A comb offset of K or more is taken modulo K. All other defaults are 0.
 COMMAND is a write that issues each command whose bit is 1. The write is
 refused, and issues nothing, when any command it asks for cannot be issued:
 START while the core is busy, in reset or with a START pending; CLEAR while the
-core is in reset or a CLEAR is pending; REPORT while the core is in reset or a
-REPORT is pending. A read of COMMAND returns 0.
+core is in reset, a CLEAR is pending or a REPORT is pending; REPORT while the
+core is in reset or a REPORT is pending. A write that issues CLEAR and REPORT
+together clears the entries first, so that report sends no word. A read of
+COMMAND returns 0.
 
 ======  ===================================================================
 STATUS  Meaning
@@ -266,14 +277,15 @@ STATUS  Meaning
 A command is pending from its COMMAND write until the core's status shows
 that the core has taken it. The core takes START and CLEAR as they arrive,
 and a REPORT when the result unit starts it. The sticky flags are set in the
-core, and cleared by a core reset and by CLEAR. An occasion with no enabled row completes at
+core, and cleared by a core reset and by CLEAR. A flag that is set in the
+cycle in which the core takes CLEAR stays set. An occasion with no enabled row completes at
 once and is counted, with profile and ingest cycles of 0. The PERF registers are written by the core at the
 end of every occasion. Profile cycles run from the start of the last profile's
 first pass, one cycle before its first RE-bank read, to the end of its drain,
 two cycles after the last profile-bank write. Ingest cycles run from the first
 beat taken of the last profile to the cycle after its last RE-bank write.
 Occasion cycles run from the START taken by the core to the end of its last
-results-bank write. Each counter holds at its largest value.
+results-bank write, or to the cycle in which its results are dropped. Each counter holds at its largest value.
 
 Commands
 --------
@@ -290,6 +302,9 @@ Requests                                Outcome
 ======================================  ====================================================
 results accumulation and report drain   never overlap; whichever the result unit takes first runs to its end, and an accumulation wins a tie
 CLEAR and accumulation or report        CLEAR waits until the result unit is idle, then acts in one cycle
+CLEAR and a waiting REPORT              CLEAR is refused in the ring while the REPORT is pending, so it is acknowledged only after the REPORT has started and then waits until that report ends
+CLEAR and REPORT in one COMMAND write   CLEAR acts first, and the report finds no valid entry
+sticky flag set and CLEAR together      the flag is set and stays set
 profile-bank read-modify-write and      never overlap; the first-path unit starts only after the sequencer has drained the last pass
 first-path reads
 RE banks written and read               never overlap; the feeders read only after the ingest has written the last word of a profile
@@ -310,16 +325,34 @@ so the two domains always agree on their handshakes.
 A core reset aborts the occasion, empties the TA queue, sets N_TA to 0, forgets
 the current slot and the slot records, marks every results entry invalid, clears the
 sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
-copy of the configuration returns to its defaults. The ring keeps its
-registers and reports the core as busy, in STATUS bit 0 and bit 7, until the
-core has left reset and sent its status. A START in that window is refused.
+copy of the configuration returns to its defaults, and a REPORT that waits in
+the result unit is dropped. The ring keeps its registers and reports the core
+as busy, in STATUS bit 0 and bit 7, until the core has left reset and sent its
+status. A START in that window is refused.
+
+A core reset also drops every START, CLEAR and REPORT that is still pending in
+the ring, and none of them acts in the core. The three pending bits read 0 from
+the ring cycle after STATUS bit 7 rises. A command whose COMMAND write ended in
+the ring cycle just before bit 7 rose is dropped as well, although it was
+acknowledged. COMMAND writes are refused until bit 7 has fallen again.
 
 A ring reset returns the ring registers to their defaults, holds
 ring_out_valid at 0 and drops any pending command. The core keeps its copy of
 the configuration and any running occasion runs to its end. A REPORT that
 already waits in the result unit still runs, unless a REPORT acknowledged
 after the ring reset reaches the result unit first, in which case only the
-later one runs.
+later one runs. After the ring reset that waiting REPORT no longer shows as
+pending, so a CLEAR acknowledged after the ring reset can meet it in the
+result unit. The CLEAR then acts first, and the waiting REPORT finds its
+entries invalid and sends no word.
+
+The ring node counts the bytes of a frame through a ring reset, and only a
+cycle with ring_in_valid at 0 sets the count back to byte 0. When a ring reset
+ends inside a frame, the rest of that frame is not acted on and leaves with
+ring_out_valid at 0, so the nodes downstream see a gap and stay framed. The
+next frame is decoded and served. At power-up the count is set by the first
+cycle with ring_in_valid at 0, which the node upstream provides by holding
+ring_out_valid at 0 in its own ring reset.
 
 The reset inputs may be asserted at any time and for any length of time of
 at least one cycle of their own clock. A core reset ends only once the ring
@@ -327,13 +360,29 @@ domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
 itself in reset, a reset is held until the other reset ends. After a reset
 ends, the ports accept transfers from the first cycle, and a ring access in
-the first frame after a ring reset is served.
+the first whole frame that begins after a ring reset has ended is served.
 
 Earlier releases
 ----------------
 
-This chapter describes release 1.1. In releases 1.0 and 1.0.1 a REPORT stops
-being pending as soon as the core has received it, a few ring cycles after the
+This chapter describes release 2.0. Release 1.1 differs in three points:
+
+* CLEAR is not refused while a REPORT is pending. A CLEAR acknowledged while a
+  REPORT waits in the result unit acts in the cycle in which that REPORT
+  starts, and the REPORT sends no word.
+* The ring reset sets the byte count to byte 0. With frames back to back, a
+  ring reset that ends inside a frame makes the node take the next byte as
+  byte 0, and every later frame is decoded out of step until ring_in_valid
+  falls. A data byte can then be taken as an access to this node, and
+  ring_out_valid can rise inside a frame of the nodes downstream.
+* Only a record of exactly the occasion slot ends the wait for the N_TA. When
+  that slot passes unrecorded, the core stays busy until the slot number comes
+  round again or a core reset. Until then START is refused, a waiting REPORT
+  stays pending and CLEAR does not act. Rows that missed may already have
+  been written.
+
+Releases 1.0 and 1.0.1 also lack the REPORT queue. A REPORT stops being
+pending as soon as the core has received it, a few ring cycles after the
 write, even when the result unit cannot start it yet. A second REPORT issued
 while a report is being sent, or while the result unit accumulates or waits
 for an N_TA, is then acknowledged and replaces the range of the REPORT that

@@ -313,6 +313,15 @@ miss, entry valid          misses + 1, held at 255
 The entry becomes valid in every case. The sum is 40 bits, which holds 65,535
 values of 24 bits without overflow.
 
+The result unit writes no entry before the occasion's N_TA is known, so a row
+that missed waits for it too. The transmit timeline watches the slot records
+for an occasion accepted ahead of its slot. The watch ends at the record of
+the occasion slot, which gives the N_TA, or at the first record past it
+(within half of SLOT_COUNT), which marks the N_TA as missed. On a missed N_TA
+the result unit drops the occasion's row results in its N_TA wait, before any
+write, and ends the accumulation. The sequencer then sets the late-start flag
+and completes the occasion as usual.
+
 Report queue
 ------------
 
@@ -323,6 +332,15 @@ pending. The core takes a REPORT when the result unit starts it, and the
 ring's REPORT pending bit stays set until then. The ring therefore refuses a
 further REPORT and every REPORT_RANGE write while one REPORT waits, and every
 acknowledged REPORT sends the valid entries of its own range.
+
+The ring also refuses CLEAR while a REPORT is pending. The result unit carries
+out a CLEAR in the first idle cycle, which is also the cycle in which it starts
+a waiting REPORT, so a CLEAR taken while the REPORT waits would empty the
+entries before the report reads them. With the refusal a CLEAR reaches the
+core only after the REPORT has started, and it waits until that report ends.
+When one COMMAND write carries both, the clear still acts first, and the
+report sends no word. The ring reset is the exception, because it clears the
+ring's view of a REPORT that waits in the core.
 
 The ring CDC returns a synchronized command toggle to the ring through a
 four-stage echo delay. While the result unit's REPORT flag is set, the REPORT
@@ -338,8 +356,8 @@ existing flag, which suits a gate-level ECO on the routed layout. Keeping
 every REPORT instead would have needed a second range register (13 flops) and
 its select logic.
 
-This is the behaviour of release 1.1. In releases 1.0 and 1.0.1 the echo is
-not held, so REPORT stops being pending as soon as the core has received it.
+In releases 1.0 and 1.0.1 the echo is not held, so REPORT stops being
+pending as soon as the core has received it.
 A REPORT issued while a report is being sent, or while the result unit
 accumulates or waits for an N_TA, then replaces the range of the REPORT that
 waits, and the earlier REPORT is lost.
@@ -349,7 +367,8 @@ Sequencer and throughput
 
 START (taken from the ring CDC) loads the core configuration and asks the
 transmit timeline for the occasion's N_TA. A refused (late) occasion ends
-there. Otherwise the sequencer opens the ingest, runs PASSES passes, drains
+there, and one whose slot passes unrecorded ends when the result unit drops
+its results. Otherwise the sequencer opens the ingest, runs PASSES passes, drains
 the shadows and repeats for each profile, then runs the first-path unit and
 the result unit. An occasion with no enabled row ends at once.
 
@@ -396,6 +415,15 @@ So neither side leaves reset while a toggle of the other side is still
 unsettled, whatever the reset length or clock phase. The core sends its
 status in the first cycle after either reset ends, and the ring reads the core
 as busy from the core reset until that status arrives.
+
+The ring node's byte position has no reset. It counts every valid byte, in
+ring reset as well, and is set to byte 0 by a cycle with ring_in_valid at 0,
+so the node stays in step with a frame during which its reset ends. A flag
+that the ring reset clears holds ring_out_valid at 0 for the rest of such a
+frame and is set at the next byte 0 or gap. At power-up the position is
+unknown until the first gap, which the upstream node sends during its own
+reset. The four-state run drives ring_in_valid at 0 from power-up, so the
+position is known well before the reset ends.
 
 Clock gating
 ------------
@@ -536,8 +564,13 @@ record power-1) put 4.34 of the 4.63 mW of idle power in clock power that no
 gate switched off. The seven register groups of the Clock gating section were
 then put behind gates of their own, with every port cycle-for-cycle unchanged.
 
-Release 1.1 adds the change of the Report queue section, for REPORTs that the
-bench showed lost. The change is made as a gate-level ECO on the routed layout
-of release 1.0, so the RTL under rtl/ stays that of release 1.0 and the change
-is kept as the patch eco/report_queue.patch, which ``make eco-copy`` applies
-to a copy.
+Release 1.1 added the change of the Report queue section, for REPORTs that
+the bench showed lost, as a gate-level ECO on the routed layout of release
+1.0. Release 2.0 is a base-layer revision. Its RTL holds that change and three
+fixes for faults of release 1.1, which the interface describes under Earlier
+releases:
+
+* the ring refuses CLEAR while a REPORT is pending (Report queue),
+* the byte position of the ring node keeps counting through a ring reset
+  (Clocks and resets),
+* an occasion whose slot passes unrecorded is dropped (Results).

@@ -562,10 +562,14 @@ class Engine:
         self.timeline.event(word, self.core_config.slot_count)
 
     def clear(self):
+        """CLEAR written to COMMAND. Returns False if the ring refuses it because a REPORT is pending."""
+        if self.report_pending:
+            return False
         self.results.clear()
         self.stream_error = False
         self.late_start = False
         self.timeline.overflow = False
+        return True
 
     # REPORT queue: the result unit holds one REPORT until it can start it, and the ring shows that REPORT
     # pending and refuses the next one until then. A report that has started no longer counts.
@@ -677,17 +681,28 @@ class Engine:
         if position != len(beats):
             raise ValueError("beats left over after the last profile")
 
+        # the wait ends at the record of the occasion slot, or without an N_TA at the first record past it
+        passed = False
         if nta is None:
             for word in events_after:
                 self.event(word)
-                if nta is None and (word >> 60) & 0xF == EVENT_SLOT_START and (word & 0xFFFFF) == config.occasion_slot:
-                    nta = self.timeline.records[-1][1]
-            if nta is None:
+                if nta is None and not passed and (word >> 60) & 0xF == EVENT_SLOT_START:
+                    slot = word & 0xFFFFF
+                    if slot == config.occasion_slot:
+                        nta = self.timeline.records[-1][1]
+                    elif 1 <= (slot - config.occasion_slot) % config.slot_count <= config.slot_count // 2 - 1:
+                        passed = True
+            if nta is None and not passed:
                 raise ValueError("occasion slot never recorded")
         else:
             for word in events_after:
                 self.event(word)
         detail["nta"] = nta
+        if passed:
+            self.late_start = True
+            self.occasions += 1
+            detail["dropped"] = True
+            return detail
 
         for row in rows:
             setting = config.rows[row]

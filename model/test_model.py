@@ -1,3 +1,4 @@
+import copy
 import sys
 from pathlib import Path
 
@@ -274,3 +275,32 @@ def test_report_queue_after_resets():
     engine.core_reset()
     assert engine.start_report() == []
     assert engine.issue_report()
+
+
+def test_clear_refused_while_a_report_waits():
+    engine = report_engine()
+    engine.write(model.ADDRESS["REPORT_RANGE"], 0x0A00)
+    assert engine.issue_report()
+    assert not engine.clear()
+    assert report_ids(engine.start_report()) == [0, 1, 5, 10]
+    assert engine.clear()
+    assert engine.report() == []
+
+
+def test_occasion_slot_passed_drops_results():
+    engine = model.Engine()
+    address = model.ADDRESS
+    engine.write(address["OCC_CTRL"], 0x1 | (0x6 << 4))
+    engine.write(address["OCC_SLOT"], 100)
+    engine.write(address["ROW0_CFG"], 11 | (1 << 6) | (1 << 8))
+    engine.results.hit(11, 5)
+    stored = copy.deepcopy(engine.results.entries)
+    symbols = [(np.zeros(model.symbol_re_count(4, residue)), np.zeros(model.symbol_re_count(4, residue)))
+               for residue in model.residues(4, 1)]
+
+    # no slot has started, so the occasion counts as ahead. A slot before it keeps the wait, and the
+    # first one past it drops the results, so the later record of slot 100 is not used.
+    detail = engine.start(make_beats(symbols, 0x6), [(1 << 60) | 99, (1 << 60) | 200, (1 << 60) | 100])
+    assert detail["dropped"] and engine.late_start
+    assert engine.results.entries == stored
+    assert engine.occasions == 1

@@ -13,12 +13,14 @@ module mrtt_result
   input logic [9:0] fp_value,
   input logic nta_valid,
   input logic [21:0] nta,
+  input logic nta_missed,
   input logic occasion_end,
   output logic accumulate_done,
   input logic clear_command,
   input logic report_command,
   input logic [5:0] report_first,
   input logic [5:0] report_last,
+  output logic report_waiting,
   output logic [63:0] rpt_data,
   output logic rpt_valid,
   input logic rpt_ready,
@@ -117,6 +119,7 @@ module mrtt_result
   logic report_clk;
 
   assign row_id = cfg.trp_id;
+  assign report_waiting = report_pending;
   assign fp_ready = !accumulating && (buffer_count != 3'd4);
   assign clear_now = (clear_command || clear_pending) && (state == IDLE);
   assign rxtx_wide = {{16{rxtx[23]}}, rxtx};
@@ -175,12 +178,14 @@ module mrtt_result
             reporting <= 1'b1;
           end
         end
+        // a miss row also waits for the N_TA, so an occasion whose slot passes unrecorded is dropped
+        // in WAIT_NTA before it has written any entry
         NEXT_ROW: begin
           if (buffer_count == 3'd0) begin
             state <= IDLE;
             accumulating <= 1'b0;
             accumulate_done <= 1'b1;
-          end else if (!buffer_hit[index]) begin
+          end else if (!buffer_hit[index] && nta_valid) begin
             state <= LOOKUP;
           end else if (base_ready) begin
             state <= MULTIPLY;
@@ -189,13 +194,21 @@ module mrtt_result
           end
         end
         WAIT_NTA: begin
-          if (nta_valid) begin
+          if (nta_missed) begin
+            state <= IDLE;
+            accumulating <= 1'b0;
+            accumulate_done <= 1'b1;
+          end else if (nta_valid) begin
             state <= BASE;
           end
         end
         BASE: begin
-          state <= MULTIPLY;
           base_ready <= 1'b1;
+          if (row_hit) begin
+            state <= MULTIPLY;
+          end else begin
+            state <= LOOKUP;
+          end
         end
         MULTIPLY: begin
           if (step == 4'd9) begin
@@ -315,6 +328,9 @@ module mrtt_result
         if (last_row) begin
           buffer_count <= '0;
         end
+      end
+      if ((state == WAIT_NTA) && nta_missed) begin
+        buffer_count <= '0;
       end
     end
   end

@@ -28,6 +28,7 @@ module mrtt_ring_cdc
   output logic core_start,
   output logic core_clear,
   output logic core_report,
+  input logic report_waiting,
   input status_t core_status
 );
 
@@ -174,6 +175,12 @@ module mrtt_ring_cdc
       start_echo <= {start_echo[ECHO_DELAY-2:0], start_copy};
       clear_echo <= {clear_echo[ECHO_DELAY-2:0], clear_copy};
       report_echo <= {report_echo[ECHO_DELAY-2:0], report_copy};
+
+      // the REPORT echo is held in stage 1 until the result unit starts the REPORT. report_waiting
+      // rises in the cycle the toggle reaches stage 0, so the echo cannot slip past the hold.
+      if (report_waiting) begin
+        report_echo[1] <= report_echo[1];
+      end
     end
   end
 

@@ -35,15 +35,25 @@ module mrtt_ring_node
   end
 
   // byte position in the frame
+  // position has no reset and counts through a ring reset, so a reset that ends inside a frame
+  // leaves the node in step with the byte stream. A gap in ring_in_valid sets it at power-up.
   logic [2:0] position;
+  logic framed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      position <= 3'd0;
-    end else if (in_valid) begin
+    if (in_valid) begin
       position <= position + 3'd1;
     end else begin
       position <= 3'd0;
+    end
+  end
+
+  // the rest of a frame that was under way as the reset ended leaves as a gap
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framed <= 1'b0;
+    end else if (!in_valid || position == 3'd0) begin
+      framed <= 1'b1;
     end
   end
 
@@ -150,7 +160,7 @@ module mrtt_ring_node
                      address == 16'h0014;
   assign config_register = address >= 16'h0020;
   assign command_refused = (data[0] && (core_busy || core_in_reset || start_pending)) ||
-                           (data[1] && (clear_pending || core_in_reset)) ||
+                           (data[1] && (clear_pending || report_pending || core_in_reset)) ||
                            (data[2] && (report_pending || core_in_reset));
   assign config_refused = core_busy || start_pending || core_in_reset;
   assign range_refused = report_pending;
@@ -291,7 +301,7 @@ module mrtt_ring_node
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_data <= out_byte;
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid && (framed || position == 3'd0);
     end
   end
 

@@ -24,6 +24,7 @@ module mrtt_sequencer
   output logic occasion_request,
   input logic occasion_accept,
   input logic occasion_late,
+  input logic nta_missed,
   input logic ta_overflow,
   output status_t status
 );
@@ -283,7 +284,7 @@ module mrtt_sequencer
       end else if (clear_command) begin
         ta_overflow_flag <= 1'b0;
       end
-      if ((state == REQUEST) && occasion_late) begin
+      if (((state == REQUEST) && occasion_late) || ((state == RESULT) && accumulate_done && nta_missed)) begin
         late_start_flag <= 1'b1;
       end else if (clear_command) begin
         late_start_flag <= 1'b0;

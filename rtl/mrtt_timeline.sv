@@ -13,6 +13,7 @@ module mrtt_timeline
   output logic occasion_late,
   output logic nta_valid,
   output logic [21:0] nta,
+  output logic nta_missed,
   output logic ta_overflow
 );
 
@@ -66,6 +67,7 @@ module mrtt_timeline
   // occasion lookup
   logic watch;
   logic take_record;
+  logic slot_passed;
   logic lookup;
   logic lookup_found;
   logic [21:0] lookup_nta;
@@ -219,6 +221,12 @@ module mrtt_timeline
   // occasion N_TA, from a record at the request or from the record of its slot later
   assign take_record = record && (watch || occasion_request) && (pending_slot == occasion_slot);
 
+  // a record past the occasion slot ends the watch without an N_TA. At the request and at a lookup
+  // that finds the slot recorded, the lookup decides instead.
+  assign slot_passed = record && watch && !occasion_request && !(lookup && lookup_found)
+                    && (pending_slot != occasion_slot)
+                    && within_half({1'b0, pending_slot} - {1'b0, occasion_slot}, half_count, wrap_limit);
+
   always_ff @(posedge timeline_clk) begin
     if (occasion_request) begin
       lookup_found <= 1'b0;
@@ -244,6 +252,7 @@ module mrtt_timeline
       lookup <= 1'b0;
       watch <= 1'b0;
       nta_valid <= 1'b0;
+      nta_missed <= 1'b0;
       occasion_accept <= 1'b0;
       occasion_late <= 1'b0;
     end else begin
@@ -258,6 +267,12 @@ module mrtt_timeline
         watch <= 1'b0;
       end else if (occasion_request) begin
         nta_valid <= 1'b0;
+      end
+      if (slot_passed) begin
+        nta_missed <= 1'b1;
+        watch <= 1'b0;
+      end else if (occasion_request) begin
+        nta_missed <= 1'b0;
       end
       if (lookup) begin
         if (lookup_found || nta_valid || take_record) begin

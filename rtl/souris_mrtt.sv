@@ -67,6 +67,7 @@ module souris_mrtt
   logic start_command;
   logic clear_command;
   logic report_command;
+  logic report_waiting;
 
   mrtt_ring_node u_ring (
     .clk(clk_ring),
@@ -118,6 +119,7 @@ module souris_mrtt
     .core_start(start_command),
     .core_clear(clear_command),
     .core_report(report_command),
+    .report_waiting(report_waiting),
     .core_status(core_status)
   );
 
@@ -139,6 +141,7 @@ module souris_mrtt
   logic occasion_request;
   logic occasion_accept;
   logic occasion_late;
+  logic nta_missed;
   logic ta_overflow;
 
   mrtt_sequencer u_sequencer (
@@ -165,6 +168,7 @@ module souris_mrtt
     .occasion_request(occasion_request),
     .occasion_accept(occasion_accept),
     .occasion_late(occasion_late),
+    .nta_missed(nta_missed),
     .ta_overflow(ta_overflow),
     .status(core_status)
   );
@@ -495,6 +499,7 @@ module souris_mrtt
     .occasion_late(occasion_late),
     .nta_valid(nta_valid),
     .nta(nta),
+    .nta_missed(nta_missed),
     .ta_overflow(ta_overflow)
   );
 
@@ -518,12 +523,14 @@ module souris_mrtt
     .fp_value(fp_value),
     .nta_valid(nta_valid),
     .nta(nta),
+    .nta_missed(nta_missed),
     .occasion_end(occasion_end),
     .accumulate_done(accumulate_done),
     .clear_command(clear_command),
     .report_command(report_command),
     .report_first(report_first),
     .report_last(report_last),
+    .report_waiting(report_waiting),
     .rpt_data(rpt_data),
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
