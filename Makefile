@@ -13,6 +13,7 @@ include scripts/picture.mk
 include scripts/lint.mk
 include eco/eco.mk
 include scripts/pins.mk
+include scripts/bench.mk
 
 .DEFAULT_GOAL := ci
 

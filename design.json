@@ -69,7 +69,9 @@
       "+test=backpressure +seed=1",
       "+test=ta_queue",
       "+test=collisions",
-      "+test=results"
+      "+test=results",
+      "+test=report_order",
+      "+test=ring_recovery"
     ]
   },
   "spec": "doc/specification.rst",

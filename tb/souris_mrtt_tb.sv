@@ -270,8 +270,9 @@ module souris_mrtt_tb;
     ring_out_history[index] = {ring_out_valid, ring_out_data};
     arrived = ring_in_history[int'((ring_cycle - 1) % HISTORY)];
 
-    // ring reset tracking: ring_out_valid is 0 from the third clk_ring edge of a ring reset until the ring is out of reset
-    if (rst_ring_n !== 1'b1 && $realtime >= ring_pin_fall + 3.0 * RING_PERIOD_NS && ring_out_valid !== 1'b0) begin
+    // Ring reset tracking: ring_out_valid is 0 from the fourth clk_ring edge of a ring reset until the ring is out
+    // of reset. The pin passes two synchronizer flops and the reset hold register before the output register.
+    if (rst_ring_n !== 1'b1 && $realtime >= ring_pin_fall + 4.0 * RING_PERIOD_NS && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid is %b %0t after rst_ring_n fell", ring_out_valid, $realtime - ring_pin_fall));
     end
     case (ring_state)
@@ -295,6 +296,10 @@ module souris_mrtt_tb;
         if (ring_out_valid === 1'b1) begin
           if (rst_ring_n !== 1'b1) fail("ring_out_valid is 1 while rst_ring_n is low");
           if (!ring_reset_effect) fail("ring reset had no visible effect on ring_out_valid");
+          if (ring_position_history[int'((ring_cycle - 1) % HISTORY)] > 0) begin
+            fail($sformatf("ring_out_valid rose on byte %0d of a frame after a ring reset",
+                           ring_position_history[int'((ring_cycle - 1) % HISTORY)]));
+          end
           if (other_reset_holds($realtime - RING_PERIOD_NS / 2.0, rst_core_n, core_pin_fall, core_pin_rise, core_period_ns)) begin
             fail($sformatf("ring left its reset during a core reset (rst_core_n %b, fell at %0t, rose at %0t)",
                            rst_core_n, core_pin_fall, core_pin_rise));
@@ -909,9 +914,10 @@ module souris_mrtt_tb;
     start_end_cycle = core_cycle;
     wait_status_clear(STATUS_START_PENDING, 20000, "START not taken", value);
     if (!occasion_flags[1]) queue_beats();
-    queue_events_after();
+    if (!hold_events_after) queue_events_after();
   endtask
 
+  bit hold_events_after = 1'b0;
   logic [31:0] perf_before [3] = '{32'h0, 32'h0, 32'h0};
   longint start_begin_cycle = 0;
   longint start_end_cycle = 0;
@@ -2024,6 +2030,654 @@ module souris_mrtt_tb;
     if (counts[1] + counts[2] == 0) fail("no sweep REPORT landed inside the accumulation");
   endtask
 
+  // REPORTs that meet a report which streams or waits. A REPORT_RANGE write or a REPORT is refused while an
+  // acknowledged REPORT has not yet been started by the result unit, and acknowledged otherwise.
+
+  logic [63:0] entry_words [$];
+  logic [31:0] range_register = '0;
+  logic [31:0] acknowledged_ranges [$];
+  int acknowledged_numbers [$];
+  int reports_issued = 0;
+  int queue_misses = 0;
+
+  function automatic void range_words(input logic [31:0] range, inout logic [63:0] words [$]);
+    logic [5:0] id;
+    for (int k = 0; k + 1 < entry_words.size(); k += 2) begin
+      id = entry_words[k][61:56];
+      if (id >= range[5:0] && id <= range[13:8]) begin
+        words.push_back(entry_words[k]);
+        words.push_back(entry_words[k + 1]);
+      end
+    end
+  endfunction
+
+  function automatic string answer_word(input answer_t answer);
+    case (answer)
+      ANSWER_ACK: return "acknowledged";
+      ANSWER_REFUSED: return "refused";
+      default: return "error";
+    endcase
+  endfunction
+
+  function automatic void note_answer(input string what, input answer_t answer, input bit waiting);
+    answer_t expected;
+    expected = waiting ? ANSWER_REFUSED : ANSWER_ACK;
+    $display("%s: %s", what, answer_word(answer));
+    if (answer != expected) begin
+      $display("%s was %s, expected %s", what, answer_word(answer), answer_word(expected));
+      queue_misses++;
+    end
+  endfunction
+
+  task automatic queue_report(input logic [31:0] range, input bit waiting);
+    answer_t answer;
+    ring_write_answer(REG_REPORT_RANGE, range, answer);
+    note_answer($sformatf("REPORT_RANGE write %h", range[15:0]), answer, waiting);
+    if (answer == ANSWER_ACK) range_register = range;
+    reports_issued++;
+    ring_write_answer(REG_COMMAND, COMMAND_REPORT, answer);
+    note_answer($sformatf("REPORT %0d with REPORT_RANGE %h", reports_issued, range_register[15:0]), answer, waiting);
+    if (answer == ANSWER_ACK) begin
+      acknowledged_ranges.push_back(range_register);
+      acknowledged_numbers.push_back(reports_issued);
+    end
+  endtask
+
+  // a REPORT that the result unit takes at once shows as no longer pending within these reads
+  task automatic let_report_settle();
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      read_status(value);
+      if (!value[3]) break;
+    end
+  endtask
+
+  task automatic drain_reports(input string what);
+    logic [31:0] value;
+    longint limit;
+    int previous;
+    report_hold = 1'b0;
+    wait_status_clear(STATUS_REPORT_PENDING, 40000, what, value);
+    limit = core_cycle + 40000;
+    previous = -1;
+    while (previous != report_captured.size()) begin
+      previous = report_captured.size();
+      core_cycles(1000);
+      if (core_cycle > limit) fail($sformatf("%s: the report words do not stop", what));
+    end
+  endtask
+
+  // the words of every acknowledged REPORT, exactly once and in order
+  task automatic check_report_queue(input string what);
+    compare_report_queue(what);
+    if (queue_misses > 0) fail($sformatf("%s: %0d misses against the REPORT queue rule", what, queue_misses));
+  endtask
+
+  task automatic compare_report_queue(input string what);
+    logic [63:0] words [$];
+    string missing;
+    int position;
+    bit found;
+
+    drain_reports(what);
+    report_capture = 1'b0;
+    position = 0;
+    foreach (acknowledged_ranges[r]) begin
+      words.delete();
+      range_words(acknowledged_ranges[r], words);
+      found = position + words.size() <= report_captured.size();
+      for (int k = 0; found && k < words.size(); k++) found = report_captured[position + k] === words[k];
+      if (found) begin
+        position += words.size();
+      end else begin
+        missing = "";
+        for (int k = 0; k < words.size(); k += 2) missing = {missing, $sformatf(" %0d", words[k][61:56])};
+        $display("%s: REPORT %0d with REPORT_RANGE %h was acknowledged, the words of TRP IDs%s never came out", what,
+                 acknowledged_numbers[r], acknowledged_ranges[r][15:0], missing);
+        queue_misses++;
+      end
+    end
+    if (position != report_captured.size()) begin
+      $display("%s: %0d report words beyond those of the acknowledged REPORTs, the first %h", what,
+               report_captured.size() - position, report_captured[position]);
+      queue_misses++;
+    end
+    $display("%s: %0d REPORTs acknowledged, %0d report words", what, acknowledged_ranges.size(), report_captured.size());
+  endtask
+
+  task automatic begin_report_queue();
+    entry_words.delete();
+    acknowledged_ranges.delete();
+    acknowledged_numbers.delete();
+    reports_issued = 0;
+    queue_misses = 0;
+    for (int k = 0; k < report_count; k++) entry_words.push_back(case_report[k]);
+    range_register = report_range_value;
+    report_captured.delete();
+    report_capture = 1'b1;
+  endtask
+
+  // two or three REPORTs while the first holds a word at rpt_ready: the next is queued, every later one refused
+  task automatic test_report_queue();
+    int reports;
+
+    if (!$value$plusargs("reports=%d", reports)) reports = 2;
+    if (reports < 2 || reports > 3) fail($sformatf("+reports=%0d, expected 2 or 3", reports));
+    load_meta("report_queue");
+    run_occasion(0);
+    report_queue_sequence(reports);
+  endtask
+
+  task automatic report_queue_sequence(input int reports);
+    localparam logic [31:0] RANGES [3] = '{32'h0000_0505, 32'h0000_0A0A, 32'h0000_0101};
+    logic [31:0] value;
+
+    begin_report_queue();
+
+    // IDs 0 and 1 are four words, more than the output and staging registers hold
+    hold_first_report(32'h0000_0100);
+    for (int k = 0; k < reports; k++) begin
+      queue_report(RANGES[k], k > 0);
+      let_report_settle();
+    end
+
+    // the refused ranges again once nothing waits
+    drain_reports($sformatf("report_queue %0d", reports));
+    for (int k = 1; k < reports; k++) begin
+      queue_report(RANGES[k], 1'b0);
+      wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT after the queue emptied", value);
+    end
+    check_report_queue($sformatf("report_queue %0d", reports));
+  endtask
+
+  // a REPORT whose words stop at rpt_ready, started by the result unit
+  task automatic hold_first_report(input logic [31:0] range);
+    logic [31:0] value;
+    longint limit;
+    report_hold = 1'b1;
+    queue_report(range, 1'b0);
+    limit = core_cycle + 20000;
+    while (rpt_valid !== 1'b1) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("no report word offered while rpt_ready is held at 0");
+    end
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, "first REPORT", value);
+  endtask
+
+  // two REPORTs while the result unit waits for the occasion's N_TA: the first is queued, the second refused
+  task automatic test_report_advance();
+    logic [31:0] value;
+    longint limit;
+
+    load_meta("report_queue");
+    load_occasion(0);
+    configure_occasion();
+    send_events_before();
+    hold_events_after = 1'b1;
+    start_occasion('0);
+    hold_events_after = 1'b0;
+    limit = core_cycle + 200000;
+    while (beat_queue.size() > 0 || stream_offering) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("occasion takes no beats");
+    end
+
+    // the passes, the first path and the first row up to its wait for the N_TA
+    core_cycles((PASSES + 2) * 2048);
+    read_status(value);
+    if (!value[0]) fail($sformatf("STATUS %h: the occasion ended without its N_TA", value));
+    begin_report_queue();
+    queue_report(32'h0000_0100, 1'b0);
+    let_report_settle();
+    queue_report(32'h0000_0505, 1'b1);
+    let_report_settle();
+
+    report_outstanding = 1'b1;
+    queue_events_after();
+    finish_occasion();
+    report_outstanding = 1'b0;
+    drain_reports("report_advance");
+    queue_report(32'h0000_0505, 1'b0);
+    check_report_queue("report_advance");
+  endtask
+
+  // CLEAR against a REPORT that waits in the result unit. The ring refuses CLEAR while a REPORT is pending,
+  // and a CLEAR taken after the REPORT has started acts once its last word is out.
+
+  int clear_misses = 0;
+
+  task automatic clear_answer(input string what, input bit waiting);
+    answer_t answer;
+    ring_write_answer(REG_COMMAND, COMMAND_CLEAR, answer);
+    note_answer(what, answer, waiting);
+  endtask
+
+  // the words of the acknowledged REPORTs, then nothing from a REPORT of every ID
+  task automatic check_clear_order(input string what);
+    logic [31:0] value;
+    compare_report_queue(what);
+    clear_misses += queue_misses;
+    queue_misses = 0;
+    wait_status_clear(STATUS_CLEAR_PENDING, 20000, what, value);
+    ring_write(REG_REPORT_RANGE, 32'h0000_3F00, ANSWER_ACK);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained($sformatf("%s, REPORT after the CLEAR", what));
+  endtask
+
+  // REPORT of IDs 0 and 1 held at rpt_ready, REPORT of every ID behind it
+  task automatic clear_behind_report();
+    logic [31:0] value;
+    longint limit;
+
+    begin_report_queue();
+    hold_first_report(32'h0000_0100);
+    queue_report(32'h0000_3F00, 1'b0);
+    clear_answer("CLEAR while a REPORT waits behind a held report", 1'b1);
+
+    // the first report leaves and the second stops at rpt_ready
+    report_hold = 1'b0;
+    limit = core_cycle + 20000;
+    while (report_captured.size() < 4) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("the held report does not leave");
+    end
+    report_hold = 1'b1;
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT behind a held report", value);
+    clear_answer("CLEAR while a started REPORT is held", 1'b0);
+    core_cycles(300);
+    if (rpt_valid !== 1'b1) begin
+      $display("no report word waits at rpt_ready after the CLEAR");
+      queue_misses++;
+    end
+    check_clear_order("CLEAR behind a held report");
+  endtask
+
+  // The REPORT and the CLEAR are written with clk_core stopped, at offsets from the last results write of
+  // the same occasion without them, so that both reach the core during its accumulation.
+  localparam int REPORT_OFFSET = -30;
+  localparam int CLEAR_OFFSET = -20;
+  int unsigned accumulation_cycles = 0;
+
+  task automatic accumulation_reference();
+    load_meta("sparse_rows");
+    load_occasion(0);
+    sweep_occasion(1'b0, 0);
+    accumulation_cycles = perf_occasion_cycles;
+  endtask
+
+  task automatic clear_behind_accumulation();
+    logic [31:0] value;
+    longint start_cycle;
+
+    clear_results();
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+    send_events_before();
+    for (int k = 0; k < beat_count; k++) beat_queue.push_back(case_beats[k]);
+    stream_open = 1'b1;
+    begin_report_queue();
+    report_hold = 1'b1;
+
+    stop_core_clock_at(core_cycle);
+    start_cycle = core_cycle;
+    start_begin_cycle = start_cycle;
+    start_end_cycle = start_cycle;
+    ring_command(COMMAND_START, ANSWER_ACK);
+    resume_core_clock();
+    queue_events_after();
+
+    stop_core_clock_at(start_cycle + longint'(accumulation_cycles) + REPORT_OFFSET);
+    reports_issued++;
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    acknowledged_ranges.push_back(report_range_value);
+    acknowledged_numbers.push_back(reports_issued);
+    resume_core_clock();
+    stop_core_clock_at(start_cycle + longint'(accumulation_cycles) + CLEAR_OFFSET);
+    clear_answer("CLEAR while a REPORT waits behind an accumulation", 1'b1);
+    resume_core_clock();
+
+    report_outstanding = 1'b1;
+    finish_occasion();
+    report_outstanding = 1'b0;
+    if (perf_occasion_cycles != accumulation_cycles) begin
+      fail($sformatf("occasion of %0d cycles, %0d without the REPORT", perf_occasion_cycles, accumulation_cycles));
+    end
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT behind an accumulation", value);
+    clear_answer("CLEAR while a started REPORT is held", 1'b0);
+    core_cycles(300);
+    if (rpt_valid !== 1'b1) begin
+      $display("no report word waits at rpt_ready after the CLEAR");
+      queue_misses++;
+    end
+    check_clear_order("CLEAR behind an accumulation");
+  endtask
+
+  // A ring reset while a REPORT waits behind a held report. The waiting REPORT still runs, unless a REPORT
+  // taken after the ring reset reaches the result unit first and replaces it. A CLEAR taken after the ring
+  // reset acts ahead of the waiting REPORT, which then finds no valid entry.
+  typedef enum int {AFTER_NOTHING, AFTER_REPORT, AFTER_CLEAR} after_reset_t;
+
+  task automatic report_across_ring_reset(input after_reset_t after, input logic [31:0] first_range,
+                                          input logic [31:0] second_range);
+    logic [31:0] value;
+    string what;
+
+    case (after)
+      AFTER_NOTHING: what = "ring reset behind a waiting REPORT";
+      AFTER_REPORT: what = "ring reset behind a waiting REPORT, then a REPORT";
+      default: what = "ring reset behind a waiting REPORT, then CLEAR";
+    endcase
+    begin_report_queue();
+    hold_first_report(first_range);
+    queue_report(second_range, 1'b0);
+    ring_reset(4);
+    read_status(value);
+    if (value[3:1] != 0) fail($sformatf("%s: STATUS %h still shows a pending command", what, value));
+    ring_expect(REG_REPORT_RANGE, 32'h0);
+    range_register = '0;
+    if (after != AFTER_NOTHING) begin
+      void'(acknowledged_ranges.pop_back());
+      void'(acknowledged_numbers.pop_back());
+    end
+    if (after == AFTER_REPORT) begin
+      queue_report(32'h0000_0A0A, 1'b0);
+      read_status(value);
+      if (!value[3]) fail($sformatf("%s: STATUS %h, the later REPORT does not wait", what, value));
+    end
+    if (after == AFTER_CLEAR) ring_command(COMMAND_CLEAR, ANSWER_ACK);
+    check_report_queue(what);
+    if (after == AFTER_CLEAR) begin
+      ring_write(REG_REPORT_RANGE, 32'h0000_3F00, ANSWER_ACK);
+      ring_command(COMMAND_REPORT, ANSWER_ACK);
+      wait_report_drained($sformatf("%s, REPORT after the CLEAR", what));
+    end
+  endtask
+
+  // report_advance goes first, because it needs the occasion slot unrecorded at START
+  task automatic test_report_order();
+    test_report_advance();
+    report_queue_sequence(2);
+    report_queue_sequence(3);
+    report_across_ring_reset(AFTER_NOTHING, 32'h0000_0100, 32'h0000_0505);
+    report_across_ring_reset(AFTER_REPORT, 32'h0000_0100, 32'h0000_0505);
+    clear_behind_report();
+
+    // the reference occasion leaves IDs 11 and 50 of sparse_rows valid, four words for the held report
+    accumulation_reference();
+    report_across_ring_reset(AFTER_CLEAR, 32'h0000_3F00, 32'h0000_3F00);
+    clear_behind_accumulation();
+    if (clear_misses > 0) fail($sformatf("%0d misses against the CLEAR rule", clear_misses));
+  endtask
+
+  // Occasions whose slot passes without a record. The occasion ends at the first record past its slot,
+  // writes no results entry and sets the late-start flag. An occasion that still waits after the passes is
+  // counted as a miss and ended by a core reset, so the runs after it go on.
+  localparam logic [19:0] PASSED_SLOT = 20'd100;
+  int slot_misses = 0;
+
+  task automatic push_slot(input logic [19:0] slot);
+    event_queue.push_back(slot_start(slot));
+    for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
+    wait_events_sent();
+  endtask
+
+  task automatic wait_beats_taken();
+    longint limit;
+    limit = core_cycle + 200000;
+    while (beat_queue.size() > 0 || stream_offering) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail("occasion takes no beats");
+    end
+  endtask
+
+  task automatic wait_passed_occasion(input string what, input longint limit, output bit ended);
+    logic [31:0] value;
+    read_status(value);
+    while (value[0] && core_cycle < limit) begin
+      ring_cycles(100);
+      read_status(value);
+    end
+    ended = !value[0];
+    stream_open = 1'b0;
+    if (!ended) begin
+      $display("%s: the occasion still waits for slot %0d, STATUS %h", what, PASSED_SLOT, value);
+      slot_misses++;
+      report_expected.delete();
+      core_reset(20);
+      wait_core_up();
+      after_core_reset();
+    end else begin
+      if (!value[5]) fail($sformatf("%s: STATUS %h has no late-start flag", what, value));
+      if (value[15:8] != expected_count + 8'd1) fail($sformatf("%s: STATUS %h, the occasion is not counted", what, value));
+      if (value[2:1] != 0) fail($sformatf("%s: STATUS %h shows a pending command", what, value));
+      expected_count = value[15:8];
+      expected_late = 1'b1;
+      $display("%s: the occasion ended without its slot, STATUS %h", what, value);
+    end
+  endtask
+
+  // the occasion slot of the case with another slot number, keeping its slot in frame
+  task automatic write_occasion_slot(input logic [19:0] slot);
+    logic [31:0] value;
+    value = '0;
+    for (int k = 0; k < config_count; k++) if (case_config[k][47:32] == REG_OCC_SLOT) value = case_config[k][31:0];
+    ring_write(REG_OCC_SLOT, {value[31:20], slot}, ANSWER_ACK);
+  endtask
+
+  task automatic expect_entry(input logic [5:0] id);
+    for (int k = 0; k + 1 < report_count; k += 2) begin
+      if (case_report[k][61:56] == id) begin
+        report_expected.push_back(case_report[k]);
+        report_expected.push_back(case_report[k + 1]);
+      end
+    end
+  endtask
+
+  // after the passes the occasion must still wait for its slot
+  task automatic check_still_waiting(input string what, output bit waiting);
+    logic [31:0] value;
+    wait_beats_taken();
+    core_cycles((PASSES + 2) * 2048);
+    read_status(value);
+    waiting = value[0];
+    if (!waiting) begin
+      $display("%s: the occasion ended ahead of the record of its slot, STATUS %h", what, value);
+      slot_misses++;
+    end
+  endtask
+
+  task automatic slot_passed_runs();
+    logic [31:0] value;
+    logic [31:0] profile;
+    logic [31:0] occasion;
+    bit waiting;
+    bit ended;
+
+    // START after a core reset with no current slot, slot starts from 200, a row that finds its first path
+    load_meta("reset");
+    load_occasion(0);
+    core_reset(20);
+    wait_core_up();
+    after_core_reset();
+    configure_occasion();
+    write_occasion_slot(PASSED_SLOT);
+    ring_write(REG_REPORT_RANGE, 32'h0000_3F00, ANSWER_ACK);
+    start_occasion('0);
+    push_slot(20'd200);
+    wait_beats_taken();
+    wait_passed_occasion("START with no current slot, slots from 200", core_cycle + (PASSES + 4) * 2048, ended);
+    if (ended) begin
+      ring_read(REG_PERF_PROFILE, profile, ANSWER_ACK);
+      ring_read(REG_PERF_OCCASION, occasion, ANSWER_ACK);
+      if (profile[20:16] != PASSES || profile[15:0] < PASSES * 2048 || occasion == 32'h0) begin
+        fail($sformatf("occasion whose slot passed: PERF_PROFILE %h, PERF_OCCASION %h", profile, occasion));
+      end
+      ring_command(COMMAND_REPORT, ANSWER_ACK);
+      wait_report_drained("REPORT after an occasion whose slot passed");
+    end
+
+    // the next START is taken, and a miss row of TRP ID 9 waits for the record of slot 300 to write its miss
+    load_meta("results");
+    load_occasion(2);
+    clear_results();
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+    write_occasion_slot(20'd300);
+    ring_write(REG_REPORT_RANGE, 32'h0000_0909, ANSWER_ACK);
+    start_occasion('0);
+    check_still_waiting("miss row, slot 300 recorded after the passes", waiting);
+    push_slot(20'd300);
+    finish_occasion();
+    expect_entry(6'd9);
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT of the miss");
+
+    // slot 98 recorded, START, then slot 99 before the occasion slot and 101 after it: the miss row writes nothing
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+    write_occasion_slot(PASSED_SLOT);
+    ring_write(REG_REPORT_RANGE, 32'h0000_0909, ANSWER_ACK);
+    push_slot(PASSED_SLOT - 20'd2);
+    start_occasion('0);
+    push_slot(PASSED_SLOT - 20'd1);
+    check_still_waiting("miss row, slots 98 and 99", waiting);
+    if (waiting) begin
+      ring_command(COMMAND_REPORT, ANSWER_ACK);
+      read_status(value);
+      if (!value[3]) fail($sformatf("STATUS %h: the REPORT does not wait behind the occasion", value));
+      expect_entry(6'd9);
+      push_slot(PASSED_SLOT + 20'd1);
+      report_outstanding = 1'b1;
+      wait_passed_occasion("miss row, slots 98, 99 and 101", core_cycle + 8000, ended);
+      report_outstanding = 1'b0;
+      if (ended) wait_report_drained("REPORT behind an occasion whose slot passed");
+    end else begin
+      stream_open = 1'b0;
+      push_slot(PASSED_SLOT + 20'd1);
+    end
+
+    // CLEAR acts and the next START is taken
+    clear_results();
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_report_drained("REPORT after CLEAR");
+    ring_write(REG_OCC_CTRL, occ_ctrl_value & 32'hFFFF_FFF0, ANSWER_ACK);
+    write_occasion_slot(PASSED_SLOT + 20'd1);
+    run_empty_occasion();
+  endtask
+
+  // Ring resets that end inside back-to-back frames. The rest of that frame leaves as a gap and the next
+  // whole frame is served. Every byte after the first carries 8'h55 or 8'h95, a read or a write to this
+  // node when taken as byte 0.
+  localparam logic [5:0] OTHER_NODE = 6'h14;
+
+  function automatic void other_frame(inout logic [7:0] bytes [$]);
+    bytes.push_back({2'b10, OTHER_NODE});
+    for (int k = 1; k < 8; k++) bytes.push_back(k % 2 == 1 ? 8'h55 : 8'h95);
+  endfunction
+
+  task automatic wait_ring_queue_empty();
+    while (ring_tx_queue.size() > 0) @(negedge clk_ring);
+  endtask
+
+  // ring cycles from the rise of rst_ring_n to the arrival of the first byte the node takes out of reset,
+  // found with single-byte frames at both phases
+  task automatic measure_ring_release(output int delay);
+    int unsigned released;
+    delay = 64;
+    for (int phase = 0; phase < 2; phase++) begin
+      ring_probing = 1'b0;
+      wait_ring_queue_empty();
+      @(negedge clk_ring);
+      for (int k = 0; k < 64; k++) ring_tx_queue.push_back({1'(k % 2 == phase), 8'h00});
+      ring_pin_fall = $realtime;
+      rst_ring_n = 1'b0;
+      enter_ring_reset();
+      ring_cycles(6);
+      rst_ring_n = 1'b1;
+      released = ring_cycle;
+      wait_ring_queue_empty();
+      ring_cycles(3);
+      for (int unsigned cycle = released + 1; cycle <= ring_cycle; cycle++) begin
+        if (ring_out_history[int'(cycle % HISTORY)][8] === 1'b1) begin
+          if (int'(cycle - 1 - released) < delay) delay = int'(cycle - 1 - released);
+          break;
+        end
+      end
+      wait_ring_up();
+    end
+    if (delay >= 50) fail("no byte came out within 50 ring cycles of a ring reset");
+    $display("ring reset: the first byte taken arrives %0d ring cycles after rst_ring_n rises", delay);
+  endtask
+
+  task automatic ring_reset_in_frame(input int delay, input int ending);
+    logic [7:0] bytes [$];
+    logic [31:0] data;
+    logic [7:0] write_status;
+    logic [7:0] read_status_byte;
+    int unsigned base;
+    int unsigned first;
+    int unsigned release_cycle;
+    int unsigned served;
+    int frames_before;
+
+    // other frames until the reset has ended, then a write, a read of the written value and other frames
+    frames_before = (delay + 21) / 8;
+    bytes.delete();
+    for (int f = 0; f < frames_before; f++) other_frame(bytes);
+    if (ending > 0) other_frame(bytes);
+    served = bytes.size();
+    frame_bytes(2'b10, NODE_ID, REG_REPORT_RANGE, 32'h5595_9555, 8'h00, bytes);
+    other_frame(bytes);
+    frame_bytes(2'b01, NODE_ID, REG_REPORT_RANGE, 32'h9555_5595, 8'h00, bytes);
+    other_frame(bytes);
+
+    ring_probing = 1'b0;
+    wait_ring_queue_empty();
+    @(negedge clk_ring);
+    base = ring_tx_sent;
+    foreach (bytes[k]) ring_tx_queue.push_back({1'b1, bytes[k]});
+    ring_tx_queue.push_back(9'h000);
+    while (ring_tx_sent == base) @(negedge clk_ring);
+    first = ring_entry_cycle[int'(base % HISTORY)];
+
+    // the byte arriving at first + 8 frames_before + ending is the first one out of reset
+    release_cycle = first + 8 * frames_before + ending - delay;
+    while (ring_cycle + 6 < release_cycle) @(negedge clk_ring);
+    ring_pin_fall = $realtime;
+    rst_ring_n = 1'b0;
+    enter_ring_reset();
+    while (ring_cycle < release_cycle) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    while (ring_tx_sent < base + bytes.size() + 1) @(negedge clk_ring);
+    ring_cycles(3);
+
+    if (ring_state != DOMAIN_UP) fail($sformatf("no frame left after a ring reset that ended on byte %0d", ending));
+    if (ring_check_from != first + served) begin
+      fail($sformatf("ring reset that ended on byte %0d: the first byte out arrived %0d cycles after the next frame began",
+                     ending, int'(ring_check_from) - int'(first + served)));
+    end
+    write_status = ring_out_history[int'((first + served + 8) % HISTORY)][7:0];
+    for (int k = 0; k < 4; k++) data[31 - 8 * k -: 8] = ring_out_history[int'((first + served + 20 + k) % HISTORY)][7:0];
+    read_status_byte = ring_out_history[int'((first + served + 24) % HISTORY)][7:0];
+    if (write_status[2:0] != 3'b001 || read_status_byte[2:0] != 3'b001 || data !== 32'h0000_1515) begin
+      fail($sformatf("ring reset that ended on byte %0d: write answered %s, read answered %s with %h", ending,
+                     answer_name(write_status), answer_name(read_status_byte), data));
+    end
+    $display("ring reset ending on byte %0d: the next whole frame is served", ending);
+  endtask
+
+  task automatic ring_resets_in_frames(input int from);
+    int delay;
+    measure_ring_release(delay);
+    for (int ending = from; ending < 8; ending++) ring_reset_in_frame(delay, ending);
+    check_reset_ended("ring resets inside frames");
+    ring_expect(REG_REPORT_RANGE, 32'h0000_1515);
+    ring_write(REG_REPORT_RANGE, 32'h0, ANSWER_ACK);
+  endtask
+
+  task automatic test_ring_recovery();
+    slot_passed_runs();
+    ring_resets_in_frames(0);
+    if (slot_misses > 0) fail($sformatf("%0d misses against the occasion slot rule", slot_misses));
+  endtask
+
   initial begin
     int seed;
     seed = 0;
@@ -2051,6 +2705,15 @@ module souris_mrtt_tb;
       "ta_queue": test_ta_queue();
       "collisions": test_collisions();
       "results": run_case("results");
+      "report_queue": test_report_queue();
+      "report_advance": test_report_advance();
+      "report_order": test_report_order();
+      "ring_recovery": test_ring_recovery();
+      "ring_framing": begin
+        int from;
+        if (!$value$plusargs("from_byte=%d", from)) from = 0;
+        ring_resets_in_frames(from);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
