@@ -11,7 +11,6 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/picture.mk
 include scripts/lint.mk
-include eco/eco.mk
 include scripts/pins.mk
 include scripts/bench.mk
 
@@ -44,9 +43,10 @@ fourstate-fault:
 	! cmp -s rtl/mrtt_skid.sv build/fourstate-fault/rtl/mrtt_skid.sv
 	! FOURSTATE_OVERRIDE=build/fourstate-fault/rtl FOURSTATE_OUT=build/fourstate-fault scripts/fourstate.sh
 
-# the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, the signoff
-# command over every check in both modes, then the project's own checks on the final database
-signoff: route gds abstract views images picture
+# the whole sign-off: the layout rebuilt to GDS and abstract from the committed files, then the signoff
+# command over every check in both modes, the views with their integration check and the project's own
+# checks on the final database, side by side
+signoff: route gds abstract images picture
 	scripts/signoff.sh
 
 # everything CI runs, with a closing count of passed and failed steps

@@ -1,6 +1,6 @@
 # Functional ECO, third stage: the routed ECO database checked and written out as the ECO's final
 # database, DEF and netlist, then extracted and timed at both corners. Nothing is repaired here: a
-# timing or electrical miss that the change brings stops the stage. Environment: ECO_OUT.
+# timing or electrical miss that the change brings stops the stage. Environment: ECO_OUT, ECO_PREFIX.
 source flow/common.tcl
 source flow/corners.tcl
 
@@ -30,10 +30,10 @@ read_spef -corner fast $out/6_final.spef
 check_stitched_constraints
 report_clock_tree_figures
 report_timing_figures
-report_checks -path_delay max -corner slow -through [get_pins -hierarchical u_cdc/eco_report_queue_*/Y] \
-  -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -through [get_pins -hierarchical u_cdc/eco_report_queue_*/Y] \
-  -format full_clock_expanded -digits 1
+# the paths through the new cells, named by the plan's prefix (ECO_PREFIX)
+set new_outputs [get_pins -hierarchical $::env(ECO_PREFIX)*/Y]
+report_checks -path_delay max -corner slow -through $new_outputs -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -through $new_outputs -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

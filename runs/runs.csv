@@ -73,3 +73,5 @@ own-eco-1,b94e6bd,own checks,,,,,,,"make eco-checks on the ECO database: all pas
 release-3,4b627e2,release,0.0280,0.0,0.0050,0,0,9653.9,"signoff run --release on eco/souris_mrtt_eco.toml, clean clone: SIGNOFF PASS, 30 passed (record included)"
 eco-gate-1,7371f3d,bench,,,,,,,"make eco-bench-final: the three REPORT queue runs pass on the ECO's routed netlist (kit cell models, optimized build 34 min, runs about 7 min each)"
 eco-gate-released-1,7371f3d,bench,,,,,,,"make eco-bench-final-released: the three runs fail on release 1.0.1's routed netlist, losing TRP IDs 5; 5 and 10; 0 and 1, as on the RTL"
+bench-20-1,ef0d50d,mutants,,,,,,,"report_order and ring_recovery added, twelve runs; signoff lock,design,bench,coverage,mutants: coverage 98.96% lines, 98.13% branches; mutants 28 of 30 and 17 of 20, survivors as mutants-3; rtl_simulation_s 35.9 under load (bench-20-released.rst)"
+bench-20-released-1,ef0d50d,bench,,,,,,,"make bench-released on release 1.1's RTL: report_order loses TRP IDs 0 1 5 10 and 11 50 behind acknowledged CLEARs, ring_recovery keeps slot 100 waiting, writes an unrecorded miss and fails on ring_out_valid rising on byte 1, ring_framing fails on bytes 2 to 7; the three REPORT queue runs pass (bench-20-released.rst)"

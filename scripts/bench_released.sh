@@ -38,8 +38,8 @@ if ! patch -d "$out" -p1 --no-backup-if-mismatch -s < "$patch_file"; then
 fi
 
 # Built at -O0, because the testbench's main process is one function that takes minutes to compile
-# optimized. eco/icg_cell.sv stands in for the kit's clock-gate cell.
-sources=(eco/icg_cell.sv models/*.sv)
+# optimized. tb/icg_cell.sv stands in for the kit's clock-gate cell.
+sources=(tb/icg_cell.sv models/*.sv)
 for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
   sources+=("$out/rtl/$(basename "$file")")
 done
