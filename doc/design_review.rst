@@ -364,4 +364,68 @@ change that is made as an ECO on the routed layout.
        resynthesized patched RTL and compared with the patched RTL in
        eco-signoff-2. The three runs pass on that routed netlist and fail on
        release 1.0.1's, losing the same IDs as on the RTL (eco-gate-1 and
-       eco-gate-released-1).
+       eco-gate-released-1). From release 2.0 the three runs are part of the
+       report_order run of the release bench, and the change is in rtl/.
+
+Release 1.1 reading
+-------------------
+
+Release 1.1's RTL was read against the interface chapter after release 1.1.
+The three cases below are defects of releases 1.0 to 1.1. Release 2.0 fixes
+them in rtl/ and is laid out again. Each case fails on release 1.1's RTL in
+``make bench-released`` (run bench-20-released-1) and passes on release 2.0's
+(bench-20-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A2
+     - high
+     - Entry 5 is valid. With rpt_ready at 0 a REPORT of IDs 0 to 63 stalls,
+       and a REPORT of ID 5 is acknowledged and waits. A CLEAR is then
+       acknowledged, since a pending REPORT does not block it. When the first
+       report ends, the result unit clears every entry in the same cycle in
+       which it starts the waiting REPORT, whose lookup finds ID 5 invalid
+       and sends nothing. A REPORT waiting behind an accumulation or an N_TA
+       wait is lost the same way.
+     - The ring refuses CLEAR while a REPORT is pending, so a CLEAR is
+       acknowledged only after the waiting REPORT has started and then waits
+       for it to end (interface, Requests that meet).
+     - report_order run, CLEAR behind a held report and behind an
+       accumulation. On release 1.1 the CLEAR is acknowledged and TRP IDs 0,
+       1, 5 and 10, and 11 and 50, are lost.
+   * - A3
+     - high
+     - Frames come back to back with ring_in_valid held at 1 and the ring
+       reset ends on byte k (1 to 7) of a frame. The ring node's byte
+       position restarts at 0 in reset, so byte k is taken as byte 0 and every
+       later frame is decoded k bytes off. A data byte of 8'h55 or 8'h95 is
+       taken as an access to this node, the first whole frame's access is not
+       served, and ring_out_valid rises inside a frame, which misframes every
+       node downstream.
+     - The byte position counts every valid byte, also in ring reset, and
+       only a gap clears it. The rest of a frame under way as the reset ends
+       leaves as a gap (specification, Clocks and resets).
+     - ring_recovery run, ring reset ending on each byte position with
+       frames back to back, then a write and read of this node and frames to
+       another node. On release 1.1 ring_out_valid rises on byte k.
+   * - A4
+     - medium
+     - After a core reset, OCC_SLOT is 100 and START comes before any slot
+       start, so the occasion counts as ahead and is accepted. Slot starts
+       then begin at 200, or skip slot 100. Only a record of slot 100
+       releases the N_TA, so the engine stays busy for 10,140 slots: START is
+       refused, a waiting REPORT stays pending and CLEAR never acts.
+     - The wait ends at the first record past the occasion slot. The
+       occasion's results are dropped, the late-start flag is set and the
+       occasion completes (interface, Timing events). Miss rows wait for the
+       N_TA too, so that a dropped occasion writes no miss.
+     - ring_recovery run, no current slot with slots from 200, a miss row
+       recorded after its passes, and slots 98, 99 and 101. On release 1.1
+       the engine keeps waiting for slot 100 and writes the unrecorded miss.

@@ -494,6 +494,49 @@ interface: the RE stream low and the timing events high on the west edge, the
 reports on the east edge below the results bank, and clocks, resets, ring and
 scan on the north edge west of the profile bank.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed among the logic for metal-only changes. Every
+placed standard cell, fill and taps included, lies within 20 um of a spare of
+each function below, measured between cell centres, and the cells of a group
+lie within 5 um of the group's centre. The spares number 1 to 2% of the logic
+cells (every placed standard cell with a signal pin, spares excluded), and
+their area counts towards the utilization target above. Groups are spread
+over the rows, with one more beside the flops of each control unit (ring
+node, CDC on each side, sequencer, timeline, result unit, first-path unit)
+and of each feeder and NCO, which hold the row and column enables.
+
+========  ===================  =====  ================================================
+Function  Cell                 Count  Inputs
+========  ===================  =====  ================================================
+inverter  INVx2_ASAP7_75t_R    2      tied low
+buffer    BUFx2_ASAP7_75t_R    1      tied low
+NAND2     NAND2x1_ASAP7_75t_R  1      tied low
+NOR2      NOR2x1_ASAP7_75t_R   1      tied high
+AOI22     AOI22x1_ASAP7_75t_R  1      tied low
+OAI22     OAI22x1_ASAP7_75t_R  1      tied low
+mux       AO22x1_ASAP7_75t_R   1      tied low, with a spare inverter on the select
+XOR2      XOR2x1_ASAP7_75t_R   1      tied low
+flop      SDFHx1_ASAP7_75t_L   2      D tied low, clock, scan enable and chain as below
+tie       TIEHIx1_ASAP7_75t_R  1      drives the group's high inputs
+tie       TIELOx1_ASAP7_75t_R  1      drives the group's low inputs
+========  ===================  =====  ================================================
+
+Every input is tied through the group's own tie cells, so that a metal change
+can free it, and every gate output is open. The gates are RVT, the flavour
+with the least leakage, because a spare draws leakage in every mode and
+counts towards the idle power ratio. None is SLVT, so the spares only lower
+the SLVT share. The flops are the design's scan flop. Each takes the clock net
+of most of the nine flops nearest its group, and a clock gate's output where
+any of them is gated, so that the tree builder balances it, a change that uses
+it gets a clocked flop, and it draws clock power only when its neighbours do.
+On the free-running clocks the spare flops cost about 0.4 mW at TT in every
+mode, tree included, which put the idle power ratio over its limit (run
+spares-1). Each spare flop is on a scan chain, so that it is tested and a
+change keeps the chain whole. Gates, tie cells and tie nets are dont_touch.
+The flops are not, since the tree builder cannot connect a dont_touch flop.
+
 Layers and power grid
 ---------------------
 

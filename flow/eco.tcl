@@ -122,22 +122,40 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  # The router reroutes every net that has a guide, and kept wires then clash with the new ones
-  # (over a million markers in its first pass), so every signal wire goes and the guides stay.
+  # Only the nets whose pins changed lose their wires. They are routed with every other wire held,
+  # in rounds with the router's rule check, by the ECO tools in eco/ (route_rounds.sh).
+  global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
   set nets [touched_nets $snapshot]
   puts "eco: round $round changed [llength $nets] nets"
-  global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+  destroy_wires $nets
+  set eco_out $build_dir/5_3_eco_route
+  file delete -force $eco_out
+  file mkdir $eco_out
+  set handle [open $eco_out/changed_nets.txt w]
+  foreach net $nets {
+    puts $handle [$net getName]
+  }
+  close $handle
+  report_design_area
+  write_db $eco_out/5_4_eco_place.odb
+  write_def $eco_out/5_4_eco_place.def
+  if {![catch {exec env ECO_OUT=$eco_out FLOW_THREADS=$::env(FLOW_THREADS) eco/route_rounds.sh >@ stdout 2>@ stderr}]} {
+    file copy -force $eco_out/5_5_eco_route.odb $build_dir/5_3_eco.odb
+    set routed 1
+    break
+  }
+
+  # Where markers stay on the changed nets after three rounds, the router routes the whole design
+  # again from the guides, since kept wires clash with the new ones (over a million markers).
+  puts "eco: the changed nets kept markers against held wires after three rounds, every signal net is routed again"
   destroy_wires [lsearch -all -inline -not [lmap net [$block getNets] {expr {[$net isSpecial] ? "" : $net}}] {}]
   route_eco
   if {![design_is_routed]} {
     utl::error FLW 81 "the design has unrouted nets after the ECO"
   }
-  report_design_area
-
-  # Saved before the next extraction: a database saved after extract_parasitics streamed without
-  # twelve of its M2 shapes (lvs gds/wires).
   save_stage 5_3_eco
   set routed 1
+  break
 }
 
 # with nothing to repair the routed database goes on unchanged

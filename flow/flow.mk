@@ -84,8 +84,8 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
 
-# back end: scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
-.PHONY: stitch cts grt eco route gds abstract images views
+# back end: spares, scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
+.PHONY: spares stitch cts grt eco route gds abstract images views
 
 # the platform's slow and fast library lists, with the macros' typical views in both
 platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_DIR)/config.mk\nlist:\n\t@echo $$($(1)) $$(ADDITIONAL_LIBS)\n' | \
@@ -95,7 +95,11 @@ CORNER_STAGE = export SLOW_LIB_FILES='$(call platform_list,WC_NLDM_LIB_FILES)' \
 	FAST_LIB_FILES='$(call platform_list,BC_NLDM_LIB_FILES)' && $(OPENROAD_STAGE)
 CORNER_SOURCES = $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(PROJECT_DIR)/constraints/souris_mrtt_func_scan.sdc
 
-$(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
+$(FLOW_BUILD)/spares.digest: $(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/spares.tcl $(FLOW_SOURCES) $(FLOW_DIR)/corners.tcl \
+	$(FLOW_DIR)/scan_common.tcl FORCE
+	$(digest)
+
+$(FLOW_BUILD)/stitch.digest: $(FLOW_BUILD)/3_4_spares.odb $(FLOW_DIR)/scan_stitch.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/3_5_stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(CORNER_SOURCES) FORCE
@@ -110,11 +114,18 @@ $(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/global_route.tcl
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
-$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(CORNER_SOURCES) FORCE
+$(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(CORNER_SOURCES) \
+	$(addprefix $(PROJECT_DIR)/eco/,route_rounds.sh route_held.py apply_routes.py check_routes.tcl) FORCE
 	$(digest)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
+
+# spare cells for metal-only changes, placed among the globally placed cells
+spares: $(FLOW_BUILD)/3_4_spares.odb
+
+$(FLOW_BUILD)/3_4_spares.odb: $(FLOW_BUILD)/spares.digest
+	$(OPENROAD_STAGE) $(FLOW_DIR)/spares.tcl
 
 stitch: $(FLOW_BUILD)/3_5_stitch.odb
 
@@ -137,7 +148,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.digest
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.digest
 	$(CORNER_STAGE) $(FLOW_DIR)/route.tcl
 
-# repair on extracted parasitics of the routed database, rerouting only the nets it touched
+# repair on extracted parasitics of the routed database, routing only the nets it touched with every other wire held
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest

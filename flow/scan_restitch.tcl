@@ -164,13 +164,13 @@ foreach entry $chains head $heads tail $tails {
 }
 close $report
 
-# buffers left without loads by the old order go, and their nets with them
+# buffers left without loads by the old order go, and their nets with them; spare buffers stay
 set removed 0
 set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} continue
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
     set input [[$inst findITerm A] getNet]

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/scan_common.tcl
 
-load_stage $build_dir/3_place.odb
+load_stage $build_dir/3_4_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

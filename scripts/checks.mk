@@ -9,7 +9,7 @@ LEF ?=
 NETLIST ?= $(CHECKS_OUT)/netlist/souris_mrtt.v
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-OWN_CHECKS = scan-shift slvt-share power-ratios outline m7-bands
+OWN_CHECKS = scan-shift slvt-share power-ratios outline m7-bands spare-check
 
 .PHONY: own-checks power-breakdown $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
 
@@ -97,6 +97,23 @@ m7-bands-fault:
 	! M7_DB=$(DB) M7_LEF=$(CHECKS_OUT)/m7-bands-fault/stock.lef \
 	  $(CHECK_OPENROAD) scripts/m7_bands.tcl > $(CHECKS_OUT)/m7-bands-fault/abstract.log 2>&1
 	grep "fail .* shapes of the abstract inside the bands" $(CHECKS_OUT)/m7-bands-fault/abstract.log
+
+SPARE_CHECK = openroad -python -no_init -no_splash -threads 4 -exit scripts/spare_check.py
+
+# spare cells: count, functions, ties, open outputs and reach
+spare-check:
+	$(SPARE_CHECK) check $(DB)
+
+# one group's XOR removed, one spare input left floating, and every spare XOR moved to the die's centre
+spare-check-fault:
+	mkdir -p $(CHECKS_OUT)/spare-check-fault
+	for fault in removed untied moved; do \
+	  $(SPARE_CHECK) plant $$fault $(DB) $(CHECKS_OUT)/spare-check-fault/$$fault.odb || exit 1; \
+	  ! $(SPARE_CHECK) check $(CHECKS_OUT)/spare-check-fault/$$fault.odb > $(CHECKS_OUT)/spare-check-fault/$$fault.log 2>&1 || exit 1; \
+	  grep -E "^(spare_check: fail|SPARE CHECK)" $(CHECKS_OUT)/spare-check-fault/$$fault.log; done
+	grep -q "^spare_check: fail groups: .*lacks xor" $(CHECKS_OUT)/spare-check-fault/removed.log
+	grep -q "^spare_check: fail inputs: 1 spare input" $(CHECKS_OUT)/spare-check-fault/untied.log
+	grep -q "^spare_check: fail reach: .*xor" $(CHECKS_OUT)/spare-check-fault/moved.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_GOAL)

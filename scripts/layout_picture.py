@@ -26,6 +26,7 @@ units = [
     ("u_sequencer", r"^u_sequencer/", 0x9e7bd1),
     ("u_cdc", r"^u_cdc/", 0xa6d854),
     ("u_ring", r"^u_ring/", 0x3f007d),
+    ("spare cells", r"^spare_\d+_", 0xff00ff),
     ("top level", r"", 0x6b6b6b),
 ]
 tool_cells = ("clock tree, repair", 0xc8c8c8)
@@ -62,7 +63,7 @@ if die is None or not bands or not macros or not cells or not pins:
 # legend entries, filled into the columns top down
 entries = [(name, "unit", name) for name, _, _ in units] + [(tool_cells[0], "tool", None)]
 entries += [(f"pins {name}", "pin", name) for name, _, _ in interfaces]
-entries += [("SRAM macro", "macro", None), ("M7 band", "band", None), ("", "gap", None), ("10 um", "scale", None)]
+entries += [("SRAM macro", "macro", None), ("M7 band", "band", None), ("spare group", "spare", None), ("10 um", "scale", None)]
 
 # the picture spans the die, its pin lanes and the legend, at a fixed width in pixels
 margin, pin_room = 6.0, 9.0
@@ -92,6 +93,7 @@ band_hatch = layer(0x505050)
 band_edges = layer(0x303030, fill=False, line_width=1)
 pin_shapes = {name: layer(colour) for name, _, colour in interfaces}
 macro_shapes = layer(0xf2f2f2, outline=0x000000, line_width=2)
+spare_rings = layer(0xff00ff, fill=False, line_width=2)
 text_shapes = layer(0x000000)
 
 
@@ -125,7 +127,7 @@ for box, name in macros:
 # standard cells, tool-inserted ones grey whatever their hierarchy
 counts = {}
 for box, source, name in cells:
-    if source == "TIMING":
+    if source == "TIMING" and not name.startswith("spare_"):
         tool_shapes.insert(box)
         continue
     for unit, pattern, _ in units:
@@ -133,6 +135,14 @@ for box, source, name in cells:
             unit_shapes[unit].insert(box)
             counts[unit] = counts.get(unit, 0) + 1
             break
+# each spare group ringed, a micron clear of its cells
+spare_groups = {}
+for box, source, name in cells:
+    group = re.match(r"^(spare_\d+)_", name)
+    if group:
+        spare_groups[group.group(1)] = spare_groups.get(group.group(1), db.DBox()) + box
+for box in spare_groups.values():
+    spare_rings.insert(box.enlarged(1.0, 1.0))
 missing = [unit for unit, pattern, _ in units if pattern and unit not in counts]
 if missing:
     sys.exit(f"layout_picture: no cells in {', '.join(missing)}")
@@ -195,6 +205,8 @@ for index, (label, kind, key) in enumerate(entries):
         macro_shapes.insert(swatch)
     elif kind == "band":
         hatch(swatch, 5 / scale, 1.2 / scale)
+    elif kind == "spare":
+        spare_rings.insert(swatch)
     elif kind == "scale":
         text_shapes.insert(db.DBox(x, y - 1 / scale, x + 10.0, y + 1 / scale))
         for end in (x, x + 10.0):
@@ -205,4 +217,4 @@ for index, (label, kind, key) in enumerate(entries):
 
 canvas.save(out, width, height, oversampling, frame)
 print(f"layout_picture: {out}, {width} x {height} px, {len(cells)} cells, {len(macros)} macros, {len(pins)} pins, "
-      f"{sum(counts.values())} cells in units")
+      f"{sum(counts.values())} cells in units, {len(spare_groups)} spare groups")

@@ -55,7 +55,10 @@ puts [format "FIGURE start_utilization_pct %.2f" $utilization]
 puts [format "outline: %s utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% within %.0f point" \
   [verdict $ok] $utilization $cell_area $macro_area $core_area $target_utilization $utilization_tolerance]
 
-# die aspect on every database
+# die aspect on every database, and the spare cells that a later one holds
+set start_utilization $utilization
+set spare_area 0.0
+set spare_source ""
 foreach file [concat [list $floorplan] $databases] {
   if {![file exists $file]} {
     puts "outline: fail database $file is missing"
@@ -71,10 +74,30 @@ foreach file [concat [list $floorplan] $databases] {
   set height [expr {double([$die dy]) / $dbu}]
   set aspect [expr {$width / $height}]
   set ok [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  if {$area > $spare_area} {
+    set spare_area $area
+    set spare_source [file tail $file]
+  }
   puts [format "FIGURE die_aspect %.4f" $aspect]
   puts [format "outline: %s die %.3f x %.3f um, aspect %.4f, target %.1f within %.0f%% (%s)" \
     [verdict $ok] $width $height $aspect $target_aspect [expr {100 * $aspect_tolerance}] [file tail $file]]
   odb::dbDatabase_destroy $other
+}
+
+# the spare cells are placed after the floorplan and count towards the same target
+if {$spare_source ne ""} {
+  set utilization [expr {$start_utilization + 100 * $spare_area / $core_area}]
+  set ok [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
+  puts [format "FIGURE spare_utilization_pct %.2f" $utilization]
+  puts [format "outline: %s utilization %.2f%% with the spare cells of %s (%.1f um2), target %.0f%% within %.0f point" \
+    [verdict $ok] $utilization $spare_source $spare_area $target_utilization $utilization_tolerance]
 }
 
 if {$failures} {

@@ -3,8 +3,9 @@
 
 A chain goes from scan_in[i] through SI and QN of each scan flop, and through
 buffers and inverters, to the gate that drives scan_out[i]. Each flop inverts,
-because SDFH flops have only QN. The result is printed as plusargs for the shift
-bench: +chains=N, then +length<i>= and +invert<i>= for each chain.
+because SDFH flops have only QN. The spare flops (spare_*) are on the chains
+too, with D tied. The result is printed as plusargs for the shift bench:
++chains=N, then +length<i>= and +invert<i>= for each chain.
 """
 
 import re
@@ -139,10 +140,15 @@ def main(path, chain_count):
         args.append("+invert%d=%d" % (index, invert))
 
     missing = len(scan_flops) - len(on_chains)
+    spares = [name for name in scan_flops if name.startswith("spare_")]
+    spares_off = sorted(name for name in spares if name not in on_chains)
     print("FIGURE scan_flops %d" % len(scan_flops), file=sys.stderr)
     print("FIGURE scan_flops_on_chains %d" % len(on_chains), file=sys.stderr)
+    print("FIGURE scan_spare_flops_on_chains %d" % (len(spares) - len(spares_off)), file=sys.stderr)
     if missing:
         errors.append("%d of %d scan flops are on no chain" % (missing, len(scan_flops)))
+    if spares_off:
+        errors.append("%d of %d spare flops are on no chain, %s first" % (len(spares_off), len(spares), spares_off[0]))
     for error in errors:
         print("scan_chains: " + error, file=sys.stderr)
     print(" ".join(args))

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# The whole sign-off on the final layout: the signoff command over every check in both modes, then the
-# project's own checks on the same database. An own check that fails counts as open when its key (the
-# check's name, without a colon) stands in signoff/pending, and as failed otherwise. Exits 1 if the
-# command fails or an own check fails without a pending row.
+# The whole sign-off on the final layout: the signoff command over every check in both modes, the
+# views and their integration check, and the project's own checks on the same database, side by
+# side. An own check that fails counts as open when its key (the check's name, without a colon)
+# stands in signoff/pending, and as failed otherwise. Exits 1 if the command fails or an own check
+# fails without a pending row.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,19 +11,39 @@ FLOW_BUILD=${FLOW_BUILD:-build/flow}
 OUT=${SIGNOFF_FULL_OUT:-build/signoff/souris_mrtt}
 mkdir -p build/checks
 
+own_check() {
+  make --no-print-directory "$1" DB="$FLOW_BUILD/6_final.odb" LEF="$FLOW_BUILD/6_final.lef" \
+    FLOORPLAN_DB="$FLOW_BUILD/2_1_floorplan.odb" > "build/checks/$1.log" 2>&1
+  echo $? > "build/checks/$1.status"
+}
+
+# the power-ratios check has a lane of its own, as it takes longest
+rm -f build/checks/*.status
+signoff run signoff/souris_mrtt.toml --out "$OUT" ${SIGNOFF_ARGS---record} > build/checks/signoff.log 2>&1 &
+command=$!
+make --no-print-directory -j5 integration FLOW_BUILD="$FLOW_BUILD" > build/checks/integration.log 2>&1 &
+integration=$!
+own_check power-ratios &
+checks=(scan-shift fourstate slvt-share outline m7-bands pin-map-check spare-check)
+for check in "${checks[@]}"; do
+  own_check "$check"
+done
+wait
+
 status=0
-signoff run signoff/souris_mrtt.toml --out "$OUT" ${SIGNOFF_ARGS---record} || status=1
-make --no-print-directory integration FLOW_BUILD="$FLOW_BUILD" || status=1
+wait "$command" || status=1
+tail -n 40 build/checks/signoff.log
+wait "$integration" || status=1
+grep -E "INTEGRATION (PASS|FAIL)" build/checks/integration.log || { tail -n 20 build/checks/integration.log; status=1; }
 
 pending_key() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
 
 summary=""
-for check in scan-shift fourstate slvt-share power-ratios outline m7-bands; do
+for check in "${checks[@]}" power-ratios; do
   log=build/checks/$check.log
-  if make --no-print-directory "$check" DB="$FLOW_BUILD/6_final.odb" LEF="$FLOW_BUILD/6_final.lef" \
-      FLOORPLAN_DB="$FLOW_BUILD/2_1_floorplan.odb" > "$log" 2>&1; then
+  if [ "$(cat "build/checks/$check.status" 2>/dev/null)" = 0 ]; then
     verdict=PASS
   elif pending_key "$check"; then
     verdict=OPEN

@@ -105,8 +105,14 @@ $(VIEWS_OUT)/souris_mrtt_%_late.lib $(VIEWS_OUT)/souris_mrtt_%_early.lib: $(VIEW
 	$(PROJECT_DIR)/scripts/liberty_view.py $(VIEWS_OUT)/souris_mrtt.lef
 	$(call liberty_view,$*,$(VIEWS_OUT))
 
-$(VIEWS_OUT)/MANIFEST.txt: $(VIEW_FILES) $(PROJECT_DIR)/scripts/integration.py
+# the spare cells' map for metal-only changes
+$(VIEWS_OUT)/souris_mrtt_spares.tsv: $(VIEWS_OUT)/source.digest $(PROJECT_DIR)/scripts/spare_map.py
+	cd $(PROJECT_DIR) && openroad -python -no_init -no_splash -exit scripts/spare_map.py $(FLOW_BUILD)/6_final.odb $@
+
+$(VIEWS_OUT)/MANIFEST.txt: $(VIEW_FILES) $(VIEWS_OUT)/souris_mrtt_spares.tsv $(PROJECT_DIR)/scripts/integration.py
 	cd $(PROJECT_DIR) && $(VIEWS_PYTHON) scripts/integration.py manifest $(VIEWS_OUT) $(FLOW_BUILD)/6_final.odb
+	printf '\n%s  %s  %s\n' souris_mrtt_spares.tsv $$(sha256sum < $(VIEWS_OUT)/souris_mrtt_spares.tsv | cut -d' ' -f1) \
+	  "spare cells for metal-only changes: instance, function, master, drive, flavour, centre and group" >> $@
 	cat $@
 
 # the views read as a top level reads them, against flat timing of the views' netlist and SPEF
