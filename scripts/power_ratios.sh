@@ -40,6 +40,7 @@ for run in workload one_trp idle; do
     fail "$run run fails on the netlist before its window ends"
   fi
   line=$(grep "^ACTIVITY WINDOW" "$out/$run.log") || fail "$run run ended without its activity window"
+  python3 scripts/vcd_codes.py "$out/$run.vcd" || fail "the $run trace's codes cannot be renamed"
   echo "power_ratios: $line"
   case "$line" in
     *" 0 beats taken") ;;
