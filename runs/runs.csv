@@ -76,5 +76,5 @@ eco-gate-released-1,7371f3d,bench,,,,,,,"make eco-bench-final-released: the thre
 bench-20-1,ef0d50d,mutants,,,,,,,"report_order and ring_recovery added, twelve runs; signoff lock,design,bench,coverage,mutants: coverage 98.96% lines, 98.13% branches; mutants 28 of 30 and 17 of 20, survivors as mutants-3; rtl_simulation_s 35.9 under load (bench-20-released.rst)"
 bench-20-released-1,ef0d50d,bench,,,,,,,"make bench-released on release 1.1's RTL: report_order loses TRP IDs 0 1 5 10 and 11 50 behind acknowledged CLEARs, ring_recovery keeps slot 100 waiting, writes an unrecorded miss and fails on ring_out_valid rising on byte 1, ring_framing fails on bytes 2 to 7; the three REPORT queue runs pass (bench-20-released.rst)"
 eco-stage-1,d557598,eco,0.0542,0.0,-0.0046,0,0,,"flow ECO stage on the first spare trial's routed database: hold -4.6 ps repaired by 5 buffers, 10 nets routed with every other wire held, markers 8, 1, 0 in three rounds, 41 min (eco-stage-1.rst)"
-spares-1,d557598,global route,0.0206,0.0,0.0172,0,,16258,"spare cells on release 1.0.1's netlist, flops on the free clock of their neighbourhood: 85 groups, 1,105 cells; routed with 0 violations; power-ratios on the CTS database failed, idle 15.29% (one TRP 44.88%), the 170 spare flops drawing 0.42 mW with their share of the tree"
-spares-2,d557598,global route,0.0061,0.0,0.0124,0,,16283,"spare flops on the clock net of most of their nine nearest flops, a gated one first: 82 groups gated on clk_core, 3 on clk_ring; overflow 0, SLVT 17.51%; power-ratios stopped in read_vcd (stoll) on a vector code beginning with '#', fixed by scripts/vcd_codes.py"
+spares-1,d557598,global route,0.0206,0.0,0.0172,0,,16258,"spare cells on release 1.0.1's netlist, flops on the free clock of their neighbourhood: 85 groups, 1,105 cells; routed with 0 violations; power-ratios on the CTS database failed, idle 15.29% (one TRP 44.88%), the 170 spare flops drawing 0.42 mW with their share of the tree (spares-1-2.rst)"
+spares-2,d557598,global route,0.0061,0.0,0.0124,0,,16283,"spare flops on the clock net of most of their nine nearest flops, a gated one first: 82 groups gated on clk_core, 3 on clk_ring; overflow 0, SLVT 17.51%; power-ratios first stopped in read_vcd (stoll) on a vector code beginning with '#', fixed by scripts/vcd_codes.py; then on the global-route database with placement parasitics: idle 13.94%, one TRP 44.32% of 22.18 mW, pass (spares-1-2.rst)"
