@@ -1933,14 +1933,17 @@ module souris_mrtt_tb;
   // REPORTs placed by stopping clk_core around the end of an occasion, one REPORT per occasion. The
   // first run of the occasion gives its length, and each later run lands its REPORT at an offset from
   // that length, so some land before the accumulation, some inside it and some after its last write.
-  task automatic sweep_occasion(input bit with_report, input longint offset);
-    longint start_cycle;
+  // the loaded occasion's configuration, events and beats, with the results cleared first
+  task automatic load_occasion_stream();
     clear_results();
     for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
     send_events_before();
     for (int k = 0; k < beat_count; k++) beat_queue.push_back(case_beats[k]);
     stream_open = 1'b1;
+  endtask
 
+  // START with clk_core stopped, so that its cycle is known
+  task automatic start_at_stopped_clock(output longint start_cycle);
     stop_core_clock_at(core_cycle);
     start_cycle = core_cycle;
     start_begin_cycle = start_cycle;
@@ -1948,6 +1951,12 @@ module souris_mrtt_tb;
     ring_command(COMMAND_START, ANSWER_ACK);
     resume_core_clock();
     queue_events_after();
+  endtask
+
+  task automatic sweep_occasion(input bit with_report, input longint offset);
+    longint start_cycle;
+    load_occasion_stream();
+    start_at_stopped_clock(start_cycle);
 
     if (with_report) begin
       report_captured.delete();
@@ -2264,9 +2273,21 @@ module souris_mrtt_tb;
     wait_report_drained($sformatf("%s, REPORT after the CLEAR", what));
   endtask
 
+  // once the waiting REPORT has started, a CLEAR is refused while its report is held at rpt_ready
+  task automatic clear_after_started_report(input string waiting, input string order);
+    logic [31:0] value;
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, waiting, value);
+    clear_answer("CLEAR while a started REPORT is held", 1'b0);
+    core_cycles(300);
+    if (rpt_valid !== 1'b1) begin
+      $display("no report word waits at rpt_ready after the CLEAR");
+      queue_misses++;
+    end
+    check_clear_order(order);
+  endtask
+
   // REPORT of IDs 0 and 1 held at rpt_ready, REPORT of every ID behind it
   task automatic clear_behind_report();
-    logic [31:0] value;
     longint limit;
 
     begin_report_queue();
@@ -2282,14 +2303,7 @@ module souris_mrtt_tb;
       if (core_cycle > limit) fail("the held report does not leave");
     end
     report_hold = 1'b1;
-    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT behind a held report", value);
-    clear_answer("CLEAR while a started REPORT is held", 1'b0);
-    core_cycles(300);
-    if (rpt_valid !== 1'b1) begin
-      $display("no report word waits at rpt_ready after the CLEAR");
-      queue_misses++;
-    end
-    check_clear_order("CLEAR behind a held report");
+    clear_after_started_report("REPORT behind a held report", "CLEAR behind a held report");
   endtask
 
   // The REPORT and the CLEAR are written with clk_core stopped, at offsets from the last results write of
@@ -2306,24 +2320,12 @@ module souris_mrtt_tb;
   endtask
 
   task automatic clear_behind_accumulation();
-    logic [31:0] value;
     longint start_cycle;
 
-    clear_results();
-    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
-    send_events_before();
-    for (int k = 0; k < beat_count; k++) beat_queue.push_back(case_beats[k]);
-    stream_open = 1'b1;
+    load_occasion_stream();
     begin_report_queue();
     report_hold = 1'b1;
-
-    stop_core_clock_at(core_cycle);
-    start_cycle = core_cycle;
-    start_begin_cycle = start_cycle;
-    start_end_cycle = start_cycle;
-    ring_command(COMMAND_START, ANSWER_ACK);
-    resume_core_clock();
-    queue_events_after();
+    start_at_stopped_clock(start_cycle);
 
     stop_core_clock_at(start_cycle + longint'(accumulation_cycles) + REPORT_OFFSET);
     reports_issued++;
@@ -2341,14 +2343,7 @@ module souris_mrtt_tb;
     if (perf_occasion_cycles != accumulation_cycles) begin
       fail($sformatf("occasion of %0d cycles, %0d without the REPORT", perf_occasion_cycles, accumulation_cycles));
     end
-    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT behind an accumulation", value);
-    clear_answer("CLEAR while a started REPORT is held", 1'b0);
-    core_cycles(300);
-    if (rpt_valid !== 1'b1) begin
-      $display("no report word waits at rpt_ready after the CLEAR");
-      queue_misses++;
-    end
-    check_clear_order("CLEAR behind an accumulation");
+    clear_after_started_report("REPORT behind an accumulation", "CLEAR behind an accumulation");
   endtask
 
   // A ring reset while a REPORT waits behind a held report. The waiting REPORT still runs, unless a REPORT
