@@ -104,16 +104,18 @@ SPARE_CHECK = openroad -python -no_init -no_splash -threads 4 -exit scripts/spar
 spare-check:
 	$(SPARE_CHECK) check $(DB)
 
-# one group's XOR removed, one spare input left floating, and every spare XOR moved to the die's centre
+# one group's XOR removed, one spare input left floating, every spare XOR moved to the die's centre, and a
+# spare flop's QN wired to a functional D pin
 spare-check-fault:
 	mkdir -p $(CHECKS_OUT)/spare-check-fault
-	for fault in removed untied moved; do \
+	for fault in removed untied moved observed; do \
 	  $(SPARE_CHECK) plant $$fault $(DB) $(CHECKS_OUT)/spare-check-fault/$$fault.odb || exit 1; \
 	  ! $(SPARE_CHECK) check $(CHECKS_OUT)/spare-check-fault/$$fault.odb > $(CHECKS_OUT)/spare-check-fault/$$fault.log 2>&1 || exit 1; \
 	  grep -E "^(spare_check: fail|SPARE CHECK)" $(CHECKS_OUT)/spare-check-fault/$$fault.log; done
 	grep -q "^spare_check: fail groups: .*lacks xor" $(CHECKS_OUT)/spare-check-fault/removed.log
 	grep -q "^spare_check: fail inputs: 1 spare input" $(CHECKS_OUT)/spare-check-fault/untied.log
 	grep -q "^spare_check: fail reach: .*xor" $(CHECKS_OUT)/spare-check-fault/moved.log
+	grep -q "^spare_check: fail flops: 1 functional pins reached from a spare flop's QN" $(CHECKS_OUT)/spare-check-fault/observed.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -1,5 +1,5 @@
 # usage: openroad -python -no_init -no_splash -exit scripts/spare_check.py check DATABASE.odb
-#        openroad -python -no_init -no_splash -exit scripts/spare_check.py plant removed|untied|moved DATABASE.odb OUT.odb
+#        openroad -python -no_init -no_splash -exit scripts/spare_check.py plant removed|untied|moved|observed DATABASE.odb OUT.odb
 import os
 import re
 import sys
@@ -59,6 +59,36 @@ def root_port(net):
             return None
         net = inst.findITerm(pin).getNet()
     return None
+
+
+# The pins that a flop's QN reaches through buffers, inverters and the scan_en gates of scan_out. Only
+# scan inputs and scan_out ports are allowed, so that the flop is never seen in functional mode.
+def functional_sinks(net):
+    seen = set()
+    sinks = []
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        sinks += [bterm.getName() for bterm in net.getBTerms() if not bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith("SDF") and pin == "SI":
+                continue
+            others = [other for other in inst.getITerms() if other.isInputSignal() and other.getMTerm().getName() != pin]
+            through = re.match(r"^(BUF|INV|HB)", master) \
+                or (re.match(r"^AND2", master) and all(root_port(other.getNet()) == "scan_en" for other in others))
+            if through:
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+            else:
+                sinks.append(f"{inst.getName()}/{pin}")
+    return sinks
 
 
 def read(path):
@@ -160,7 +190,7 @@ def check(path):
                    + (f" ({'; '.join(lacking[:4])})" if lacking else ""))
 
     # inputs on the group's own tie cells, flops on a clock, scan enable and a chain, outputs open
-    untied, loaded, unkept, kept_flops, unclocked = [], [], [], [], []
+    untied, loaded, unkept, kept_flops, unclocked, observed = [], [], [], [], [], []
     clocks = {}
     for inst, group, function in spares:
         name = inst.getName()
@@ -177,6 +207,7 @@ def check(path):
             if clock not in ("clk_core", "clk_ring") or root_port(inst.findITerm("SE").getNet()) != "scan_en" \
                     or inst.findITerm("SI").getNet() is None:
                 unclocked.append(name)
+            observed += [f"{name} to {sink}" for sink in functional_sinks(inst.findITerm("QN").getNet())]
             inputs = [inst.findITerm("D")]
         else:
             if not inst.isDoNotTouch():
@@ -199,6 +230,9 @@ def check(path):
     result.verdict(not kept_flops, f"flops: {len(kept_flops)} spare flops under dont_touch {kept_flops[:3]}")
     result.verdict(not unclocked, f"flops: {len(unclocked)} spare flops off a clock, scan_en or the chain {unclocked[:3]} "
                    f"(clocks {', '.join(f'{clock} {count}' for clock, count in sorted(clocks.items(), key=str))})")
+
+    print(f"FIGURE spare_flop_functional_sinks {len(observed)}")
+    result.verdict(not observed, f"flops: {len(observed)} functional pins reached from a spare flop's QN {observed[:3]}")
 
     # every group compact
     spread = 0.0
@@ -279,6 +313,20 @@ def plant(fault, path, out):
         for inst in xors:
             inst.setLocation((die.xMin() + die.xMax()) // 2, (die.yMin() + die.yMax()) // 2)
         print(f"spare_check: {len(xors)} spare XORs moved to the die's centre")
+    elif fault == "observed":
+        for flop in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+            if not SPARE.match(flop.getName()) or function_of(flop.getMaster().getName()) != "flop":
+                continue
+            net = flop.findITerm("QN").getNet()
+            follower = next((iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"), None)
+            if follower is not None:
+                break
+        else:
+            sys.exit("spare_check: no spare flop drives a scan input directly")
+        data = follower.findITerm("D")
+        print(f"spare_check: {flop.getName()}/QN drives {follower.getName()}/D")
+        data.disconnect()
+        data.connect(net)
     else:
         sys.exit(f"spare_check: unknown fault {fault}")
     odb.write_db(db, out)
@@ -290,6 +338,6 @@ if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "plant":
         plant(*sys.argv[2:])
         sys.exit(0)
-    print("usage: spare_check.py check DATABASE.odb | plant removed|untied|moved DATABASE.odb OUT.odb")
+    print("usage: spare_check.py check DATABASE.odb | plant removed|untied|moved|observed DATABASE.odb OUT.odb")
     print("SPARE CHECK FAIL")
     sys.exit(1)
