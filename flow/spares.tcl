@@ -296,9 +296,58 @@ proc free_site {width tx ty} {
   return $best
 }
 
+# Whether a clock gate opens while its domain is in reset: the reset synchronizer's output register
+# lies in the combinational fan-in of the gate's enable (mrtt_clock_gate ORs the reset into it). A
+# spare flop behind such a gate samples its D in reset, so a metal change that gives it a synchronous
+# reset (D = f & ~rst) clears it as its neighbours are cleared. Behind a gate that stays shut in reset
+# (the skid buffers' entries, the status and report captures) it would keep an unknown state.
+set opens_in_reset_cache [dict create]
+proc opens_in_reset {clock_net} {
+  global opens_in_reset_cache
+  set key [$clock_net getName]
+  if {[dict exists $opens_in_reset_cache $key]} {
+    return [dict get $opens_in_reset_cache $key]
+  }
+  set enable ""
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set enable [[$inst findITerm ENA] getNet]
+    }
+  }
+  set found 0
+  set queue [expr {$enable eq "" ? {} : [list $enable]}]
+  set seen [dict create]
+  while {[llength $queue] && !$found} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL"} {
+        # a register ends the cone; the reset synchronizers' last stage is the one sought
+        if {[regexp {^u_(core|ring)_reset/released} [$driver getName]]} {
+          set found 1
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  dict set opens_in_reset_cache $key $found
+  return $found
+}
+
 # The neighbourhood's clock: the clock net of most of the nine nearest flops, a clock gate's output
-# ahead of the free-running clock. Spare flops on the free-running clock cost 1.4 uW each at TT in
-# every mode, which took the idle power ratio over its limit.
+# that opens in reset ahead of the free-running clock. Spare flops on the free-running clock cost
+# 1.4 uW each at TT in every mode, which took the idle power ratio over its limit. A gate that stays
+# shut in reset is passed over for the free-running clock of the same domain.
 proc local_clock {x y} {
   global flop_places
   set nearest {}
@@ -313,12 +362,27 @@ proc local_clock {x y} {
   }
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
   foreach {key count} $ranked {
-    if {[lindex $key 2]} {
+    lassign $key clock net gated
+    if {$gated && [opens_in_reset $net]} {
       return $key
     }
   }
-  return [lindex $ranked 0]
+  lassign [lindex $ranked 0] clock
+  global block
+  return [list $clock [$block findNet $clock] 0]
 }
+
+# the clock gates that stay shut in reset, for the log
+set shut_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net ne "NULL" && ![opens_in_reset $gated_net]} {
+      lappend shut_gates [$gated_net getName]
+    }
+  }
+}
+puts "spares: [llength $shut_gates] clock gates stay shut in reset, no spare flop behind them: [lsort $shut_gates]"
 
 set scan_enable [$block findNet scan_en]
 set spare_cells {}

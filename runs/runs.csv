@@ -78,3 +78,19 @@ bench-20-released-1,ef0d50d,bench,,,,,,,"make bench-released on release 1.1's RT
 eco-stage-1,d557598,eco,0.0542,0.0,-0.0046,0,0,,"flow ECO stage on the first spare trial's routed database: hold -4.6 ps repaired by 5 buffers, 10 nets routed with every other wire held, markers 8, 1, 0 in three rounds, 41 min (eco-stage-1.rst)"
 spares-1,d557598,global route,0.0206,0.0,0.0172,0,,16258,"spare cells on release 1.0.1's netlist, flops on the free clock of their neighbourhood: 85 groups, 1,105 cells; routed with 0 violations; power-ratios on the CTS database failed, idle 15.29% (one TRP 44.88%), the 170 spare flops drawing 0.42 mW with their share of the tree (spares-1-2.rst)"
 spares-2,d557598,global route,0.0061,0.0,0.0124,0,,16283,"spare flops on the clock net of most of their nine nearest flops, a gated one first: 82 groups gated on clk_core, 3 on clk_ring; overflow 0, SLVT 17.51%; power-ratios first stopped in read_vcd (stoll) on a vector code beginning with '#', fixed by scripts/vcd_codes.py; then on the global-route database with placement parasitics: idle 13.94%, one TRP 44.32% of 22.18 mW, pass (spares-1-2.rst)"
+place-20-1,2ea0f6e,place,0.1592,0.0,,,,,"make signoff FLOW_THREADS=8 on a clean clone of release 2.0's RTL: synthesis 5 min, floorplan 17 s, power grid 1.3 min, scan 22 s, placement 14 min with CI beside it; setup +159.2 ps at SS after placement (release-2.0-layout.rst)"
+spares-20-1,2ea0f6e,spares,,,,,,,"85 groups (71 spread, 14 at control units, feeders and NCOs), 1,105 cells; flops on 82 gated clk_core nets and 3 clk_ring nets; stitched into 19 clk_core chains (9,336 flops) and 1 clk_ring chain (479), 170 spare flops on chains"
+cts-20-1,2ea0f6e,cts,0.0459,0.0,0.0196,,,,"setup +45.9 / hold +19.6 ps at SS, +243.2 / +14.8 ps at FF; 2,791 hold buffers; utilization 54%"
+grt-20-1,2ea0f6e,global route,0.0259,0.0,0.0123,0,,,"before repair setup -16.3 ps at SS (TNS -93.2 ps), FF hold -1.6 ps; after repair +25.9 / +12.3 ps at SS, +236.2 / +10.2 ps at FF; overflow 0"
+route-20-1,2ea0f6e,route,,,,,0,,"detailed route 30 min 46 s, 0 violations, 375,992 um, 679,027 vias"
+eco-20-1,2ea0f6e,eco,0.0646,0.0,-0.0004,,0,,"extracted setup +64.6 / hold -0.4 ps at SS, FF hold -3.2 ps; 1 resize, 1 slew buffer, 12 hold buffers, 27 changed nets; the held-wire rounds left 20, 6 and 4 markers (spacing to held wires), so the stage fell back to a full reroute: 30 min 30 s, 0 violations, 376,050 um (release-2.0-layout.rst)"
+final-20-1,2ea0f6e,final,0.0651,0.0,0.0066,0,0,,"flow's final report: setup +65.1 / hold +6.6 ps at SS, +244.1 / +8.2 ps at FF"
+signoff-20-1,2ea0f6e,signoff,0.0651,0.0,0.0082,0,0,9865.2,"signoff run --record: SIGNOFF FAIL, 27 passed, equiv failed on 4 of 9,773 registers left undecided (the spare flops spare_20_flop_1/2 and spare_34_flop_1/2); every other figure within its limit (release-2.0-layout.rst)"
+own-20-1,2ea0f6e,own checks,,,,,,,"scripts/signoff.sh: all pass; scan-shift 9,815 flops on 20 chains; fourstate 1,804 cycles; slvt 17.44%; outline 51.76% at the floorplan, 52.26% with the spares; m7-bands 0 shapes; pin-map-check 270 ports, 294 shapes, 0 differences; spare-check 1,105 cells (1.63% of cells, 1.56% of area), reach 17.5 um; power-ratios idle 13.95%, one TRP 44.27% of 22.14 mW"
+views-20-1,2ea0f6e,views,,,,,,,"make views on the 2.0 layout; manifest runs/release-2.0-MANIFEST.txt (written with runs/signoff.csv modified, hence 2ea0f6e-dirty)"
+integration-20-1,2ea0f6e,integration,,,,,,,"INTEGRATION PASS on views-20-1: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps"
+spare-check-fault-1,2ea0f6e,own checks,,,,,,,"make spare-check-fault on the 2.0 database, with the spare check as committed in 0bab05d (its functional-sink rule): removed, untied, moved and observed each fail as required"
+pin-map-fault-1,2ea0f6e,own checks,,,,,,,"make pin-map-fault on the 2.0 abstract: re_tvalid moved (shape and order) and rpt_valid missing each fail as required"
+ci-20-1,2ea0f6e,ci,,,,,,,"CI on a clean clone with the layout run beside it: 11 steps pass in 24 min 44 s"
+equiv-21-1,0bab05d,equiv,,,,,,,"signoff run --only equiv (signoff 1.6d) on the stitched database of a clean-clone run of 0bab05d: the same 4 spare flops on the skid buffers' entry clocks undecided; with those 4 flops moved by hand to clk_core, u_cdc/status_clk or u_ingest/datapath_clk every register is proved (release-2.0-layout.rst)"
+equiv-21-2,0bab05d,equiv,,,,,,,"the spare stage with spare flops kept off clock gates that stay shut in reset (4 gates: both skid entries, u_cdc/status_clk, u_result/report_clk), on the same placed database: equiv 6 of 6 items pass, 79 groups on gated clk_core, 2 on free clk_core, 3 gated and 1 free on clk_ring"
