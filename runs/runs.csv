@@ -94,3 +94,4 @@ pin-map-fault-1,2ea0f6e,own checks,,,,,,,"make pin-map-fault on the 2.0 abstract
 ci-20-1,2ea0f6e,ci,,,,,,,"CI on a clean clone with the layout run beside it: 11 steps pass in 24 min 44 s"
 equiv-21-1,0bab05d,equiv,,,,,,,"signoff run --only equiv (signoff 1.6d) on the stitched database of a clean-clone run of 0bab05d: the same 4 spare flops on the skid buffers' entry clocks undecided; with those 4 flops moved by hand to clk_core, u_cdc/status_clk or u_ingest/datapath_clk every register is proved (release-2.0-layout.rst)"
 equiv-21-2,0bab05d,equiv,,,,,,,"the spare stage with spare flops kept off clock gates that stay shut in reset (4 gates: both skid entries, u_cdc/status_clk, u_result/report_clk), on the same placed database: equiv 6 of 6 items pass, 79 groups on gated clk_core, 2 on free clk_core, 3 gated and 1 free on clk_ring"
+spare-check-fault-2,fbbd56d,own checks,,,,,,,"make spare-check-fault on the stitched database of equiv-21-2 with the new rule that no spare flop sits behind a clock gate shut in reset: removed, untied, moved, observed and shut each fail as required; make spare-check passes there (27 of 27 gates above spare flops open in reset) and fails on the stitched database of 0bab05d (8 spare flops behind the skid entry and status gates)"

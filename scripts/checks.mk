@@ -104,11 +104,11 @@ SPARE_CHECK = openroad -python -no_init -no_splash -threads 4 -exit scripts/spar
 spare-check:
 	$(SPARE_CHECK) check $(DB)
 
-# one group's XOR removed, one spare input left floating, every spare XOR moved to the die's centre, and a
-# spare flop's QN wired to a functional D pin
+# one group's XOR removed, one spare input left floating, every spare XOR moved to the die's centre, a
+# spare flop's QN wired to a functional D pin, and a spare flop clocked behind a gate that stays shut in reset
 spare-check-fault:
 	mkdir -p $(CHECKS_OUT)/spare-check-fault
-	for fault in removed untied moved observed; do \
+	for fault in removed untied moved observed shut; do \
 	  $(SPARE_CHECK) plant $$fault $(DB) $(CHECKS_OUT)/spare-check-fault/$$fault.odb || exit 1; \
 	  ! $(SPARE_CHECK) check $(CHECKS_OUT)/spare-check-fault/$$fault.odb > $(CHECKS_OUT)/spare-check-fault/$$fault.log 2>&1 || exit 1; \
 	  grep -E "^(spare_check: fail|SPARE CHECK)" $(CHECKS_OUT)/spare-check-fault/$$fault.log; done
@@ -116,6 +116,7 @@ spare-check-fault:
 	grep -q "^spare_check: fail inputs: 1 spare input" $(CHECKS_OUT)/spare-check-fault/untied.log
 	grep -q "^spare_check: fail reach: .*xor" $(CHECKS_OUT)/spare-check-fault/moved.log
 	grep -q "^spare_check: fail flops: 1 functional pins reached from a spare flop's QN" $(CHECKS_OUT)/spare-check-fault/observed.log
+	grep -q "^spare_check: fail flops: 1 spare flops behind a clock gate that stays shut in reset" $(CHECKS_OUT)/spare-check-fault/shut.log
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -1,5 +1,5 @@
 # usage: openroad -python -no_init -no_splash -exit scripts/spare_check.py check DATABASE.odb
-#        openroad -python -no_init -no_splash -exit scripts/spare_check.py plant removed|untied|moved|observed DATABASE.odb OUT.odb
+#        openroad -python -no_init -no_splash -exit scripts/spare_check.py plant removed|untied|moved|observed|shut DATABASE.odb OUT.odb
 import os
 import re
 import sys
@@ -12,6 +12,7 @@ GROUP_SPREAD_UM = 5.0
 SHARE_PCT = (1.0, 2.0)
 MIN_FLOPS = 2
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+RESET_STAGE = re.compile(r"^u_(core|ring)_reset/released")
 
 # the function of a master, and the functions that every group holds
 FUNCTIONS = [
@@ -59,6 +60,45 @@ def root_port(net):
             return None
         net = inst.findITerm(pin).getNet()
     return None
+
+
+# the clock gate that a clock net hangs from, through the tree's buffers and inverters, or None
+def clock_gate(net):
+    for _ in range(40):
+        source = driver(net) if net is not None else None
+        if source is None:
+            return None
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return inst
+        if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+# Whether a clock gate opens in reset: a reset synchronizer's last stage lies in the combinational
+# fan-in of its enable. A spare flop behind a gate that stays shut in reset could not be given a
+# synchronous reset by a metal change.
+def opens_in_reset(gate):
+    pending = [gate.findITerm("ENA").getNet()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        source = driver(net)
+        if source is None:
+            continue
+        inst = source.getInst()
+        if inst.findITerm("CLK") is not None:
+            if RESET_STAGE.match(inst.getName()):
+                return True
+            continue
+        pending += [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()]
+    return False
 
 
 # The pins that a flop's QN reaches through buffers, inverters and the scan_en gates of scan_out. Only
@@ -190,7 +230,8 @@ def check(path):
                    + (f" ({'; '.join(lacking[:4])})" if lacking else ""))
 
     # inputs on the group's own tie cells, flops on a clock, scan enable and a chain, outputs open
-    untied, loaded, unkept, kept_flops, unclocked, observed = [], [], [], [], [], []
+    untied, loaded, unkept, kept_flops, unclocked, observed, shut = [], [], [], [], [], [], []
+    opens = {}
     clocks = {}
     for inst, group, function in spares:
         name = inst.getName()
@@ -207,6 +248,12 @@ def check(path):
             if clock not in ("clk_core", "clk_ring") or root_port(inst.findITerm("SE").getNet()) != "scan_en" \
                     or inst.findITerm("SI").getNet() is None:
                 unclocked.append(name)
+            gate = clock_gate(inst.findITerm("CLK").getNet())
+            if gate is not None:
+                if gate.getName() not in opens:
+                    opens[gate.getName()] = opens_in_reset(gate)
+                if not opens[gate.getName()]:
+                    shut.append(f"{name} behind {gate.getName()}")
             observed += [f"{name} to {sink}" for sink in functional_sinks(inst.findITerm("QN").getNet())]
             inputs = [inst.findITerm("D")]
         else:
@@ -230,6 +277,9 @@ def check(path):
     result.verdict(not kept_flops, f"flops: {len(kept_flops)} spare flops under dont_touch {kept_flops[:3]}")
     result.verdict(not unclocked, f"flops: {len(unclocked)} spare flops off a clock, scan_en or the chain {unclocked[:3]} "
                    f"(clocks {', '.join(f'{clock} {count}' for clock, count in sorted(clocks.items(), key=str))})")
+
+    result.verdict(not shut, f"flops: {len(shut)} spare flops behind a clock gate that stays shut in reset {shut[:3]} "
+                   f"({sum(opens.values())} of {len(opens)} gates above spare flops open in reset)")
 
     print(f"FIGURE spare_flop_functional_sinks {len(observed)}")
     result.verdict(not observed, f"flops: {len(observed)} functional pins reached from a spare flop's QN {observed[:3]}")
@@ -318,15 +368,27 @@ def plant(fault, path, out):
             if not SPARE.match(flop.getName()) or function_of(flop.getMaster().getName()) != "flop":
                 continue
             net = flop.findITerm("QN").getNet()
-            follower = next((iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"), None)
+            follower = next((iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
+                             and not SPARE.match(iterm.getInst().getName())), None)
             if follower is not None:
                 break
         else:
-            sys.exit("spare_check: no spare flop drives a scan input directly")
+            sys.exit("spare_check: no spare flop drives a functional flop's scan input directly")
         data = follower.findITerm("D")
         print(f"spare_check: {flop.getName()}/QN drives {follower.getName()}/D")
         data.disconnect()
         data.connect(net)
+    elif fault == "shut":
+        gate = next((inst for inst in sorted(block.getInsts(), key=lambda inst: inst.getName())
+                     if inst.getMaster().getName().startswith("ICG") and not opens_in_reset(inst)), None)
+        flop = next((inst for inst in sorted(block.getInsts(), key=lambda inst: inst.getName())
+                     if SPARE.match(inst.getName()) and function_of(inst.getMaster().getName()) == "flop"), None)
+        if gate is None or flop is None:
+            sys.exit("spare_check: no gate that stays shut in reset, or no spare flop")
+        clock = flop.findITerm("CLK")
+        clock.disconnect()
+        clock.connect(gate.findITerm("GCLK").getNet())
+        print(f"spare_check: {flop.getName()} clocked behind {gate.getName()}")
     else:
         sys.exit(f"spare_check: unknown fault {fault}")
     odb.write_db(db, out)
@@ -338,6 +400,6 @@ if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "plant":
         plant(*sys.argv[2:])
         sys.exit(0)
-    print("usage: spare_check.py check DATABASE.odb | plant removed|untied|moved|observed DATABASE.odb OUT.odb")
+    print("usage: spare_check.py check DATABASE.odb | plant removed|untied|moved|observed|shut DATABASE.odb OUT.odb")
     print("SPARE CHECK FAIL")
     sys.exit(1)
