@@ -4,15 +4,21 @@ source flow/corners.tcl
 load_corner_stage $build_dir/5_2_route.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-define_process_corner -ext_model_index 0 X
 
 set block [ord::get_db_block]
 set eco_rounds 1
 
+# Extraction runs on a copy in a session of its own (flow/extract.tcl). extract_parasitics rewrites the
+# wires of the database it runs on, and a database saved after it streams with M2 segments missing,
+# which the held-wire route would also take as the held wiring (run eco-22-1).
 proc extract_corners {name} {
   global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  write_db $build_dir/$name.extract.odb
+  exec env EXTRACT_DB=$build_dir/$name.extract.odb EXTRACT_SPEF=$build_dir/$name.spef \
+    EXTRACT_RULES=$platform_dir/rcx_patterns.rules \
+    openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit -log $build_dir/$name.extract.log \
+    flow/extract.tcl > /dev/null
+  file delete $build_dir/$name.extract.odb
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef
 }

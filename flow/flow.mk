@@ -115,7 +115,7 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(CO
 	$(digest)
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(CORNER_SOURCES) \
-	$(addprefix $(PROJECT_DIR)/eco/,route_rounds.sh route_held.py apply_routes.py check_routes.tcl) FORCE
+	$(FLOW_DIR)/extract.tcl $(addprefix $(PROJECT_DIR)/eco/,route_rounds.sh route_held.py apply_routes.py check_routes.tcl) FORCE
 	$(digest)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
