@@ -47,7 +47,8 @@ while {[gets $handle line] >= 0} {
   if {[regexp {^violation type: (.*)$} $line -> type]} {
     set nets {}
   } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    foreach source $sources {
+    # split on blanks, not as a Tcl list, which would strip the escapes of names such as g_col\[1\]
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.*)$} $source -> name]} {
         lappend nets $name
       }

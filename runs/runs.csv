@@ -95,3 +95,9 @@ ci-20-1,2ea0f6e,ci,,,,,,,"CI on a clean clone with the layout run beside it: 11 
 equiv-21-1,0bab05d,equiv,,,,,,,"signoff run --only equiv (signoff 1.6d) on the stitched database of a clean-clone run of 0bab05d: the same 4 spare flops on the skid buffers' entry clocks undecided; with those 4 flops moved by hand to clk_core, u_cdc/status_clk or u_ingest/datapath_clk every register is proved (release-2.0-layout.rst)"
 equiv-21-2,0bab05d,equiv,,,,,,,"the spare stage with spare flops kept off clock gates that stay shut in reset (4 gates: both skid entries, u_cdc/status_clk, u_result/report_clk), on the same placed database: equiv 6 of 6 items pass, 79 groups on gated clk_core, 2 on free clk_core, 3 gated and 1 free on clk_ring"
 spare-check-fault-2,fbbd56d,own checks,,,,,,,"make spare-check-fault on the stitched database of equiv-21-2 with the new rule that no spare flop sits behind a clock gate shut in reset: removed, untied, moved, observed and shut each fail as required; make spare-check passes there (27 of 27 gates above spare flops open in reset) and fails on the stitched database of 0bab05d (8 spare flops behind the skid entry and status gates)"
+place-22-1,fbbd56d,place,,,,,,,"make signoff FLOW_THREADS=8 on a clean clone, spare flops off gates shut in reset: synthesis and placement as place-20-1; spares 85 groups, 1,105 cells, 79 gated and 2 free clk_core, 3 gated and 1 free clk_ring; 19 clk_core chains (9,334 flops) and 1 clk_ring (481)"
+cts-22-1,fbbd56d,cts,0.0457,0.0,0.0196,,,,"setup +45.7 / hold +19.6 ps at SS, +243.1 / +14.9 ps at FF; 2,814 hold buffers; utilization 54%; chains restitched by leaf: 492 flops on chains 0, 3, 7, 11, 15, 491 on the other clk_core chains, 481 on clk_ring"
+grt-22-1,fbbd56d,global route,0.0334,0.0,0.0190,0,,,"before repair setup -19.3 ps at SS (TNS -131.9 ps), FF hold +0.7 ps; after repair +33.4 / +19.0 ps at SS, +236.3 / +10.1 ps at FF; overflow 0; 495,374 um of guides"
+route-22-1,fbbd56d,route,,,,,0,,"detailed route 13 min 49 s, 0 violations, 0 antenna violations"
+eco-22-1,fbbd56d,eco,0.0594,0.0,0.0084,,,,"extracted setup +59.4 / hold +0.4 ps at SS, FF hold -1.9 ps; 1 slew buffer and 10 hold buffers, 21 changed nets, routed with every other wire held: round 1 left 2 corner-spacing markers, round 2 none; after repair +59.4 / +8.7 ps at SS, +244.5 / +8.4 ps at FF. The database had been saved after extraction in the same session, which rewrote its wires (release-2.0-layout.rst)"
+signoff-22-1,fbbd56d,signoff,0.0594,0.0,0.0084,0,,9866.7,"signoff run --record on eco-22-1's layout: SIGNOFF FAIL, 25 passed; equiv passes on every register; routing fails (24,652 Min_Area M2 and other markers), drc (17,919 V1.M2.EN.2 and others) and lvs (11 M2 shapes of the database missing from the GDS, 1 short on a changed net), all from the wires that extraction rewrote; power 64.82 mW"
