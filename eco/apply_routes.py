@@ -22,14 +22,20 @@ def fail(message):
 
 with open(os.path.join(out, "5_5_eco_routes.json")) as handle:
     routes = json.load(handle)
+with open(os.path.join(out, "changed_nets.txt")) as handle:
+    changed = set(line.strip() for line in handle if line.strip())
+partners = set(routes) - changed
 
 shapes = 0
 for name, ops in routes.items():
     net = block.findNet(name)
     if net is None:
         fail("net %s is not in the database" % name)
+    # a held net that an earlier round's marker named was routed again, and loses its old wires here
     if net.getWire() is not None:
-        fail("net %s already has wires" % name)
+        if name not in partners:
+            fail("net %s already has wires" % name)
+        odb.dbWire_destroy(net.getWire())
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)

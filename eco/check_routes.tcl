@@ -7,8 +7,9 @@ read_db $out/5_5_eco_route.odb
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
+# the changed nets and any held nets that this round routed again
 set changed {}
-set handle [open $out/changed_nets.txt]
+set handle [open $out/rerouted_nets.txt]
 while {[gets $handle name] >= 0} {
   if {$name ne ""} {
     lappend changed $name

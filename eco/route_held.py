@@ -61,6 +61,26 @@ if os.path.exists(markers_file):
             blocked += 1
 print("route_held: %d places blocked from earlier rounds" % blocked)
 
+# A held net that an earlier round's marker names beside a changed net, such as one whose wire passes
+# over a new cell's pin, loses its wires and is routed with the changed nets (rerouted_nets.txt in ECO_OUT).
+partners = []
+if os.path.exists(markers_file):
+    with open(markers_file) as handle:
+        for line in handle:
+            for name in line.rstrip("\n").split("\t")[6].split(","):
+                if name and name not in changed and name not in partners:
+                    partners.append(name)
+for name in partners:
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        fail("marker net %s is not a signal net of %s" % (name, placed_def))
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+print("route_held: %d held nets named by earlier markers are routed again" % len(partners))
+changed = changed + partners
+with open(os.path.join(out, "rerouted_nets.txt"), "w") as handle:
+    handle.write("".join(name + "\n" for name in changed))
+
 # every other signal net that the release routed is held as a special net
 changed_set = set(changed)
 held = 0

@@ -101,3 +101,8 @@ grt-22-1,fbbd56d,global route,0.0334,0.0,0.0190,0,,,"before repair setup -19.3 p
 route-22-1,fbbd56d,route,,,,,0,,"detailed route 13 min 49 s, 0 violations, 0 antenna violations"
 eco-22-1,fbbd56d,eco,0.0594,0.0,0.0084,,,,"extracted setup +59.4 / hold +0.4 ps at SS, FF hold -1.9 ps; 1 slew buffer and 10 hold buffers, 21 changed nets, routed with every other wire held: round 1 left 2 corner-spacing markers, round 2 none; after repair +59.4 / +8.7 ps at SS, +244.5 / +8.4 ps at FF. The database had been saved after extraction in the same session, which rewrote its wires (release-2.0-layout.rst)"
 signoff-22-1,fbbd56d,signoff,0.0594,0.0,0.0084,0,,9866.7,"signoff run --record on eco-22-1's layout: SIGNOFF FAIL, 25 passed; equiv passes on every register; routing fails (24,652 Min_Area M2 and other markers), drc (17,919 V1.M2.EN.2 and others) and lvs (11 M2 shapes of the database missing from the GDS, 1 short on a changed net), all from the wires that extraction rewrote; power 64.82 mW"
+eco-23-1,9a72198,eco,0.0594,0.0,0.0087,,,,"ECO stage with extraction on a copy in its own session, from route-22-1's database: the same 21 nets routed with every other wire held, round 1 2 markers, round 2 none; setup +59.4 / hold +8.7 ps at SS, +244.5 / +8.4 ps at FF after repair"
+signoff-23-1,9a72198,signoff,0.0594,0.0,0.0084,0,,9866.7,"SIGNOFF FAIL, 25 passed: routing, drc and lvs fail on 2 places only, a short of the changed net g_col[1].u_nco/net7632 to the held g_col[1].u_nco/_0087_ on M2 and one M3 corner spacing of the changed u_array/g_row[2].g_col[0].u_pe/net2808; the ECO's rule check had found both but dropped them, since it read the marker's net names as a Tcl list, which strips the escapes of g_col\[1\]; equiv, slack and the rest pass"
+own-23-1,9a72198,own checks,,,,,,,"own checks on eco-23-1's layout: scan-shift 9,815 flops (170 spare flops) on 20 chains, fourstate, slvt 17.43%, outline 51.76% and 52.26% with spares, m7-bands 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells (1.63% of 67,920 logic cells, 1.56% of area) all pass; integration PASS"
+eco-24-1,7f801ea,eco,0.0594,0.0,0.0087,,,,"ECO stage with the marker names read whole: round 1 finds 3 markers on the changed nets (the short and corner spacing of signoff-23-1, one M2 corner spacing of spare_58_flop_2_qn); rounds 2 and 3 leave a short of net7632 to u_ingest/net2012 and then again, since the new wire meets held wires at the new cell's pin; the stage fell back to routing every signal net again, and the run was stopped for eco-25-1"
+eco-held-test-1,7f801ea,eco,,,,,,,"route_rounds.sh alone on eco-24-1's placed ECO database at 4 threads, with held nets named by an earlier marker routed again: round 1 as eco-24-1 (3 markers), round 2 routes the 21 changed nets and the 3 held nets named (u_ring/_0280_, u_array/g_row[2].g_col[1].u_pe/_1760_, g_col[1].u_nco/_0087_) and leaves no marker"
