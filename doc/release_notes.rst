@@ -1,6 +1,106 @@
 souris_mrtt release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base-layer revision of the macro. Its RTL takes
+release 1.1's REPORT queue fix and three more fixes, its layout holds spare
+cells so that the next fix can be made in metal only, and it keeps release
+1.1's footprint and pin map, so that the modem top level takes it in the same
+slot.
+
+Changes of behaviour
+~~~~~~~~~~~~~~~~~~~~
+
+======  ==================================================================
+Case    In release 2.0 (design review, Release 1.0 and Release 1.1 readings)
+======  ==================================================================
+A1      A REPORT stays pending until the result unit starts it, and the
+        ring refuses the next REPORT and REPORT_RANGE write until then (the
+        REPORT queue of release 1.1, now in rtl/).
+A2      The ring refuses CLEAR while a REPORT is pending. A CLEAR is
+        acknowledged only after the waiting REPORT has started, and then
+        acts when that report ends, so every acknowledged REPORT sends the
+        valid entries of its range once (interface, Requests that meet).
+A3      The ring node's byte position counts every valid byte, in ring
+        reset too, and only a gap clears it. A ring reset that ends inside a
+        frame of back-to-back frames lets the rest of that frame pass as a
+        gap, and the first whole frame after it is served.
+A4      An occasion whose slot passes without a record ends at the first
+        record past its slot: its results are dropped, the late-start flag
+        is set and the occasion completes, so START, REPORT and CLEAR are
+        served again.
+gaps    A sticky flag set in the same cycle as CLEAR stays set; a core reset
+        drops a START, CLEAR or REPORT still pending in the ring (interface,
+        Status and Resets).
+======  ==================================================================
+
+Layout
+~~~~~~
+
+The layout is new, on release 1.1's die, ports, pin shapes and pin order
+(constraints/souris_mrtt_pins.csv, generated from release 1.1's abstract).
+Run signoff-25-1 at commit 7fe53b6 gave SIGNOFF PASS with 28 checks passed:
+
+============================  ======================================================
+Figure                        Release 2.0 (release 1.1)
+============================  ======================================================
+setup, func, SS / TT / FF     +59.4 / +182.9 / +245.7 ps (+28.0 / +172.6 / +239.5)
+hold, func, SS / TT / FF      +11.4 / +13.8 / +8.4 ps (+5.6 / +9.9 / +5.0)
+setup, shift, SS / TT / FF    +633.0 / +740.6 / +797.3 ps (+659.2 / +755.6 / +805.9)
+power at TT, IR drop          64.82 mW, VSS 1.66% (64.77 mW, 1.44%)
+idle and one-TRP power        14.00% and 44.31% of 22.16 mW (13.67% and 43.83% of 22.14)
+cells                         65,766 synthesized, 69,025 placed (65,074 and 67,269)
+spare cells                   1,105 in 85 groups: 1.63% of the logic cells and
+                              1.56% of their area, each function within 17.5 um
+                              of every placed cell (none)
+utilization                   51.76% at the floorplan, 52.26% with the spares
+SLVT share                    17.43% (17.90%)
+scan                          9,815 flops on 20 chains, 170 spare flops among them
+                              (9,643)
+wire                          376,241 um, 679,777 vias (369,117 um)
+views                         runs/release-2.0-MANIFEST.txt, with the spare map
+                              souris_mrtt_spares.tsv
+============================  ======================================================
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff`` on clean clones: runs 22-1 (fbbd56d) to detailed
+  routing, and 25-1 (7fe53b6) from its routed database through the ECO stage,
+  finish, stream, abstract, the signoff run (signoff-25-1: SIGNOFF PASS, 28
+  passed), the views and ``make integration`` (integration-25-1: INTEGRATION
+  PASS) and the own checks (own-25-1: scan-shift, four-state, SLVT share,
+  outline, M7 bands, pin map, spare check and power ratios, all passed).
+- The release run ``signoff run --release`` on a clean clone of 0ecb727
+  with that layout (release-4): SIGNOFF PASS with 29 checks passed, the record check included.
+- ``make bench-released`` (bench-20-released-1): the runs of A2, A3 and A4
+  fail on release 1.1's RTL, and the REPORT queue runs pass there; all
+  pass on 2.0's RTL. ``make pin-map-fault`` and ``make spare-check-fault``
+  fail as required on the final layout (pin-map-fault-2,
+  spare-check-fault-3).
+- CI on a clean clone, 11 steps in 14 min 46 s (ci-22-1).
+
+Earlier layouts of 2.0 failed and are recorded in
+runs/release-2.0-layout.rst: four spare flops behind the skid buffers' entry
+gates, which stay shut in reset, were left undecided by equiv (signoff-20-1),
+so spare flops now hang only behind gates that open in reset; and the ECO
+stage's held-wire route needed two fixes, extraction on a copy of the
+database (signoff-22-1) and a rule check that reads escaped net names
+(signoff-23-1), before its held nets named by a marker were routed again
+(eco-25-1).
+
+Known limits
+~~~~~~~~~~~~
+
+- The ECO stage held every wire but those of 24 nets: the 21 it changed,
+  and three held nets that its rule check named beside them and that it
+  routed again. No metal-only change with the spares has been made yet.
+- Three spare groups have their flops on a free-running clock.
+- The other known limits are those of release 1.1, without the lost REPORT
+  and without the three faults that release 2.0 fixes.
+
 Release 1.1
 -----------
 

@@ -106,3 +106,13 @@ signoff-23-1,9a72198,signoff,0.0594,0.0,0.0084,0,,9866.7,"SIGNOFF FAIL, 25 passe
 own-23-1,9a72198,own checks,,,,,,,"own checks on eco-23-1's layout: scan-shift 9,815 flops (170 spare flops) on 20 chains, fourstate, slvt 17.43%, outline 51.76% and 52.26% with spares, m7-bands 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells (1.63% of 67,920 logic cells, 1.56% of area) all pass; integration PASS"
 eco-24-1,7f801ea,eco,0.0594,0.0,0.0087,,,,"ECO stage with the marker names read whole: round 1 finds 3 markers on the changed nets (the short and corner spacing of signoff-23-1, one M2 corner spacing of spare_58_flop_2_qn); rounds 2 and 3 leave a short of net7632 to u_ingest/net2012 and then again, since the new wire meets held wires at the new cell's pin; the stage fell back to routing every signal net again, and the run was stopped for eco-25-1"
 eco-held-test-1,7f801ea,eco,,,,,,,"route_rounds.sh alone on eco-24-1's placed ECO database at 4 threads, with held nets named by an earlier marker routed again: round 1 as eco-24-1 (3 markers), round 2 routes the 21 changed nets and the 3 held nets named (u_ring/_0280_, u_array/g_row[2].g_col[1].u_pe/_1760_, g_col[1].u_nco/_0087_) and leaves no marker"
+place-21-1,0bab05d,place,0.1592,0.0,,,,,"make signoff on a clean clone of 0bab05d, stopped after the scan stitch for the equiv trials: placement setup +159.2 ps at SS and chains of 9,336 and 479 flops, as in place-20-1"
+ci-22-1,cfa3795,ci,,,,,,,".ci/run on a clean clone with an empty HOME, the layout run beside it: 11 steps pass in 14 min 46 s (function 223 s, bench-released 37 s, place 811 s, early 65 s)"
+eco-25-1,7fe53b6,eco,0.0594,0.0,0.0087,,,,"ECO stage from route-22-1's database: 1 slew buffer and 10 hold buffers, 21 changed nets; round 1 found 3 markers, round 2 routed the 21 nets and the 3 held nets they named with the other 68,871 signal nets held, and left none; +59.4 / +8.7 ps at SS, +244.5 / +8.4 ps at FF (release-2.0-layout.rst)"
+signoff-25-1,7fe53b6,signoff,0.0594,0.0,0.0084,0,0,9866.7,"signoff run --record: SIGNOFF PASS, 28 passed; setup func +59.4 / +182.9 / +245.7 ps, hold +11.4 / +13.8 / +8.4 ps at SS / TT / FF; shift setup +633.0 / +740.6 / +797.3 ps; 64.82 mW, IR VDD 1.43% VSS 1.66%; 65,766 synthesized and 69,025 placed cells; utilisation 53.82%; 376,241 um"
+own-25-1,7fe53b6,own checks,,,,,,,"scripts/signoff.sh own checks on the release layout: scan-shift 9,815 flops (170 spares) on 20 chains, fourstate 1,804 cycles, slvt 17.43%, outline 51.76% and 52.26% with spares, m7-bands 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells 1.63% / 1.56%, reach 17.5 um, 27 gates above spare flops all opening in reset; power-ratios idle 14.00%, one TRP 44.31% of 22.16 mW, pass"
+views-25-1,7fe53b6,views,,,,,,,"make views in make signoff; runs/release-2.0-MANIFEST.txt (commit shown dirty: runs/signoff.csv rewritten by the record), database sha256 6b62ed72..."
+integration-25-1,7fe53b6,integration,,,,,,,"INTEGRATION PASS on views-25-1: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps"
+pin-map-fault-2,7fe53b6,own checks,,,,,,,"make pin-map-fault on the release abstract: re_tvalid moved (shape and west-edge order) and rpt_valid missing each fail as required"
+spare-check-fault-3,7fe53b6,own checks,,,,,,,"make spare-check-fault on the release database: removed, untied, moved, observed and shut each fail as required"
+release-4,0ecb727,release,0.0594,0.0,0.0084,0,0,9866.7,"signoff run --release on a clean clone of 0ecb727 with the layout of run 25-1: SIGNOFF PASS, 29 passed, the record check within 2% of runs/signoff.csv on 20 figures"

@@ -24,11 +24,14 @@ command=$!
 make --no-print-directory -j5 integration FLOW_BUILD="$FLOW_BUILD" > build/checks/integration.log 2>&1 &
 integration=$!
 own_check power-ratios &
+power=$!
 checks=(scan-shift fourstate slvt-share outline m7-bands pin-map-check spare-check)
 for check in "${checks[@]}"; do
   own_check "$check"
 done
-wait
+# each lane is waited for once, by its own id: a bare wait would reap them all, and a later wait on an
+# id then fails with 'not a child of this shell' (run 25-1)
+wait "$power"
 
 status=0
 wait "$command" || status=1

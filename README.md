@@ -10,152 +10,105 @@ configured over the modem's 8-bit register ring at 200 MHz.
 
 ![layout](runs/souris_mrtt.png)
 
-The routed macro of run final-3 (`make picture`): the eight RE banks along
-the south edge in face-to-face pairs with the row feeders between them, the
-four correlator rows above them, the profile bank at the north edge and the
-results bank in the north-east corner. Cells are coloured by unit, the three
-hatched strips are the M7 bands kept free for the modem's RF-interface buses,
-and the ticks on the die edge are the pins by interface. runs/layout.png shows
-M2 to M7 of the stream.
+Release 2.0's routed macro of run 25-1 (`make picture`): the eight RE banks
+along the south edge in face-to-face pairs with the row feeders between them,
+the four correlator rows above them, the profile bank at the north edge and
+the results bank in the north-east corner. Cells are coloured by unit, the 85
+spare groups are ringed in magenta, the three hatched strips are the M7 bands
+kept free for the modem's RF-interface buses, and the ticks on the die edge
+are the pins by interface. runs/layout.png shows M2 to M7 of the stream.
 
 ## Status
 
-Release 1.1 is the layout of release 1.0.1 with one functional fix, made as
-an ECO on the released routed database. A REPORT issued while another is
-queued is no longer lost (doc/design_review.rst, row A1; the specification's
-Report queue section). It is signed off:
+Release 2.0 is the next base-layer revision of the macro. Its RTL takes
+release 1.1's REPORT queue fix into rtl/ and fixes three more faults of the
+design review's Release 1.1 reading: a CLEAR that overtook a waiting REPORT
+(A2), misframing after a ring reset that ends inside a frame (A3) and an
+occasion whose slot passes unrecorded, which held the engine busy (A4). Its
+layout holds 85 groups of spare cells for metal-only changes, and it keeps
+release 1.1's die, pins and pin order, so the modem top level takes it in the
+same slot. The release notes (doc/release_notes.rst) give every change.
 
-- The patch eco/report_queue.patch changes the RTL and bench in a copy under
-  build/eco. Its three bench runs fail on the released RTL (eco-rtl-1) and
-  pass on the patched copy (eco-rtl-2). They also fail on release 1.0.1's
-  routed netlist and pass on release 1.1's (eco-gate-released-1,
-  eco-gate-1).
-- The layout ECO (`make eco-layout`, run eco-layout-1 at b94e6bd) copied the
-  changed register's cone from the resynthesized netlist as three new cells
-  and swept one dead gate. It placed them with every start cell locked, and
-  routed only the eight changed nets while every other wire was held.
-- The ECO's configuration (eco/souris_mrtt_eco.toml) has the same locked
-  limits and a [frozen] table on the released database. Its run gave SIGNOFF
-  PASS with 29 checks passed (eco-signoff-2), including equivalence with the
-  resynthesized patched RTL and the frozen ports, pins, pin order, outline,
-  placement and clock tree. The frozen figures are 3 cells added, 1 removed,
-  0 resized, 0 moved and 9 nets rerouted.
-- The release run `signoff run --release` on the ECO configuration gave
-  SIGNOFF PASS with 30 checks passed, the record check included (release-3,
-  clean clone of 4b627e2).
-- The own checks passed on the ECO's database (own-eco-1): scan-shift,
-  slvt-share, power-ratios, outline and m7-bands, and four-state on the
-  patched RTL.
-- `make integration` passed on views written from the ECO layout
-  (views-eco-1, integration-eco-1).
+Release 2.0 is signed off. The release run `signoff run --release` on a
+clean clone of 0ecb727 gave SIGNOFF PASS with 29 checks passed, the record
+check included (run release-4), on the layout of run 25-1, whose own signoff
+run gave SIGNOFF PASS with 28 checks passed (signoff-25-1, commit 7fe53b6).
+signoff/pending is empty.
 
-Release 1.1's figures are in the second table below and in
-runs/eco-layout-1.rst.
+- The release bench holds twelve runs, the three REPORT queue runs of release
+  1.1 and the runs of faults A2, A3 and A4 among them. Those fail on release
+  1.1's RTL (`make bench-released`, run bench-20-released-1) and pass on
+  2.0's (bench-20-1 and the bench check of signoff-25-1).
+- The layout was built by `make signoff` on a clean clone: the stages up to
+  detailed routing in run 22-1 (commit fbbd56d), and the ECO stage onwards in
+  run 25-1 (commit 7fe53b6) from 22-1's routed database, whose inputs are
+  the same in both commits. The ECO stage added 1 slew buffer and 10 hold buffers,
+  and routed the 21 nets they changed and three held nets that the first round's
+  rule check named beside them, with every other wire held
+  (runs/release-2.0-layout.rst).
+- The spare check, the pin-map check and the other own checks pass on the
+  final database (own-25-1), and `make integration` passes on views written
+  from it (integration-25-1, runs/release-2.0-MANIFEST.txt). Run 25-1's
+  `make signoff` still ended with exit status 1 after every check had
+  passed, from a fault of scripts/signoff.sh that waited twice for the
+  integration lane; the script is mended in the landing commit and was not
+  run again end to end.
 
-Each release is rebuilt from the committed files:
 
-- **Release 1.0 and 1.0.1:** `make signoff`. Their RTL (rtl/), flow and
-  configuration (signoff/souris_mrtt.toml) are unchanged.
-- **Release 1.1:** `make eco-all`. It builds the released layout first if
-  build/flow lacks it, and checks the start database's digest against
-  runs/release-1.0.1-MANIFEST.txt. It then runs the ECO, its picture and
-  held-layout check, the views in build/eco/views and their integration
-  check, the own checks, and the ECO configuration's signoff run. The release
-  run is `make eco-signoff SIGNOFF_ARGS=--release`.
+### Releases and how each is rebuilt
 
-Release 1.0.1 is the layout of release 1.0 with new hand-off views, and it
-is signed off. The layout was rebuilt by `make route gds abstract` on a clean
-checkout of a574fd8 (run final-4). Its database is byte-identical to that of
-release 1.0 (sha256 a083611f...), and the stream differs only in the time
-stamps that the writer puts in (runs/release-1.0.1-views.rst). The release
-run `signoff run --release` on it (release-2) gave SIGNOFF PASS with 29 checks
-passed and every figure of release 1.0. The views are those of
-runs/release-1.0.1-MANIFEST.txt:
-
-- SDC views that read alone, with every budget a number;
-- Liberty views that hold the block's on-chip variation as late and early
-  libraries at SS, TT and FF in both modes;
-- supplies as pg_pin groups;
-- one SPEF of the nominal interconnect.
-
-`make integration` passed on them (integration-3) and failed on each of its
-eight bad view sets (integration-fault-1). `make lint` runs to the end
-(lint-1).
-
-Release 1.0 was built by `make signoff` on a clean checkout (runs synth-4 to
-final-3, flow files of commit 1233c22). Its release run (release-1, commit
-ca431f7) and `make signoff` (signoff-3, commit 89f9961) gave SIGNOFF PASS, and
-the own checks (own-2 and own-3) passed. The RTL is the frozen RTL of ce0a664
-with one change for the idle power ratio (43e59fc, the specification's Clock
-gating and RTL freeze sections). signoff/pending is empty. The release notes
-are in doc/release_notes.rst.
-
-### Releases 1.0 and 1.0.1
-
-The layout figures below come from the runs of release 1.0 on final-3;
-release-2 on the rebuilt final-4 gave the same figures.
-
-| Target | Limit | Measured | Source |
+| Release | What it is | Commit | Command from a clean checkout |
 |---|---|---|---|
-| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | signoff goals, run signoff-2 |
-| Die area and outline | at most 31,100 um², aspect 1.4 at 52% | 31,090 um² (208.602 x 149.040 um), aspect 1.3996, 51.56% at the floorplan | signoff goals and own check outline, runs signoff-2 and own-2 |
-| Bench runs, RTL and netlists | all pass | 10 of 10 on RTL, 20 of 20 on the synthesized and final netlists | signoff bench and gatesim, run signoff-2 |
-| RTL line and branch coverage | 90% | 98.9% lines, 98.0% branches | signoff coverage, run signoff-2 |
-| Mutants caught | 85% and 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | signoff mutants, run signoff-2 |
-| Cells | near 50,000 (ceiling 100,000) | 65,169 synthesized, 67,267 placed (60,466 logic cells) | signoff size and placement, run signoff-2 |
-| Setup, functional mode, SS / TT / FF | 0 ps | +28.0 / +172.5 / +239.5 ps | signoff slack, run signoff-2 |
-| Hold, functional mode, SS / TT / FF | 0 ps | +5.6 / +9.8 / +5.0 ps | signoff slack, run signoff-2 |
-| Setup and hold, shift mode | 0 ps | setup +659.2 ps at SS; hold as in functional mode | signoff slack, run signoff-2 |
-| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | within 30.1 ps at SS | signoff clocks, run signoff-2 |
-| Clock-pin slew at TT | 60 ps | 28.6 ps; clk_core insertion 375.8 ps at SS | signoff clocks, run signoff-2 |
-| Slew and capacitance | Liberty's (320 ps, 23.04 fF) | worst 271.6 ps and 9.4 fF, none over | signoff electrical, run signoff-2 |
-| Routing | no marker, no short | 0 router markers, 0 shorts, 0 opens | signoff routing, run signoff-2 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 in the 63 windows drawn; LVS clean | signoff drc and lvs, run signoff-2 |
-| Static IR drop per rail | 3% | 1.44% (10.1 mV) at 64.8 mW | signoff ir and power, run signoff-2 |
-| SLVT share of placed cells | at most 32% | 17.90% (12,040 of 67,267) | own check slvt-share, run own-2 |
-| Idle and one-TRP power at TT | 15% and 50% of full load | idle 13.67%, one TRP 43.83%, of 22.14 mW | own check power-ratios, run own-2 |
-| Scan chains | per domain, about 500 flops | 19 of 482-483 on clk_core, 1 of 472 on clk_ring, in clock-leaf order; all 9,643 flops shift | own check scan-shift, run own-2 |
-| M7 bands free after routing and in the abstract | no shape | 0 shapes in 67,902 routed nets, the abstract free on M7 in every band | own check m7-bands, run own-2 |
-| Control outputs known after reset | all | 1,804 cycles, none unknown | own check fourstate, run own-2 |
-| Views against flat timing with the SDC's derates | never optimistic; pessimistic by at most twice the view's guard plus its 7 ps port allowance and 1 ps | none optimistic; pessimistic by 0.96 to 7.90 ps in the five corner-mode pairs, against tolerances of 14.5 to 15.4 ps | make integration, run integration-3 |
-| SDC views against the project's SDC | every endpoint within 1 ps | every one of 20,121 functional and 2,753 shift-mode endpoints within 0.001 ps at SS, TT and FF | make integration, run integration-3 |
+| 2.0 | new base layers: the REPORT queue of 1.1 in the RTL, fixes A2, A3 and A4 of the design review's Release 1.1 reading, 85 spare groups, release 1.1's footprint and pin map | main (figures from 7fe53b6, release run at 0ecb727) | `make signoff`; the release run is `signoff run signoff/souris_mrtt.toml --release` on its result |
+| 1.1 | release 1.0.1's layout with the REPORT queue fix as an all-layer ECO | 836a755 | `git checkout 836a755 && make eco-all`; the release run is `make eco-signoff SIGNOFF_ARGS=--release` |
+| 1.0.1 | release 1.0's layout with new hand-off views | 836a755 | `git checkout 836a755 && make signoff` |
+| 1.0 | the first layout | 836a755 | as 1.0.1: the database is byte-identical |
 
-### Release 1.1
+Each rebuild begins with an empty build/ (which may be a link to a folder
+elsewhere). Release 1.1's `make eco-all` builds release 1.0.1's layout first
+and checks its digest against runs/release-1.0.1-MANIFEST.txt. The release
+notes (doc/release_notes.rst) give what changed in each release, and the
+README of commit 836a755 holds the full figure tables of releases 1.0 to 1.1.
 
-![ECO](runs/eco-layout-1.png)
+### Release 2.0 figures
 
-The ECO of run eco-layout-1 (`make eco-picture`). The die is on the left,
-with the ECO's window marked. On the right is that window, with the three new
-cells, the removed cell's footprint and the eight rerouted nets by layer.
-Every other wire in the window is in grey and was held.
+Figures from the signoff run signoff-25-1 and the own checks and integration
+check on the same layout (own-25-1, integration-25-1), all at commit 7fe53b6,
+and from the release run release-4 at commit 0ecb727 on that layout. Release
+1.1's figures (eco-signoff-2, own-eco-1) are given for comparison;
+runs/release-2.0-layout.rst compares them further.
 
-Figures from the ECO configuration's run eco-signoff-2 and the own checks
-and integration check on the same layout (own-eco-1, integration-eco-1), all
-at commit b94e6bd, and from the gate-level runs at 7371f3d (eco-gate-1 and
-eco-gate-released-1). runs/eco-layout-1.rst compares them with release 1.0.1.
-
-| Target | Limit | Release 1.1 | Source |
-|---|---|---|---|
-| Frozen against the release 1.0.1 database | ports, pins, pin order, outline, placement and clock tree unchanged; exceptions by name | 0 changes in each; one exception, the removed gate u_cdc/_2137_ | signoff frozen, run eco-signoff-2 |
-| ECO size, bounds derived from the patch before the run | cells_moved 0, cells_added at most 3, nets_rerouted at most 9 | 0 moved, 3 added, 1 removed, 0 resized, 9 nets rerouted (8 routed again, 1 removed); the other 68,041 signal nets unchanged word for word | signoff goals and frozen, run eco-signoff-2; eco/held.py, run eco-layout-1 |
-| REPORT queue runs on the routed netlists | pass on release 1.1, fail on release 1.0.1 | the three runs pass on the ECO's netlist, and lose TRP IDs 5; 5 and 10; 0 and 1 on the release's, as on the RTL | `make eco-bench-final eco-bench-final-released`, runs eco-gate-1 and eco-gate-released-1 |
-| Equivalence | the ECO netlist equals the resynthesized patched RTL | proved, 6 of 6 items; against the patched RTL, 132 of 29,733 compare points rest on 20,000 random cycles | signoff equiv and rtl, run eco-signoff-2 |
-| Setup, functional mode, SS / TT / FF | 0 ps | +28.0 / +172.6 / +239.5 ps (release 1.0.1: +28.0 / +172.5 / +239.5) | signoff slack, run eco-signoff-2 |
-| Hold, functional mode, SS / TT / FF | 0 ps | +5.6 / +9.9 / +5.0 ps (release 1.0.1: +5.6 / +9.8 / +5.0) | signoff slack, run eco-signoff-2 |
-| Setup and hold, shift mode, SS / TT / FF | 0 ps | setup +659.2 / +755.6 / +805.9 ps; hold as in functional mode | signoff slack, run eco-signoff-2 |
-| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 of 68,049 nets open | signoff routing, run eco-signoff-2 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 in the 63 windows drawn; LVS clean | signoff drc and lvs, run eco-signoff-2 |
-| Static IR drop per rail, power | 3% | 1.44% (10.1 mV) at 64.77 mW | signoff ir and power, run eco-signoff-2 |
-| SLVT share of placed cells | at most 32% | 17.90% | own check slvt-share, run own-eco-1 |
-| Idle and one-TRP power at TT | 15% and 50% of full load | idle 13.67%, one TRP 43.83%, of 22.14 mW (release 1.0.1: the same) | own check power-ratios, run own-eco-1 |
-| Scan chains | all flops shift | all 9,643 flops on 20 chains shift | own check scan-shift, run own-eco-1 |
-| M7 bands, outline, four-state | as for release 1.0 | 0 shapes in the M7 bands and in the abstract; die 208.602 x 149.040 um, aspect 1.3996; four-state on the patched RTL, 1,804 cycles with no unknown control output | own checks m7-bands, outline, fourstate, run own-eco-1 |
-| Views against flat timing | as for release 1.0.1 | none optimistic; pessimistic by 0.96 to 7.90 ps, tolerances 14.5 to 15.4 ps; SDC views within 0.001 ps at every endpoint | make integration on the ECO's views, run integration-eco-1 |
+| Target | Limit | Release 2.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Throughput, profile cycles scaled to 16 passes | at most 33,500 | 32,807 (45,110 in 22 passes) | 32,807 | signoff goals, run signoff-25-1 |
+| Die, outline and pins | release 1.1's die, ports, pin shapes and pin order; aspect 1.4 | 208.602 x 149.040 um (31,090 um²), aspect 1.3996; 270 ports and 294 pin shapes as in release 1.1's pin map, 0 differences | the same | own checks outline and pin-map-check, run own-25-1 |
+| Utilization | 52% within 1 point at the floorplan, spares counted | 51.76% at the floorplan, 52.26% with the spare cells (151.2 um²); 53.82% after the tree and repair | 51.56% at the floorplan | own check outline, run own-25-1; signoff placement, run signoff-25-1 |
+| Bench runs, RTL and netlists | all pass | 12 of 12 runs on the RTL (16 items), 24 items on the synthesized and final netlists | 10 runs and an extra bench of 3 | signoff bench and gatesim, run signoff-25-1 |
+| RTL line and branch coverage | 90% | 98.96% lines, 98.13% branches | 98.9%, 98.0% | signoff coverage, run signoff-25-1 |
+| Mutants caught | 85% and 70% in control | 28 of 30 (93.3%), 17 of 20 in control (85%) | the same | signoff mutants, run signoff-25-1 |
+| Cells | near 50,000; synthesized logic at most 150,000 | 65,766 synthesized (61,025 logic), 69,025 placed, 1,105 of them spares | 65,074 synthesized, 67,269 placed | signoff size and placement, run signoff-25-1 |
+| Equivalence | every register proved | the final netlist equals the synthesized one at every register, output and macro input; against the RTL 129 of 29,864 compare points rest on 64 random runs of 20,000 cycles | proved | signoff equiv and rtl, run signoff-25-1 |
+| Setup, functional mode, SS / TT / FF | 0 ps | +59.4 / +182.9 / +245.7 ps | +28.0 / +172.6 / +239.5 ps | signoff slack, run signoff-25-1 |
+| Hold, functional mode, SS / TT / FF | 0 ps | +11.4 / +13.8 / +8.4 ps | +5.6 / +9.9 / +5.0 ps | signoff slack, run signoff-25-1 |
+| Setup and hold, shift mode, SS / TT / FF | 0 ps | setup +633.0 / +740.6 / +797.3 ps; hold as in functional mode | setup +659.2 / +755.6 / +805.9 ps | signoff slack, run signoff-25-1 |
+| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | clk_core within 32.0 ps at SS (insertion 359.7 ps), clk_ring within 7.0 ps | within 30.1 ps | signoff clocks, run signoff-25-1 |
+| Clock-pin slew at TT | 60 ps | 50.1 ps | 28.6 ps | signoff clocks, run signoff-25-1 |
+| Slew and capacitance | Liberty's (320 ps, 23.04 fF) | worst 271.6 ps and 11.87 fF, none over | 271.6 ps, 9.4 fF | signoff electrical, run signoff-25-1 |
+| Routing | no marker, no short | 0 rule violations, 0 shorts, 0 of 69,040 nets open; 376,241 um, 679,777 vias | 0, 0, 0 | signoff routing, run signoff-25-1 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 in the 63 windows drawn (42,049 markers of 17 stock rules not judged); LVS clean, 0 of 69,042 nets open | the same, 41,470 stock markers | signoff drc and lvs, run signoff-25-1 |
+| Static IR drop per rail, power | 3% | VDD 1.43% (10.0 mV), VSS 1.66% (11.6 mV) at 64.82 mW | 1.44% at 64.77 mW | signoff ir and power, run signoff-25-1 |
+| SLVT share of placed cells | at most 32% | 17.43% | 17.90% | own check slvt-share, run own-25-1 |
+| Idle and one-TRP power at TT | 15% and 50% of full load | idle 14.00%, one TRP 44.31%, of 22.16 mW | 13.67%, 43.83% of 22.14 mW | own check power-ratios, run own-25-1 |
+| Scan chains | all flops shift | all 9,815 flops (170 spare flops) on 20 chains shift: 19 on clk_core of 491 or 492, 1 on clk_ring of 481 | 9,643 flops | own check scan-shift, run own-25-1 |
+| Spare cells | 1 to 2% of the logic cells, every function within 20 um of every cell | 1,105 cells in 85 groups, 1.63% of 67,920 logic cells and 1.56% of their area; every placed cell within 17.5 um of a spare of each function; every spare flop behind a gate that opens in reset | none | own check spare-check, run own-25-1 |
+| M7 bands, four-state | as for release 1.0 | 0 shapes in the three M7 bands and in the abstract; 1,804 cycles with no unknown control output after reset | the same | own checks m7-bands and fourstate, run own-25-1 |
+| Views against flat timing | never optimistic; SDC views within 1 ps | Liberty never optimistic beyond 0.002 ps and pessimistic within its tolerance; SDC views within 1.0 ps | the same | make integration, run integration-25-1 |
+| CI | about 20 minutes | 11 steps pass in 14 min 46 s | 24 min 44 s | `.ci/run` on a clean clone, run ci-22-1 |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv) with its record in
-runs/. The closing runs are recorded in runs/closure-1.rst, the worst paths of
-signoff-2 in runs/signoff-2-paths.txt, and runs/signoff.csv holds the figures
-that the last recorded run wrote.
+runs/. runs/release-2.0-layout.rst records release 2.0's layout runs with
+their figures against release 1.1, and runs/signoff.csv holds the figures that
+the last recorded signoff run wrote.
 
 ## Layout of the repository
 
@@ -163,15 +116,15 @@ that the last recorded run wrote.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; `mrtt_pkg.sv` holds LAG_COLS |
 | models/ | behavioural models of the three SRAM macros |
-| tb/ | the self-checking top-level testbench and the four-state bench |
+| tb/ | the self-checking top-level testbench, the four-state bench and the scan-shift bench |
 | model/ | the bit-exact reference model and its self-checks |
-| tests/cases/ | test cases generated by `tests/cases/generate.py` |
-| constraints/ | SDC for the func and shift modes, and for the functional scan inputs once stitched |
-| flow/ | synthesis settings and the own OpenROAD stages |
-| scripts/ | own checks, CI script and picture scripts |
-| signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, design review |
-| eco/ | release 1.1: the REPORT queue patch to the RTL and bench, its bench script, the layout ECO's stages (cone copy, placement, routing with every other wire held, finish, held-layout check, picture) and its sign-off configuration |
+| tests/cases/ | test cases generated by `tests/cases/generate.py`, and the reverse patch that gives release 1.1's RTL |
+| constraints/ | SDC for the func and shift modes, and for the functional scan inputs once stitched; release 1.1's pin map |
+| flow/ | synthesis settings and the own OpenROAD stages, the spare stage (flow/spares.tcl) and the ECO stage among them |
+| scripts/ | own checks, CI script, pin map, spare map and picture scripts |
+| signoff/ | sign-off configuration, locked limits and open items (signoff/pending) |
+| doc/ | specification, interface, design review, integration notes, clock tree, release notes |
+| eco/ | tools for the next layout ECO: the changed registers' cone copy, routing with every other wire held, the held-layout check |
 | runs/ | run table, run records, pictures, report excerpts and the release manifests of the views |
 
 ## Tools
@@ -179,25 +132,25 @@ that the last recorded run wrote.
 The project needs the machine's `signoff` command (sign-off, which judges
 every check), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and
-Python 3 with numpy and pytest, and the klayout module of `$PYTHON_EXE`. Only `SIGNOFF PASS` from `signoff` counts as
-signed off.
+Python 3 with numpy and pytest, and the klayout module of `$PYTHON_EXE`. Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, lint and its fault, case reproducibility, four-state run and its fault, the REPORT queue runs, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | rebuilds to GDS with the ECO stage, the abstract, the views and the pictures, runs `signoff run --record` over every check in both modes, `make integration`, then the own checks (scripts/signoff.sh) |
+| `make ci` | the test command: model self-checks, lint and its fault, case reproducibility, four-state run and its fault, `signoff run --only lock,design,bench,coverage,mutants`, the bench on release 1.1's RTL, synthesis, floorplan and placement, `signoff run --early` on the placed database and the floorplan check |
+| `make signoff` | rebuilds to GDS with the spare and ECO stages, the abstract and the pictures, then runs `signoff run --record` over every check in both modes, `make views integration`, and the own checks (scripts/signoff.sh) |
 | `make function` | the function checks under signoff |
 | `make place` | synthesis through global placement in build/flow |
-| `make stitch cts grt eco route` | scan stitch, clock tree, global route, detailed route, the ECO on the routed database and finish, each saving its database |
+| `make spares stitch cts grt eco route` | the spare groups, scan stitch, clock tree, global route, the ECO stage on the extracted routed database, detailed route and finish, each saving its database |
 | `make gds abstract images picture` | the GDS, the LEF abstract and the layout pictures |
-| `make views` | the hand-off views in build/views, with a manifest (doc/integration.rst) |
+| `make views` | the hand-off views in build/views with the spare map and a manifest (doc/integration.rst) |
 | `make integration` | the views read as the top level reads them, in fresh sessions from build/views and the kit alone, and compared with flat timing; `make integration-fault` shows it failing on eight bad view sets |
+| `make bench-released` | the release bench's REPORT queue, CLEAR-ordering, slot-wait and ring-framing runs on release 1.1's RTL (tests/cases/release-1.1-rtl.patch): the runs of faults A, B and C must fail, the REPORT queue runs pass |
+| `make pin-map-check` | the abstract against release 1.1's pin map (constraints/souris_mrtt_pins.csv, written by `make pin-map` from release 1.1's abstract, which the floorplan also reads to place the pins); `make pin-map-fault` must fail |
+| `make spare-check DB=...` | spare count, functions, ties, open outputs, clocks and the 20 um reach on a database; `make spare-check-fault` must fail on five bad databases |
 | `make lint` | Verilator lint of the RTL with the kit's ICG model read in place; waivers in scripts/lint.vlt; `make lint-fault` must fail |
-| `make eco-bench eco-bench-released` | the release 1.1 REPORT queue runs on the patched copy (must pass) and on the released RTL (must fail) |
-| `make eco-bench-final eco-bench-final-released` | the REPORT queue runs on the ECO's routed netlist (must pass) and the release's (must fail), on the kit's cell models; about 35 min |
-| `make eco-all` | release 1.1 from the committed files: the patched copy and its synthesis, the layout ECO on the released database (`make eco-layout`, with `eco-held` comparing it with the release), `eco-held-fault`, `eco-picture`, the views and integration check in build/eco/views (`eco-views`, `eco-integration`), the own checks (`eco-checks`) and `eco-signoff` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check on the placed database |
 | `make fourstate` | the four-state Icarus run (no control output unknown after reset) |
@@ -210,43 +163,41 @@ committed files.
 
 ## Open items
 
-Nothing stands in signoff/pending for the release layout. What was
-not run or stays weak:
+signoff/pending is empty. What was not run or stays weak:
 
-- DRC ran on the 63 of the die's 315 windows that signoff draws; 41,470
+- `make signoff` was not run from an empty build/ at the final commit. The
+  stages up to detailed routing ran in run 22-1 at fbbd56d, and runs 23-1 to
+  25-1 took them over by content (make found every stage digest unchanged)
+  and ran the ECO stage onwards. Run 21 at 0bab05d reproduced run 20-1's
+  placement exactly (setup +159.2 ps, the same chains), and 22-1 gave the same
+  synthesized cell count as 20-1 (65,766).
+- The ECO stage routes the nets it changes with every other wire held, but
+  the router still sees the held wires as special wiring and can leave a
+  wire across a held one at a new cell's pin. The stage's rule check finds
+  such a marker and routes the named held net again in the next round; in
+  the release layout that took three held nets besides the 21 changed ones
+  (runs/release-2.0-layout.rst). If markers remain after three rounds, the
+  stage routes every signal net again, as run 20-1 did.
+- No metal-only change has been made with the spares yet; the method in the
+  integration notes (Metal-only changes) and signoff's base_layers keep have
+  not been run on this layout. Three spare groups have their flops on a
+  free-running clock (two on clk_core, one on clk_ring), since the nearest
+  flops there sit behind gates that stay shut in reset.
+- DRC ran on the 63 of the die's 315 windows that signoff draws; 42,049
   markers of 17 rules that stock blocks break too were not judged.
-- The ECO stage's repair branch was not needed on the release layout. It ran
-  on the route-5 layout (eco-1), where it closed hold but showed that the router
-  reroutes every net with a guide, so the stage removes every signal wire and
-  routes the whole block again, and that a database saved after extraction
-  streams with missing M2 shapes and DRC markers. The stage now saves before
-  extracting; that branch has not run since (runs/closure-1.rst).
-- Hold closes with +5.0 ps at FF with the SDC's derates. The views now hold
-  that variation, so the top level adds no margin of its own for the block.
+- Hold closes with +8.4 ps at FF with the SDC's derates. The views hold that
+  variation, so the top level adds no margin of its own for the block.
 - Power and IR drop use the SRAMs' Liberty and the limits' macro figures, and
   the SRAMs' timing views are typical only, so paths through them are
-  estimates.
-- Larger clock-tree leaves, and fewer of the delay buffers that balance the
-  free-running tree (0.37 mW in the power breakdown), were not tried.
+  estimates. The rtl check proves all but 129 of 29,864 compare points, which
+  rest on random runs.
 - Five mutants survive: a results-bank write bit that nothing reads, the
   unreachable negative Rx-Tx clamp, and three whose effect no port shows
   (runs/mutants-3-survivors.rst); no better test could be written for them.
-- The bench never lands a REPORT in the middle of an accumulation, because
-  the result unit holds a REPORT until the accumulation ends.
-- Releases 1.0 and 1.0.1 lose a REPORT issued while another is queued
-  (doc/interface.rst); release 1.1 fixes it. The three REPORT queue runs
-  build with a latch model of the ICG cell (eco/icg_cell.sv) in
-  `make eco-bench`, and in the ECO configuration they sit as an extra bench,
-  which does not count at a release. A ring reset that replaces a waiting
-  REPORT is described but not run.
-- The ECO's router does not check corner spacing against the held wires,
-  which it sees as special wiring. eco/check_routes.tcl runs the router's
-  rule check around the changed nets instead, and the next round blocks the
-  places it finds: the first round left four markers, the second none
-  (runs/eco-layout-1.rst). The check covers a box 2 um around the changed
-  nets' cells, and the signoff routing check covers the whole die.
-- The layout ECO is not part of CI. It needs the released layout in
-  build/flow, which takes 1 h 36 min to rebuild; `make eco-all` runs it.
 - The timing views are one-sided against flat timing of the block alone; no
   modem top level was timed with them. The SRAMs' Liberty has no supply pins,
   so the netlist's SRAM supply connections find no pin in a timer.
+- The views' manifest was written by `make signoff` at 7fe53b6 with
+  runs/signoff.csv rewritten by the run's record, so it names the commit as
+  dirty; the release run (release-4) read the same layout from a clean
+  checkout of 0ecb727.
