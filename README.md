@@ -36,8 +36,9 @@ run gave SIGNOFF PASS with 28 checks passed (signoff-25-1, commit 7fe53b6).
 signoff/pending is empty.
 
 - The release bench holds twelve runs, the three REPORT queue runs of release
-  1.1 and the runs of faults A2, A3 and A4 among them. Those fail on release
-  1.1's RTL (`make bench-released`, run bench-20-released-1) and pass on
+  1.1 and the runs of faults A2, A3 and A4 among them. The runs of A2, A3
+  and A4 fail on release 1.1's RTL, where the REPORT queue runs pass
+  (`make bench-released`, run bench-20-released-1), and every run passes on
   2.0's (bench-20-1 and the bench check of signoff-25-1).
 - The layout was built by `make signoff` on a clean clone: the stages up to
   detailed routing in run 22-1 (commit fbbd56d), and the ECO stage onwards in
@@ -51,8 +52,7 @@ signoff/pending is empty.
   from it (integration-25-1, runs/release-2.0-MANIFEST.txt). Run 25-1's
   `make signoff` still ended with exit status 1 after every check had
   passed, from a fault of scripts/signoff.sh that waited twice for the
-  integration lane; the script is mended in the landing commit and was not
-  run again end to end.
+  integration lane; the script is mended in d874b6e.
 
 
 ### Releases and how each is rebuilt
