@@ -116,3 +116,4 @@ integration-25-1,7fe53b6,integration,,,,,,,"INTEGRATION PASS on views-25-1: Libe
 pin-map-fault-2,7fe53b6,own checks,,,,,,,"make pin-map-fault on the release abstract: re_tvalid moved (shape and west-edge order) and rpt_valid missing each fail as required"
 spare-check-fault-3,7fe53b6,own checks,,,,,,,"make spare-check-fault on the release database: removed, untied, moved, observed and shut each fail as required"
 release-4,0ecb727,release,0.0594,0.0,0.0084,0,0,9866.7,"signoff run --release on a clean clone of 0ecb727 with the layout of run 25-1: SIGNOFF PASS, 29 passed, the record check within 2% of runs/signoff.csv on 20 figures"
+signoff-26-1,d874b6e,place to final,0.0594,0.0,0.0084,0,,,"make signoff FLOW_THREADS=8 from an empty build/ on a clean clone of d874b6e: placement setup +159.2 ps, spares and chains as 22-1, 5_1_grt.odb and 5_2_route.odb byte-identical to run 22-1's, the ECO stage's two rounds as 25-1 (3 markers, then none with 24 nets), 5_3_eco.odb and 6_final.odb byte-identical to run 25-1's (sha256 6b62ed72..., the manifest's database); signoff run SIGNOFF PASS, 28 passed, runs/signoff.csv rewritten unchanged; INTEGRATION PASS; own checks all pass (power-ratios idle 14.00%, one TRP 44.31%); make signoff exit status 0"

@@ -43,7 +43,10 @@ signoff/pending is empty.
 - The layout was built by `make signoff` on a clean clone: the stages up to
   detailed routing in run 22-1 (commit fbbd56d), and the ECO stage onwards in
   run 25-1 (commit 7fe53b6) from 22-1's routed database, whose inputs are
-  the same in both commits. The ECO stage added 1 slew buffer and 10 hold buffers,
+  the same in both commits. `make signoff` from an empty build/ on a clean
+  clone of d874b6e (run 26-1) then rebuilt the same layout: its global-route,
+  routed, ECO and final databases are byte-identical to those of runs 22-1
+  and 25-1. The ECO stage added 1 slew buffer and 10 hold buffers,
   and routed the 21 nets they changed and three held nets that the first round's
   rule check named beside them, with every other wire held
   (runs/release-2.0-layout.rst).
@@ -52,7 +55,8 @@ signoff/pending is empty.
   from it (integration-25-1, runs/release-2.0-MANIFEST.txt). Run 25-1's
   `make signoff` still ended with exit status 1 after every check had
   passed, from a fault of scripts/signoff.sh that waited twice for the
-  integration lane; the script is mended in d874b6e.
+  integration lane; the script is mended in d874b6e, and run 26-1's
+  `make signoff` ended with exit status 0.
 
 
 ### Releases and how each is rebuilt
@@ -165,12 +169,12 @@ committed files.
 
 signoff/pending is empty. What was not run or stays weak:
 
-- `make signoff` was not run from an empty build/ at the final commit. The
-  stages up to detailed routing ran in run 22-1 at fbbd56d, and runs 23-1 to
-  25-1 took them over by content (make found every stage digest unchanged)
-  and ran the ECO stage onwards. Run 21 at 0bab05d reproduced run 20-1's
-  placement exactly (setup +159.2 ps, the same chains), and 22-1 gave the same
-  synthesized cell count as 20-1 (65,766).
+- The release layout comes from runs 22-1 and 25-1, which took the stages
+  before the ECO stage over by content. Run 26-1 rebuilt it from an empty
+  build/ at d874b6e to a byte-identical final database; its signoff
+  run gave SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv
+  unchanged, and the integration check and all eight own checks passed, with
+  `make signoff` ending with exit status 0.
 - The ECO stage routes the nets it changes with every other wire held, but
   the router still sees the held wires as special wiring and can leave a
   wire across a held one at a new cell's pin. The stage's rule check finds
