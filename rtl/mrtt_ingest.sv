@@ -11,6 +11,10 @@ module mrtt_ingest
   input logic re_valid,
   output logic re_ready,
   output logic open_gate,
+  input logic [4:0] pin_user,
+  input logic pin_beat,
+  output logic port_last,
+  output logic port_done,
   input logic ingest_start,
   output logic ingest_done,
   output logic stream_error,
@@ -70,6 +74,15 @@ module mrtt_ingest
       2'd2: offset_mod = (offset >= 4'd12) ? offset - 4'd12 : (offset >= 4'd6) ? offset - 4'd6 : offset;
       default: offset_mod = (offset >= 4'd12) ? offset - 4'd12 : offset;
     endcase
+  endfunction
+
+  // beats per row: 1,024 for combs 2 and 4, 1,026 for comb 6 and 1,028 for comb 12
+  function automatic logic [12:0] row_beats(input logic enable, input logic [1:0] comb);
+    if (!enable) begin
+      row_beats = 13'd0;
+    end else begin
+      row_beats = 13'd1024 + {10'd0, comb[1] & comb[0], comb[1] & ~comb[0], 1'b0};
+    end
   endfunction
 
   // per-row fields
@@ -183,6 +196,31 @@ module mrtt_ingest
         end
       end
     endcase
+  end
+
+  // profile beats still to cross the port, counted at the skid's pin register
+  // The count starts at the beat that the WAIT state will take as the profile's first, so beats
+  // that the ingest discards are not counted. The port then closes right after the last beat.
+  logic [12:0] port_left;
+  logic port_counting;
+  logic pin_counts;
+
+  assign pin_counts = pin_beat & (port_counting | (pin_user[4] & (pin_user[3:0] == cfg.occasion_tag)));
+  assign port_done = (port_left == 13'd0) | ((port_left == 13'd1) & pin_counts);
+  assign port_last = ((port_left == 13'd1) & ~pin_counts) | ((port_left == 13'd2) & pin_counts);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_left <= 13'd0;
+      port_counting <= 1'b0;
+    end else if (state == INIT) begin
+      port_left <= row_beats(cfg.row_enable[0], row_comb[0]) + row_beats(cfg.row_enable[1], row_comb[1])
+        + row_beats(cfg.row_enable[2], row_comb[2]) + row_beats(cfg.row_enable[3], row_comb[3]);
+      port_counting <= 1'b0;
+    end else begin
+      port_left <= port_left - {12'd0, pin_counts};
+      port_counting <= port_counting | pin_counts;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module mrtt_ring_cdc
   output logic core_in_reset,
   output status_t ring_status,
   output config_t core_cfg,
+  output logic [19:0] core_slot_count,
   output logic [5:0] core_report_first,
   output logic [5:0] core_report_last,
   output logic core_start,
@@ -42,6 +43,7 @@ module mrtt_ring_cdc
   logic ring_flag_seen;
   logic core_answer_seen;
   logic ring_answer_seen;
+  logic slot_wait;
 
   // each flag is synchronized by the other domain and returned as its answer. These four
   // synchronizers are reset by the pin only, so a domain answers nothing until its own pin is released.
@@ -50,9 +52,11 @@ module mrtt_ring_cdc
   mrtt_sync u_ring_flag_sync (.clk(clk_core), .rst(core_rst_pin), .d(ring_flag), .q(ring_flag_seen));
   mrtt_sync u_ring_answer_sync (.clk(clk_ring), .rst(ring_rst_pin), .d(ring_flag_seen), .q(ring_answer_seen));
 
+  // the core stays in reset until the ring's SLOT_COUNT has arrived, so the timeline never judges
+  // an event with a value that the register does not hold
   always_ff @(posedge clk_core) begin
     core_flag <= core_rst_pin || (core_flag && !core_answer_seen);
-    core_hold <= core_rst_pin || core_flag || core_answer_seen;
+    core_hold <= core_rst_pin || core_flag || core_answer_seen || slot_wait;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -63,7 +67,7 @@ module mrtt_ring_cdc
   assign core_rst = test_mode ? core_rst_pin : core_hold;
 
   // the value core_rst takes at the next edge, so that port handshakes close as the reset starts
-  assign core_rst_next = test_mode ? core_rst_pin : core_rst_pin || core_flag || core_answer_seen;
+  assign core_rst_next = test_mode ? core_rst_pin : core_rst_pin || core_flag || core_answer_seen || slot_wait;
   assign ring_rst = test_mode ? ring_rst_pin : ring_hold;
   assign core_in_reset = core_flag_seen;
 
@@ -141,10 +145,79 @@ module mrtt_ring_cdc
   always_ff @(posedge cfg_clk) begin
     if (core_rst) begin
       core_cfg <= '0;
-      core_cfg.slot_count <= 20'd10240;
     end else begin
       core_cfg <= ring_cfg;
     end
+  end
+
+  // SLOT_COUNT transfer, ring to core
+  // The timeline works outside occasions too, so SLOT_COUNT is sent on every change and after
+  // each reset, not with START. slot_held stays still while its toggle is in flight.
+  logic [19:0] slot_held;
+  logic slot_changed;
+  logic slot_owed;
+  logic slot_request;
+  logic slot_acknowledge;
+  logic slot_send;
+  logic slot_arrived;
+  logic slot_taken;
+  logic slot_event;
+
+  always_ff @(posedge clk_ring) begin
+    slot_changed <= ring_cfg.slot_count != slot_held;
+  end
+
+  mrtt_sync u_slot_acknowledge_sync (.clk(clk_ring), .rst(ring_rst), .d(slot_taken), .q(slot_acknowledge));
+
+  assign slot_send = (slot_owed || slot_changed) && slot_request == slot_acknowledge && !core_flag_seen;
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_rst || core_flag_seen) begin
+      slot_request <= 1'b0;
+      slot_owed <= 1'b1;
+    end else if (slot_send) begin
+      slot_request <= !slot_request;
+      slot_owed <= 1'b0;
+    end
+  end
+
+  logic slot_clk;
+
+  mrtt_clock_gate u_slot_gate (
+    .clk(clk_ring),
+    .enable(slot_send),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_held <= ring_cfg.slot_count;
+  end
+
+  // the receiving side is reset by the pin alone, so the value can arrive while the core is held
+  mrtt_sync u_slot_request_sync (.clk(clk_core), .rst(core_rst_pin), .d(slot_request), .q(slot_arrived));
+
+  assign slot_event = slot_arrived != slot_taken && !ring_flag_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_pin || ring_flag_seen) begin
+      slot_taken <= 1'b0;
+    end else if (slot_event) begin
+      slot_taken <= slot_arrived;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_pin) begin
+      core_slot_count <= 20'd10240;
+    end else if (slot_event) begin
+      core_slot_count <= slot_held;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_wait <= core_rst_pin || (slot_wait && !slot_event);
   end
 
   always_ff @(posedge clk_core) begin

@@ -11,6 +11,10 @@ module mrtt_skid #(
   output logic out_valid,
   input logic out_ready,
   input logic open_gate,
+  input logic port_last,
+  input logic port_done,
+  output logic [WIDTH-1:0] pin_beat_data,
+  output logic pin_beat,
   input logic scan_en
 );
 
@@ -26,6 +30,8 @@ module mrtt_skid #(
   end
 
   assign pin_full = pin_valid & pin_taken;
+  assign pin_beat = pin_full;
+  assign pin_beat_data = pin_data;
 
   // two entries behind the pin register
   logic [WIDTH-1:0] entry_data [2];
@@ -50,11 +56,14 @@ module mrtt_skid #(
   // A beat may still arrive in the pin register and another one behind it, so ready
   // stays 1 only while both fit into the entries without any further pop. Ready falls
   // at the edge where the reset starts, so no beat is taken while the unit is in reset.
+  // port_last and port_done count the beats already at the pin. With one beat left, ready
+  // is 1 for single cycles only, because the port's valid is not looked at before the pin.
   always_ff @(posedge clk) begin
     if (rst_next) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= open_gate & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
+      in_ready <= open_gate & ~port_done & ~(port_last & in_ready)
+        & ((count_next == 2'd0) | ((count_next == 2'd1) & ~in_ready));
     end
   end
 

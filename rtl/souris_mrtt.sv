@@ -50,6 +50,7 @@ module souris_mrtt
   // register ring and crossing
   config_t ring_cfg;
   config_t cfg;
+  logic [19:0] slot_count;
   status_t ring_status;
   status_t core_status;
   logic [5:0] ring_report_first;
@@ -114,6 +115,7 @@ module souris_mrtt
     .core_in_reset(core_in_reset),
     .ring_status(ring_status),
     .core_cfg(cfg),
+    .core_slot_count(slot_count),
     .core_report_first(report_first),
     .core_report_last(report_last),
     .core_start(start_command),
@@ -180,6 +182,10 @@ module souris_mrtt
   logic re_valid;
   logic re_ready;
   logic re_open_gate;
+  logic re_port_last;
+  logic re_port_done;
+  logic [69:0] re_pin_data;
+  logic re_pin_beat;
   logic [RE_BANKS-1:0] ingest_bank_write;
   logic [7:0] ingest_bank_address;
   logic [63:0] ingest_bank_data;
@@ -198,6 +204,10 @@ module souris_mrtt
     .out_valid(re_valid),
     .out_ready(re_ready),
     .open_gate(re_open_gate),
+    .port_last(re_port_last),
+    .port_done(re_port_done),
+    .pin_beat_data(re_pin_data),
+    .pin_beat(re_pin_beat),
     .scan_en(scan_en)
   );
 
@@ -212,6 +222,10 @@ module souris_mrtt
     .re_valid(re_valid),
     .re_ready(re_ready),
     .open_gate(re_open_gate),
+    .pin_user(re_pin_data[69:65]),
+    .pin_beat(re_pin_beat),
+    .port_last(re_port_last),
+    .port_done(re_port_done),
     .ingest_start(ingest_start),
     .ingest_done(ingest_done),
     .stream_error(ingest_stream_error),
@@ -483,6 +497,10 @@ module souris_mrtt
     .out_valid(event_valid),
     .out_ready(1'b1),
     .open_gate(1'b1),
+    .port_last(1'b0),
+    .port_done(1'b0),
+    .pin_beat_data(),
+    .pin_beat(),
     .scan_en(scan_en)
   );
 
@@ -492,7 +510,7 @@ module souris_mrtt
     .scan_en(scan_en),
     .event_data(event_data),
     .event_valid(event_valid),
-    .slot_count(cfg.slot_count),
+    .slot_count(slot_count),
     .occasion_request(occasion_request),
     .occasion_slot(cfg.occasion_slot),
     .occasion_accept(occasion_accept),

@@ -40,5 +40,11 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mrtt_ring_node.sv" -match "Bits of signa
 // timing-event bits that the interface ignores
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mrtt_timeline.sv" -match "Bits of signal are not used: 'event_data'[59:48,23:20]*"
 
+// the ingest counts profile beats at the RE skid's pin from re_tuser alone
+lint_off -rule UNUSEDSIGNAL -file "*rtl/souris_mrtt.sv" -match "Bits of signal are not used: 're_pin_data'[64:0]*"
+
+// PINCONNECTEMPTY: the timing-event skid has no beat count
+lint_off -rule PINCONNECTEMPTY -file "*rtl/souris_mrtt.sv" -match "*'pin_beat*"
+
 // UNOPTFLAT: each level of the carry-save tree reads only the level before it, but Verilator orders the array as one signal
 lint_off -rule UNOPTFLAT -file "*rtl/mrtt_power.sv" -match "Signal unoptimizable: Circular combinational logic: 'souris_mrtt.u_power.tree'*"

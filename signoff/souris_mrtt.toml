@@ -61,11 +61,11 @@ reason = "reset handshake: each in-reset flag and its returned answer pass a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.start_toggle", "u_cdc.clear_toggle", "u_cdc.report_toggle", "u_cdc.status_request", "u_cdc.status_taken"]
+from = ["u_cdc.start_toggle", "u_cdc.clear_toggle", "u_cdc.report_toggle", "u_cdc.status_request", "u_cdc.status_taken", "u_cdc.slot_request", "u_cdc.slot_taken"]
 gated_by = ["u_cdc.core_hold", "u_cdc.ring_hold"]
-reason = "command, status-request and status-acknowledge toggles pass two-flop synchronizers that the handshake resets clear"
+reason = "command, status and SLOT_COUNT request and acknowledge toggles pass two-flop synchronizers that the handshake resets clear"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cfg", "u_ring.report_first", "u_ring.report_last", "u_cdc.status_held"]
-reason = "configuration, report range and status are held while their toggle is in flight and captured on the synchronized toggle"
+from = ["u_ring.cfg", "u_ring.report_first", "u_ring.report_last", "u_cdc.status_held", "u_cdc.slot_held"]
+reason = "configuration, report range, status and SLOT_COUNT are held while their toggle is in flight and captured on the synchronized toggle"
