@@ -289,10 +289,14 @@ foreach inst $register_cells {
 }
 puts [format "floorplan: write bus register (%d cells) at x %.3f to %.3f, y %.3f to %.3f um" [llength $register_cells] $register_x0 $register_x1 $register_y0 $strip_bottom]
 
-# M7 bands for the modem's RF-interface buses: three equal vertical bands, one in each third of the core
+# M7 bands for the modem's RF-interface buses: three equal vertical bands, one in each third of the
+# core, that together hold at least a third of the die's M7 tracks
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
-set band_width [snap [expr {$core_width / 9}] $m7_pitch]
+set die_tracks [llength [[$block findTrackGrid $m7] getGridX]]
+set band_tracks [expr {(($die_tracks + 2) / 3 + 2) / 3}]
+set band_width [expr {$band_tracks * $m7_pitch}]
+puts [format "floorplan: %d M7 tracks over the die, %d in each band" $die_tracks $band_tracks]
 for {set band 0} {$band < 3} {incr band} {
   set center [expr {$core_x0 + ($band + 0.5) * $core_width / 3}]
   set x0 [snap [expr {$center - $band_width / 2}] $m7_pitch]

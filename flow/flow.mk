@@ -30,7 +30,7 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault early clean-flow FORCE
 
 FORCE:
 
@@ -80,6 +80,15 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && CHECK_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the bands one M7 track short of a third of the die's
+check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/check-floorplan-fault
+	cd $(PROJECT_DIR) && FAULT=m7_narrow FAULT_DB=$< FAULT_OUT=$(FLOW_BUILD)/check-floorplan-fault/3_place.odb \
+	  openroad -no_init -no_splash -exit scripts/plant_fault.tcl
+	cd $(PROJECT_DIR) && ! CHECK_DB=$(FLOW_BUILD)/check-floorplan-fault/3_place.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check-floorplan-fault/check.log 2>&1
+	grep "^FAIL M7 band tracks" $(FLOW_BUILD)/check-floorplan-fault/check.log
 
 early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)

@@ -12,8 +12,6 @@ set utilization_tolerance 1.5
 set target_aspect 1.4
 set aspect_tolerance 0.02
 set channel_range {7.5 8.5}
-set band_share [expr {1.0 / 3}]
-set band_tolerance 0.02
 set min_halo 1.0
 set top_signal_layer M7
 
@@ -62,6 +60,11 @@ proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
 }
+proc dbu_of {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+source [file join [file dirname [info script]] m7_tracks.tcl]
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -380,9 +383,11 @@ if {$band_count >= 2} {
       set full_height 0
     }
   }
-  set share [expr {$total / $core_width}]
-  item "M7 band share" [expr {abs($share / $band_share - 1) <= $band_tolerance && $full_height}] \
-    [format "%.2f um of %.2f um, %.2f%% of the core width%s" $total $core_width [expr {100 * $share}] [expr {$full_height ? "" : ", not across the core"}]]
+  lassign [m7_band_tracks $block [lmap band $bands {list [dbu_of [lindex $band 0]] [dbu_of [lindex $band 1]]}]] held tracks
+  set needed [expr {($tracks + 2) / 3}]
+  item "M7 band tracks" [expr {$tracks > 0 && $held >= $needed && $full_height}] \
+    [format "%d of %d M7 tracks over the die inside the bands, at least %d needed%s" $held $tracks $needed \
+      [expr {$full_height ? "" : ", not across the core"}]]
   set spread_ok 1
   set pitch [expr {$core_width / $band_count}]
   set detail ""

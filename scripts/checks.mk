@@ -86,7 +86,7 @@ outline-fault:
 m7-bands:
 	M7_DB=$(DB) M7_LEF=$(LEF) $(CHECK_OPENROAD) scripts/m7_bands.tcl
 
-# a signal wire across a band, and the stock abstract that keeps the bands as M7 obstructions
+# a signal wire across a band, the stock abstract that keeps the bands as M7 obstructions, and a band one track short
 m7-bands-fault:
 	mkdir -p $(CHECKS_OUT)/m7-bands-fault
 	FAULT=m7_wire FAULT_DB=$(DB) FAULT_OUT=$(CHECKS_OUT)/m7-bands-fault/wire.odb $(CHECK_OPENROAD) scripts/plant_fault.tcl
@@ -97,6 +97,10 @@ m7-bands-fault:
 	! M7_DB=$(DB) M7_LEF=$(CHECKS_OUT)/m7-bands-fault/stock.lef \
 	  $(CHECK_OPENROAD) scripts/m7_bands.tcl > $(CHECKS_OUT)/m7-bands-fault/abstract.log 2>&1
 	grep "fail .* shapes of the abstract inside the bands" $(CHECKS_OUT)/m7-bands-fault/abstract.log
+	FAULT=m7_narrow FAULT_DB=$(DB) FAULT_OUT=$(CHECKS_OUT)/m7-bands-fault/narrow.odb $(CHECK_OPENROAD) scripts/plant_fault.tcl
+	! M7_DB=$(CHECKS_OUT)/m7-bands-fault/narrow.odb M7_LEF=$(LEF) \
+	  $(CHECK_OPENROAD) scripts/m7_bands.tcl > $(CHECKS_OUT)/m7-bands-fault/narrow.log 2>&1
+	grep "fail .* M7 tracks over the die inside the bands" $(CHECKS_OUT)/m7-bands-fault/narrow.log
 
 SPARE_CHECK = openroad -python -no_init -no_splash -threads 4 -exit scripts/spare_check.py
 

@@ -37,7 +37,7 @@ cases_unchanged() {
 # steps. Each writes its status and time for the verdicts at the end.
 flow_steps() {
   local name start status
-  for name in place early check-floorplan; do
+  for name in place early check-floorplan check-floorplan-fault; do
     start=$SECONDS
     make "$name" FLOW_THREADS=8 > "build/ci/$name.log" 2>&1
     status=$?
@@ -59,7 +59,7 @@ step function signoff run signoff/souris_mrtt.toml --only lock,design,bench,cove
 step bench-released make bench-released
 
 wait "$flow"
-for name in place early check-floorplan; do
+for name in place early check-floorplan check-floorplan-fault; do
   if [ -f "build/ci/$name.status" ]; then
     read -r status seconds < "build/ci/$name.status"
   else

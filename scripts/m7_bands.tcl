@@ -40,6 +40,14 @@ set bands [lsort -integer -index 0 $bands]
 puts "FIGURE m7_bands [llength $bands]"
 result [expr {[llength $bands] > 0}] "[llength $bands] M7 bands: [join [lmap band $bands {format "x %.3f to %.3f" [um [lindex $band 0]] [um [lindex $band 2]]}] ", "] um"
 
+# the bands hold at least a third of the M7 tracks over the die
+source [file join [file dirname [info script]] m7_tracks.tcl]
+lassign [m7_band_tracks $block [lmap band $bands {list [lindex $band 0] [lindex $band 2]}]] held tracks
+set needed [expr {($tracks + 2) / 3}]
+puts "FIGURE m7_band_tracks $held"
+puts "FIGURE m7_die_tracks $tracks"
+result [expr {$tracks > 0 && $held >= $needed}] "$held of $tracks M7 tracks over the die inside the bands, at least $needed needed"
+
 proc band_of {x0 y0 x1 y1} {
   global bands
   foreach band $bands {

@@ -1,4 +1,4 @@
-# usage: FAULT=slvt|outline|m7_wire|m7_abstract FAULT_DB=in.odb FAULT_OUT=out openroad -no_init -no_splash -exit scripts/plant_fault.tcl
+# usage: FAULT=slvt|outline|m7_wire|m7_narrow|m7_abstract FAULT_DB=in.odb FAULT_OUT=out openroad -no_init -no_splash -exit scripts/plant_fault.tcl
 # writes a database, or an abstract for m7_abstract, that the matching own check must reject
 
 read_db $::env(FAULT_DB)
@@ -59,6 +59,30 @@ switch $::env(FAULT) {
     $encoder addPoint [expr {[$band xMax] + 2 * $dbu}] $y
     $encoder end
     puts "plant_fault: M7 wire of [$net getName] across the band at x [expr {double([$band xMin]) / $dbu}] um"
+  }
+  m7_narrow {
+    # the last band narrowed until the bands hold one M7 track fewer than a third of the die's
+    source [file join [file dirname [info script]] m7_tracks.tcl]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set bands {}
+    set last ""
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $m7} continue
+      lappend bands [list [$box xMin] [$box xMax]]
+      if {$last eq "" || [$box xMin] > [[$last getBBox] xMin]} {
+        set last $obstruction
+      }
+    }
+    if {$last eq ""} {
+      utl::error FLW 32 "no M7 band to narrow"
+    }
+    lassign [m7_band_tracks $block $bands] held tracks
+    set cut [expr {$held - ($tracks + 2) / 3 + 1}]
+    set box [$last getBBox]
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMax] - $cut * [$m7 getPitch]}] [$box yMax]
+    odb::dbObstruction_destroy $last
+    puts "plant_fault: band at x [expr {double([$box xMin]) / $dbu}] um narrowed by $cut M7 pitches"
   }
   m7_abstract {
     # the stock abstract keeps the bands' routing blockages as M7 obstructions
