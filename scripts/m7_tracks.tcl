@@ -8,10 +8,20 @@ proc m7_band_tracks {block bands} {
   }
   set half [expr {[$m7 getWidth] / 2}]
   set die [$block getDieArea]
+  set positions [$grid getGridX]
+  if {[llength $positions] < 2} {
+    return {0 0}
+  }
+
+  # the track grid stops where a wire would cross the die edge, so the pattern is counted on to the edge
+  set first [lindex $positions 0]
+  set step [expr {[lindex $positions 1] - $first}]
+  while {$first - $step >= [$die xMin]} {
+    incr first -$step
+  }
   set total 0
   set held 0
-  foreach x [$grid getGridX] {
-    if {$x < [$die xMin] || $x > [$die xMax]} continue
+  for {set x $first} {$x <= [$die xMax]} {incr x $step} {
     incr total
     foreach band $bands {
       lassign $band x0 x1
