@@ -523,6 +523,11 @@ def row_beats(comb, offset):
     return [-(-symbol_re_count(comb, residue) // 2) for residue in residues(comb, offset)]
 
 
+def profile_beats(config):
+    return sum(sum(row_beats(config.rows[row]["comb"], config.rows[row]["comb_offset"]))
+               for row in config.enabled_rows())
+
+
 # whole engine
 
 class Engine:
@@ -558,8 +563,12 @@ class Engine:
         self.registers[address] = data & WRITE_MASK[address]
         return True
 
+    def slot_count(self):
+        # the timeline follows the register from its write on, not the copy that START takes
+        return self.registers[ADDRESS["SLOT_COUNT"]] & 0xFFFFF
+
     def event(self, word):
-        self.timeline.event(word, self.core_config.slot_count)
+        self.timeline.event(word, self.slot_count())
 
     def clear(self):
         """CLEAR written to COMMAND. Returns False if the ring refuses it because a REPORT is pending."""
@@ -639,12 +648,17 @@ class Engine:
         return position, saturated
 
     def start(self, beats=(), events_after=()):
-        """Runs one occasion from START to its last results write. Returns the occasion's detail."""
+        """Runs one occasion from START to its last results write. Returns the occasion's detail.
+
+        beats is the stream as the source holds it. The ingest takes no beat after the last beat of a
+        profile until it opens for the next one, so the beats behind the occasion's last profile stay at
+        the source, and detail["beats_taken"] counts the beats the occasion took."""
         config = Configuration(self.registers)
         self.core_config = config
-        detail = {"refused": False, "rows": {}}
+        detail = {"refused": False, "rows": {}, "beats_taken": 0}
+        slot_count = self.slot_count()
         nta = self.timeline.recorded(config.occasion_slot)
-        if nta is None and not self.timeline.ahead(config.occasion_slot, config.slot_count):
+        if nta is None and not self.timeline.ahead(config.occasion_slot, slot_count):
             self.late_start = True
             detail["refused"] = True
             for word in events_after:
@@ -678,8 +692,7 @@ class Engine:
                 if profile:
                     held[row] += int(np.count_nonzero(power[row] + q > PROFILE_MAX))
                 power[row] = accumulate_power(power[row], q, profile == 0)
-        if position != len(beats):
-            raise ValueError("beats left over after the last profile")
+        detail["beats_taken"] = position
 
         # the wait ends at the record of the occasion slot, or without an N_TA at the first record past it
         passed = False
@@ -690,7 +703,7 @@ class Engine:
                     slot = word & 0xFFFFF
                     if slot == config.occasion_slot:
                         nta = self.timeline.records[-1][1]
-                    elif 1 <= (slot - config.occasion_slot) % config.slot_count <= config.slot_count // 2 - 1:
+                    elif 1 <= (slot - config.occasion_slot) % slot_count <= slot_count // 2 - 1:
                         passed = True
             if nta is None and not passed:
                 raise ValueError("occasion slot never recorded")

@@ -304,3 +304,84 @@ def test_occasion_slot_passed_drops_results():
     assert detail["dropped"] and engine.late_start
     assert engine.results.entries == stored
     assert engine.occasions == 1
+
+
+def slot_count_engine(slot_count):
+    engine = model.Engine()
+    engine.write(model.ADDRESS["SLOT_COUNT"], slot_count)
+    return engine
+
+
+def slot_count_events(engine):
+    for word in ((1 << 60) | 38, (2 << 60) | (1234 << 24) | 2, (1 << 60) | 39):
+        engine.event(word)
+
+
+def test_slot_count_in_force_from_its_write():
+    # with SLOT_COUNT 40, slot 2 lies four slots ahead of slot 38, so the command waits for it
+    engine = slot_count_engine(40)
+    slot_count_events(engine)
+    assert engine.timeline.nta == 0 and len(engine.timeline.queue) == 1
+    engine.event((1 << 60) | 0)
+    engine.event((1 << 60) | 1)
+    assert engine.timeline.recorded(1) == 0
+    engine.event((1 << 60) | 2)
+    assert engine.timeline.recorded(2) == 1234 and not engine.timeline.queue
+
+    # the default of 10240 puts slot 2 behind slot 38
+    engine = model.Engine()
+    slot_count_events(engine)
+    assert engine.timeline.nta == 1234
+
+
+def test_slot_count_kept_across_a_core_reset():
+    engine = slot_count_engine(40)
+    engine.write(model.ADDRESS["OCC_SLOT"], 30)
+    engine.start()
+    engine.core_reset()
+    slot_count_events(engine)
+    assert engine.timeline.nta == 0 and len(engine.timeline.queue) == 1
+
+
+def test_slot_count_write_after_a_start():
+    engine = model.Engine()
+    engine.start()
+    assert engine.core_config.slot_count == 10240
+    engine.write(model.ADDRESS["SLOT_COUNT"], 40)
+    slot_count_events(engine)
+    assert engine.timeline.nta == 0
+
+    # the occasion slot is judged with the register too: slot 1 is two slots ahead of slot 39
+    engine.write(model.ADDRESS["OCC_SLOT"], 1)
+    assert not engine.start()["refused"]
+
+
+def zero_profile(tag):
+    symbols = []
+    for residue in model.residues(2, 0):
+        count = model.symbol_re_count(2, residue)
+        symbols.append((np.zeros(count), np.zeros(count)))
+    return make_beats(symbols, tag)
+
+
+def test_stream_left_behind_the_last_profile():
+    engine = model.Engine()
+    engine.write(model.ADDRESS["OCC_CTRL"], 0x1 | (0x3 << 4))
+    following = zero_profile(0xB)
+    detail = engine.start(zero_profile(0x3) + following, [1 << 60])
+    assert detail["beats_taken"] == model.profile_beats(engine.core_config) == 1024
+
+    # the next occasion finds its first beat still at the source
+    engine.core_reset()
+    engine.write(model.ADDRESS["OCC_CTRL"], 0x1 | (0xB << 4))
+    detail = engine.start(following, [1 << 60])
+    assert detail["beats_taken"] == len(following) and not engine.stream_error
+
+
+@pytest.mark.parametrize("combs,expected", [((2, 4, 6, 12), 4102), ((12,), 1028), ((6, 6), 2052)])
+def test_profile_beats(combs, expected):
+    registers = dict(model.DEFAULTS)
+    for row, comb in enumerate(combs):
+        registers[model.ADDRESS[f"ROW{row}_CFG"]] = {2: 0, 4: 1, 6: 2, 12: 3}[comb] << 6 | (row << 8)
+    registers[model.ADDRESS["OCC_CTRL"]] = (1 << len(combs)) - 1
+    assert model.profile_beats(model.Configuration(registers)) == expected
