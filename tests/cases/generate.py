@@ -478,7 +478,7 @@ def make_occasion(rows, slot, events_before, events_after=(), profiles=1, tag=0x
                   power_shift=None, lag_base=320, lag_step=8, peak_factor=3, noise_factor=12,
                   rx_offset_window=-1500, ta_offset=TA_OFFSET_TDD, report_range=(0, 63), clear=False,
                   refused=False, power_headroom=0, lag_range=(5, 50), slot_count=SLOT_COUNT,
-                  slot_in_frame=None, lag_scale=None, rx_offset=None):
+                  slot_in_frame=None, lag_scale=None, rx_offset=None, core_reset=False):
     if slot_in_frame is None:
         slot_in_frame = slot % SLOTS_PER_FRAME
     if lag_scale is None:
@@ -490,7 +490,7 @@ def make_occasion(rows, slot, events_before, events_after=(), profiles=1, tag=0x
             "lag_base": lag_base, "lag_step": lag_step, "peak_factor": peak_factor,
             "noise_factor": noise_factor, "lag_scale": lag_scale, "slot_count": slot_count,
             "slot_in_frame": slot_in_frame, "rx_offset": rx_offset, "ta_offset": ta_offset,
-            "report_range": report_range, "clear": clear, "refused": refused,
+            "report_range": report_range, "clear": clear, "refused": refused, "core_reset": core_reset,
             "power_headroom": power_headroom, "lag_range": lag_range, "idle_rows": idle_rows()}
 
 
@@ -528,6 +528,8 @@ def run_case(name, rng, occasions):
         if occasion["power_shift"] is None:
             occasion["power_shift"] = 0
             trial = copy.deepcopy(engine)
+            if occasion["core_reset"]:
+                trial.core_reset()
             if occasion["clear"]:
                 trial.clear()
             for address, data in configuration_writes(occasion):
@@ -541,7 +543,9 @@ def run_case(name, rng, occasions):
                     largest = max(largest, int(np.max(np.abs(acc_i))), int(np.max(np.abs(acc_q))))
             occasion["power_shift"] = max(0, largest.bit_length() - 15 - occasion["power_headroom"])
 
-        if occasion["slot_count"] != engine.core_config.slot_count and engine.timeline.queue:
+        if occasion["core_reset"]:
+            engine.core_reset()
+        if occasion["slot_count"] != engine.slot_count() and engine.timeline.queue:
             raise ValueError(f"{where}: SLOT_COUNT changes while TA commands wait")
         if occasion["clear"]:
             engine.clear()
@@ -553,11 +557,14 @@ def run_case(name, rng, occasions):
         detail = engine.start(beats, occasion["events_after"])
         if detail["refused"] != occasion["refused"]:
             raise ValueError(f"{where}: refusal is {detail['refused']}")
+        if detail["beats_taken"] != len(beats):
+            raise ValueError(f"{where}: {len(beats) - detail['beats_taken']} beats left over after the last profile")
         if not detail["refused"]:
             check_rows(where, occasion, detail)
         records.append({"writes": writes, "events_before": occasion["events_before"], "beats": beats,
                         "events_after": occasion["events_after"], "report": engine.report(),
-                        "flags": int(occasion["clear"]) | (int(occasion["refused"]) << 1), "detail": detail})
+                        "flags": int(occasion["clear"]) | (int(occasion["refused"]) << 1)
+                        | (int(occasion["core_reset"]) << 2), "detail": detail})
     return records
 
 
@@ -730,8 +737,8 @@ def ta_queue(rng):
     before = [ta_absolute(5125, 4194000), ta_relative(5125, (1 << 23) - 1)] + begin_slot(5125)
     add(row(30, 9.9, comb=2), 5125, before, tag=0x7)
 
-    # Large SLOT_COUNT values. The timeline takes SLOT_COUNT from the last START, so a new value holds for
-    # the events after the START that sets it. The queue is empty at every START that changes the value.
+    # Large SLOT_COUNT values. The timeline takes SLOT_COUNT from the register as it is written, and the
+    # queue is empty at every write that changes the value.
     tuning = np.random.default_rng([SEED, 4, 1])
     settings = iter([
         dict(rule="peak", peak_factor=2, noise_factor=4, re_shift=3, lag_scale=0x2A7, slot_in_frame=0xD3),
@@ -825,6 +832,46 @@ def report_queue(rng):
     return [occasion]
 
 
+def stream_close(rng):
+    # occasions A and B of one row each, B's stream held behind A's through a core reset
+    first = make_occasion([make_row(0, 2, 0, 1, 12, 1500, 21.4, rng=rng)], 300, enter_slot(300, 512 * 24),
+                          tag=0x3, report_range=(12, 13), clear=True)
+    second = make_occasion([make_row(0, 2, 1, 6, 13, 2600, 34.7, snr_db=9.0, rng=rng)], 320,
+                           enter_slot(320, 512 * 26), tag=0xB, report_range=(12, 13), clear=True, core_reset=True)
+
+    # three profiles of every comb size, then a one-row occasion whose stream waits behind them
+    rows = [
+        make_row(0, 12, 5, 3, 20, 777, 15.2, snr_db=10.0, rng=rng),
+        make_row(1, 6, 1, 9, 21, 3001, 28.9, snr_db=7.0, rng=rng),
+        make_row(2, 4, 2, 0, 22, 1999, 40.3, snr_db=8.0, later=((5.0, 0.5),), rng=rng),
+        make_row(3, 2, 0, 14, 23, 64, 9.7, snr_db=6.0, rng=rng),
+    ]
+    profiles = make_occasion(rows, 340, enter_slot(340, 512 * 31), profiles=3, tag=0x6, report_range=(20, 24),
+                             clear=True)
+    behind = make_occasion([make_row(0, 4, 3, 2, 24, 2047, 30.1, rng=rng)], 360, enter_slot(360, 512 * 33),
+                           tag=0xD, report_range=(20, 24), clear=True)
+    return [first, second, profiles, behind]
+
+
+def slot_count(rng):
+    # With SLOT_COUNT 40 the command for slot 2 waits at slot 38, so the occasion at slot 1 takes N_TA 0.
+    # The occasion stands alone after power-up, after a core reset that follows an occasion at SLOT_COUNT
+    # 40, and after a START at the default.
+    count = 40
+    before = begin_slot(38) + [ta_absolute(2, 1234)] + SETTLE + begin_slot(39)
+    after = begin_slot(0) + begin_slot(1)
+
+    def rule(**settings):
+        rows = [make_row(0, 4, 1, 3, 40, 1700, 18.6, rng=rng)]
+        return make_occasion(rows, 1, before, after, tag=0x7, report_range=(40, 41), clear=True, slot_count=count,
+                             rx_offset=0, ta_offset=0, **settings)
+
+    rows = [make_row(0, 4, 2, 7, 41, 1701, 26.1, rng=rng)]
+    earlier = make_occasion(rows, 30, [], [ta_absolute(30, 777)] + SETTLE + begin_slot(29) + begin_slot(30),
+                            tag=0x8, report_range=(40, 41), clear=True, slot_count=count, core_reset=True)
+    return [rule(), earlier, rule(core_reset=True)]
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "one_trp": one_trp,
@@ -833,6 +880,8 @@ CASE_BUILDERS = {
     "ta_queue": ta_queue,
     "reset": reset,
     "report_queue": report_queue,
+    "stream_close": stream_close,
+    "slot_count": slot_count,
 }
 
 
