@@ -405,6 +405,10 @@ module souris_mrtt_tb;
   int unsigned beats_taken = 0;
   int stream_gap_percent = 0;
   bit random_idle_data = 1'b0;
+  int stream_pause_left = 0;
+
+  // bit 71 of a queued beat holds it back for STREAM_PAUSE cycles with re_tvalid at 0
+  localparam int STREAM_PAUSE = 5;
 
   always @(negedge clk_core) begin
     logic [71:0] beat;
@@ -412,7 +416,13 @@ module souris_mrtt_tb;
       beats_taken++;
       stream_offering = 1'b0;
     end
-    if (!stream_offering && beat_queue.size() > 0 && random_below(100) >= stream_gap_percent) begin
+    if (!stream_offering && beat_queue.size() > 0 && beat_queue[0][71]) begin
+      beat_queue[0][71] = 1'b0;
+      stream_pause_left = STREAM_PAUSE;
+    end
+    if (stream_pause_left > 0) begin
+      stream_pause_left--;
+    end else if (!stream_offering && beat_queue.size() > 0 && random_below(100) >= stream_gap_percent) begin
       beat = beat_queue.pop_front();
       re_tdata = beat[63:0];
       re_tlast = beat[64];
@@ -427,6 +437,73 @@ module souris_mrtt_tb;
     re_tvalid = stream_offering;
     stream_taken = stream_offering && re_tready === 1'b1;
   end
+
+  // RE stream acceptance at the pins
+
+  typedef enum int {INGEST_SHUT, INGEST_OPEN, INGEST_PROFILE, INGEST_PASSES} ingest_state_t;
+
+  bit stream_rule_check = 1'b0;
+  ingest_state_t ingest_state = INGEST_SHUT;
+  string ingest_occasion = "";
+  logic [3:0] ingest_tag = '0;
+  int ingest_profiles = 0;
+  int ingest_profile = 0;
+  int ingest_profile_size = 0;
+  int ingest_profile_taken = 0;
+  longint ingest_profile_end = 0;
+  longint ingest_reopen = 0;
+  int unsigned pin_transfers = 0;
+
+  // A transfer needs re_tvalid and re_tready at a clk_core edge. Both are sampled a quarter period after
+  // the falling edge, once the source has driven re_tvalid and before the rising edge moves re_tready.
+  always @(negedge clk_core) begin
+    #(core_period_ns / 4.0);
+    if (stream_rule_check && rst_core_n === 1'b1 && re_tvalid === 1'b1 && re_tready === 1'b1) begin
+      pin_transfers++;
+      stream_transfer(re_tuser);
+    end
+  end
+
+  function automatic string closed_stream(input string since);
+    string rule;
+    rule = "re_tready must be 0 from the cycle after a profile's last beat until the ingest takes the next profile";
+    if (ingest_occasion == "") return {"RE stream: beat taken at the pin before any START; ", rule};
+    return {$sformatf("RE stream: beat taken at the pin %0d cycles after the last beat of profile %0d of occasion %s (%s); ",
+                      core_cycle - ingest_profile_end, ingest_profile - 1, ingest_occasion, since), rule};
+  endfunction
+
+  function automatic void stream_transfer(input logic [4:0] tuser);
+    if (ingest_state == INGEST_SHUT) begin
+      fail(closed_stream("no START since"));
+    end else if (ingest_state == INGEST_PASSES) begin
+      if (core_cycle < ingest_reopen) fail(closed_stream($sformatf("inside the %0d passes of that profile", PASSES)));
+      ingest_state = INGEST_OPEN;
+    end
+    if (ingest_state == INGEST_OPEN) begin
+      if (tuser[4] && tuser[3:0] == ingest_tag) begin
+        ingest_state = INGEST_PROFILE;
+        ingest_profile_taken = 0;
+      end
+    end
+    if (ingest_state == INGEST_PROFILE) begin
+      ingest_profile_taken++;
+      if (ingest_profile_taken == ingest_profile_size) begin
+        ingest_profile++;
+        ingest_profile_end = core_cycle;
+        ingest_reopen = core_cycle + PASSES * 2048;
+        ingest_state = ingest_profile == ingest_profiles ? INGEST_SHUT : INGEST_PASSES;
+      end
+    end
+  endfunction
+
+  // profile size from the comb sizes: 1,024 beats for combs 2 and 4, 1,026 for 6 and 1,028 for 12
+  function automatic int comb_beats(input logic [1:0] comb);
+    case (comb)
+      2'd2: return 1026;
+      2'd3: return 1028;
+      default: return 1024;
+    endcase
+  endfunction
 
   // timing event source
 
@@ -577,6 +654,7 @@ module souris_mrtt_tb;
   endfunction
 
   function automatic void enter_core_reset();
+    ingest_state = INGEST_SHUT;
     core_state = DOMAIN_ENTERING;
     core_state_cycles = 0;
     core_reset_effect = 1'b0;
@@ -783,6 +861,7 @@ module souris_mrtt_tb;
   int last_profile_beats = 0;
   logic [31:0] occ_ctrl_value = '0;
   logic [5:0] row_trp_id [4] = '{6'h0, 6'h0, 6'h0, 6'h0};
+  logic [1:0] row_comb [4] = '{2'd0, 2'd0, 2'd0, 2'd0};
   logic [31:0] report_range_value = '0;
   bit report_range_written = 1'b0;
   bit overflow_expected = 1'b0;
@@ -831,7 +910,10 @@ module souris_mrtt_tb;
     for (int k = 0; k < config_count; k++) begin
       if (case_config[k][47:32] == REG_OCC_CTRL) occ_ctrl_value = case_config[k][31:0];
       for (int t = 0; t < 4; t++) begin
-        if (case_config[k][47:32] == REG_ROW0_CFG + 16'(8 * t)) row_trp_id[t] = case_config[k][5:0];
+        if (case_config[k][47:32] == REG_ROW0_CFG + 16'(8 * t)) begin
+          row_trp_id[t] = case_config[k][5:0];
+          row_comb[t] = case_config[k][7:6];
+        end
       end
       if (case_config[k][47:32] == REG_REPORT_RANGE) begin
         report_range_value = case_config[k][31:0];
@@ -875,6 +957,8 @@ module souris_mrtt_tb;
 
   // Stream faults leave the data intact: stray beats ahead of a first beat are discarded (an error only
   // ahead of a later profile), and a wrong re_tlast is flagged but ignored for framing.
+  bit pause_before_last = 1'b0;
+
   task automatic queue_beats();
     logic [71:0] beat;
     int profile;
@@ -893,6 +977,7 @@ module souris_mrtt_tb;
         beat[64] = ~beat[64];
         stream_error_expected = 1'b1;
       end
+      if (pause_before_last && (k == beat_count - 1 || case_beats[k + 1][69])) beat[71] = 1'b1;
       beat_queue.push_back(beat);
     end
   endtask
@@ -909,15 +994,29 @@ module souris_mrtt_tb;
       ring_read(REG_PERF_INGEST, perf_before[1], ANSWER_ACK);
       ring_read(REG_PERF_OCCASION, perf_before[2], ANSWER_ACK);
     end
+    open_ingest_check();
     start_begin_cycle = core_cycle;
     ring_command(COMMAND_START | extra_commands, ANSWER_ACK);
     start_end_cycle = core_cycle;
     wait_status_clear(STATUS_START_PENDING, 20000, "START not taken", value);
-    if (!occasion_flags[1]) queue_beats();
+    if (!occasion_flags[1] && !beats_waiting) queue_beats();
+    beats_waiting = 1'b0;
     if (!hold_events_after) queue_events_after();
   endtask
 
   bit hold_events_after = 1'b0;
+  bit beats_waiting = 1'b0;
+  int beats_left_behind = 0;
+
+  function automatic void open_ingest_check();
+    ingest_occasion = $sformatf("%s %0d", case_name, occasion_index);
+    ingest_tag = occ_ctrl_value[7:4];
+    ingest_profiles = occasion_flags[1] ? 0 : int'(occ_ctrl_value[11:8]) + 1;
+    ingest_profile = 0;
+    ingest_profile_size = 0;
+    for (int t = 0; t < 4; t++) if (occ_ctrl_value[t]) ingest_profile_size += comb_beats(row_comb[t]);
+    ingest_state = ingest_profiles == 0 || ingest_profile_size == 0 ? INGEST_SHUT : INGEST_OPEN;
+  endfunction
   logic [31:0] perf_before [3] = '{32'h0, 32'h0, 32'h0};
   longint start_begin_cycle = 0;
   longint start_end_cycle = 0;
@@ -997,7 +1096,14 @@ module souris_mrtt_tb;
       end
       expected_count = value[15:8];
       if (value[5] != expected_late) fail($sformatf("STATUS %h: late-start flag is not %b", value, expected_late));
-      if (beat_queue.size() != 0 || stream_offering) fail($sformatf("occasion ended with %0d beats not taken", beat_queue.size()));
+      if (beat_queue.size() + int'(stream_offering) != beats_left_behind) begin
+        fail($sformatf("occasion ended with %0d beats not taken, expected %0d", beat_queue.size() + int'(stream_offering),
+                       beats_left_behind));
+      end
+      if (stream_rule_check && rows > 0 && ingest_profile != ingest_profiles) begin
+        fail($sformatf("RE stream: occasion %s ended with %0d of its %0d profiles of %0d beats taken at the pin",
+                       ingest_occasion, ingest_profile, ingest_profiles, ingest_profile_size));
+      end
       if (rows > 0) check_perf();
     end
     if (value[6] != stream_error_expected) fail($sformatf("STATUS %h: stream error flag is not %b", value, stream_error_expected));
@@ -1030,8 +1136,18 @@ module souris_mrtt_tb;
     wait_report_drained("REPORT");
   endtask
 
+  // flag bit 2: the model ran the occasion after a core reset
+  task automatic core_reset_while_idle();
+    wait_idle("core reset while idle");
+    core_reset(8);
+    wait_core_up();
+    check_reset_ended("core reset while idle");
+    after_core_reset();
+  endtask
+
   task automatic run_occasion(input int j);
     load_occasion(j);
+    if (occasion_flags[2]) core_reset_while_idle();
     configure_occasion();
     send_events_before();
     start_occasion('0);
@@ -1180,6 +1296,7 @@ module souris_mrtt_tb;
   // defaults behind the gated register groups
 
   localparam logic [31:0] SHORT_SLOT_COUNT = 32'd100;
+  localparam int SLOT_COUNT_SETTLE = 64;
   logic [31:0] saved_slot_count = 32'd10240;
 
   // An empty START copies SLOT_COUNT 100 into the core. The ring keeps 100 across the core reset that follows.
@@ -1217,15 +1334,19 @@ module souris_mrtt_tb;
     end
   endtask
 
-  // With the default SLOT_COUNT a command for slot 70 is ahead of slot 10, so nine of them overflow the
-  // queue. A copy still at 100 would count slot 70 as 40 slots past and apply every command at once.
+  // The timeline follows the SLOT_COUNT register, which the core reset leaves at 100, so the default goes
+  // back into the register first. A command for slot 70 is then ahead of slot 10, and nine of them overflow
+  // the queue. A SLOT_COUNT of 100 left in the core would count slot 70 as 40 slots past and apply every
+  // command at once.
   task automatic check_default_slot_count(input string what);
+    ring_write(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
+    core_cycles(SLOT_COUNT_SETTLE);
     event_queue.push_back(slot_start(20'd10));
     for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
     for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd70, 22'(5000 + k)));
     wait_events_sent();
-    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, $sformatf("%s: core SLOT_COUNT not at its default", what));
-    ring_write(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
+    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, $sformatf("%s: SLOT_COUNT %0d not in force", what,
+                                                                        saved_slot_count));
     clear_results();
   endtask
 
@@ -2673,6 +2794,145 @@ module souris_mrtt_tb;
     if (slot_misses > 0) fail($sformatf("%0d misses against the occasion slot rule", slot_misses));
   endtask
 
+  // stream closing
+
+  logic [71:0] behind_beats [0:32767];
+
+  // PERF_PROFILE of the release layout with four rows: 22 passes with LAG_COLS = 3, 13 passes with
+  // LAG_COLS = 5. Fewer rows fill the array sooner, so their figure may only be lower.
+  task automatic check_profile_figure();
+    int expected;
+    if (!$value$plusargs("perf_profile=%d", expected)) begin
+      case (PASSES)
+        22: expected = 45110;
+        13: expected = 26696;
+        default: fail($sformatf("no PERF_PROFILE figure for %0d passes; give it with +perf_profile", PASSES));
+      endcase
+    end
+    if (occ_ctrl_value[3:0] == 4'hF ? perf_profile_cycles != expected : perf_profile_cycles > expected) begin
+      fail($sformatf("occasion %s: PERF_PROFILE reads %0d cycles in %0d passes with rows %b, expected %s%0d", ingest_occasion,
+                     perf_profile_cycles, perf_passes, occ_ctrl_value[3:0], occ_ctrl_value[3:0] == 4'hF ? "" : "at most ",
+                     expected));
+    end
+  endtask
+
+  // the stream of occasion j goes to the source behind the beats already queued
+  task automatic queue_beats_behind(input int j);
+    int count;
+    count = int'(case_meta[3 + 6 * j]);
+    if (count < 1 || count > 32768) fail($sformatf("%s occasion %0d has %0d beats", case_name, j, count));
+    $readmemh($sformatf("tests/cases/%s/occ%0d_beats.hex", case_name, j), behind_beats);
+    for (int k = 0; k < count; k++) beat_queue.push_back(behind_beats[k]);
+    beats_left_behind = count;
+  endtask
+
+  // occasion j with the stream of occasion j + 1 right behind its own, then occasion j + 1 from that stream
+  task automatic run_occasion_pair(input int j, input bit pause);
+    load_occasion(j);
+    if (occasion_flags[2]) core_reset_while_idle();
+    configure_occasion();
+    send_events_before();
+    pause_before_last = pause;
+    start_occasion('0);
+    pause_before_last = 1'b0;
+    queue_beats_behind(j + 1);
+    finish_occasion();
+    run_report();
+    check_profile_figure();
+
+    load_occasion(j + 1);
+    if (occasion_flags[2]) core_reset_while_idle();
+    if (beat_queue.size() + int'(stream_offering) != beats_left_behind) begin
+      fail($sformatf("%0d beats of occasion %s %0d left at the source, expected %0d", beat_queue.size() + int'(stream_offering),
+                     case_name, j + 1, beats_left_behind));
+    end
+    beats_left_behind = 0;
+    configure_occasion();
+    send_events_before();
+    beats_waiting = 1'b1;
+    start_occasion('0);
+    finish_occasion();
+    run_report();
+    check_profile_figure();
+  endtask
+
+  // A and B back to back with a core reset between them, then three profiles that pause before each last beat
+  task automatic test_stream_close();
+    stream_rule_check = 1'b1;
+    load_meta("stream_close");
+    if (occasion_total != 4) fail($sformatf("case stream_close has %0d occasions, expected 4", occasion_total));
+    run_occasion_pair(0, 1'b0);
+    run_occasion_pair(2, 1'b1);
+    $display("stream_close: %0d beats taken at the pin, %0d at the source", pin_transfers, beats_taken);
+    if (pin_transfers != beats_taken) fail($sformatf("%0d transfers at the pin, %0d beats taken by the source",
+                                                     pin_transfers, beats_taken));
+  endtask
+
+  // TA commands against SLOT_COUNT
+
+  // SLOT_COUNT goes in alone, and the events that rely on it follow SLOT_COUNT_SETTLE cycles after its write
+  task automatic run_slot_count_occasion(input int j);
+    logic [31:0] count;
+    logic [39:0] got;
+    logic [39:0] want;
+    longint limit;
+    logic [31:0] value;
+    string rule;
+
+    load_occasion(j);
+    if (occasion_flags[2]) core_reset_while_idle();
+    if (occasion_flags[0]) clear_results();
+    count = 32'd10240;
+    for (int k = 0; k < config_count; k++) if (case_config[k][47:32] == REG_SLOT_COUNT) count = case_config[k][31:0];
+    ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
+    core_cycles(SLOT_COUNT_SETTLE);
+    send_events_before();
+    for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
+    start_occasion('0);
+    finish_occasion();
+    check_profile_figure();
+
+    report_captured.delete();
+    report_capture = 1'b1;
+    ring_command(COMMAND_REPORT, ANSWER_ACK);
+    wait_status_clear(STATUS_REPORT_PENDING, 20000, "REPORT", value);
+    limit = core_cycle + 40000;
+    while (report_captured.size() < report_count) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail($sformatf("%0d of %0d report words came out", report_captured.size(), report_count));
+    end
+    core_cycles(200);
+    report_capture = 1'b0;
+    if (report_captured.size() != report_count) fail($sformatf("%0d report words, expected %0d", report_captured.size(), report_count));
+    for (int k = 0; k < report_count; k++) begin
+      if (report_captured[k] === case_report[k]) continue;
+      got = report_captured[k & ~1][39:0];
+      want = case_report[k & ~1][39:0];
+      rule = "a command is due only once (current slot - apply slot) mod SLOT_COUNT is below SLOT_COUNT / 2";
+      fail({$sformatf("TA command applied off its slot with SLOT_COUNT %0d in force since its write: occasion %s %0d reports Rx-Tx %0d Tc/16, expected %0d (difference %0d, 16 x N_TA %0d); ",
+                      count, case_name, j, $signed(got), $signed(want), $signed(got - want), $signed(got - want) / 16), rule});
+    end
+  endtask
+
+  task automatic test_slot_count();
+    string after;
+    if (!$value$plusargs("after=%s", after)) after = "power_up";
+    load_meta("slot_count");
+    if (occasion_total != 3) fail($sformatf("case slot_count has %0d occasions, expected 3", occasion_total));
+    case (after)
+      "power_up": run_slot_count_occasion(0);
+      "core_reset": begin
+        run_slot_count_occasion(1);
+        run_slot_count_occasion(2);
+      end
+      "start": begin
+        run_empty_occasion();
+        run_slot_count_occasion(0);
+      end
+      default: fail($sformatf("unknown +after=%s", after));
+    endcase
+  endtask
+
   initial begin
     int seed;
     seed = 0;
@@ -2704,6 +2964,8 @@ module souris_mrtt_tb;
       "report_advance": test_report_advance();
       "report_order": test_report_order();
       "ring_recovery": test_ring_recovery();
+      "stream_close": test_stream_close();
+      "slot_count": test_slot_count();
       "ring_framing": begin
         int from;
         if (!$value$plusargs("from_byte=%d", from)) from = 0;
