@@ -71,7 +71,11 @@
       "+test=collisions",
       "+test=results",
       "+test=report_order",
-      "+test=ring_recovery"
+      "+test=ring_recovery",
+      "+test=stream_close",
+      "+test=slot_count +after=power_up",
+      "+test=slot_count +after=core_reset",
+      "+test=slot_count +after=start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,13 +1,32 @@
-# the bench on release 1.1's RTL, made from rtl/ by tests/cases/release-1.1-rtl.patch
+# the bench on an earlier release's RTL, made from rtl/ by tests/cases/release-$(RELEASE)-rtl.patch
 
-BENCH_RELEASED_OUT ?= build/bench-released
+RELEASE ?= 1.1
+BENCH_RELEASED_OUT ?= build/bench-released$(if $(filter 1.1,$(RELEASE)),,-$(RELEASE))
+BENCH_STREAM_OUT ?= build/bench-stream-close
 
-.PHONY: bench-released bench-released-patch
+.PHONY: bench-released bench-released-2.0 bench-released-patch bench-stream-close
 
-# the runs of the faults fixed in release 2.0 fail on release 1.1, each on its own check
+# the runs of the faults mended since the release fail on it, each on its own check
 bench-released:
-	scripts/bench_released.sh run $(BENCH_RELEASED_OUT)
+	scripts/bench_released.sh run $(BENCH_RELEASED_OUT) $(RELEASE)
+
+bench-released-2.0:
+	$(MAKE) bench-released RELEASE=2.0
 
 # rewrites the reverse patch after a change to rtl/
 bench-released-patch:
-	scripts/bench_released.sh patch $(BENCH_RELEASED_OUT)
+	scripts/bench_released.sh patch $(BENCH_RELEASED_OUT) $(RELEASE)
+
+# the stream-close run with LAG_COLS = 3 and 5, each from its own copy of rtl/
+bench-stream-close:
+	@status=0; \
+	for cols in 3 5; do \
+	  scripts/bench_build.sh rtl $(BENCH_STREAM_OUT)/lag$$cols $$cols || exit 1; \
+	  timeout 600 $(BENCH_STREAM_OUT)/lag$$cols/obj/bench +test=stream_close +lag_cols=$$cols \
+	    +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	    > $(BENCH_STREAM_OUT)/lag$$cols.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_STREAM_OUT)/lag$$cols.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS  stream_close with LAG_COLS = $$cols"; \
+	  else echo "FAIL  stream_close with LAG_COLS = $$cols: $$(grep -m 1 'BENCH FAIL' $(BENCH_STREAM_OUT)/lag$$cols.log || echo "$$last")"; status=1; fi; \
+	done; \
+	exit $$status

@@ -1,70 +1,108 @@
 #!/usr/bin/env bash
-# runs the bench on release 1.1's RTL, made from rtl/ by a reverse patch
-# usage: scripts/bench_released.sh run OUT_FOLDER    the fixed faults fail, each on its own check
-#        scripts/bench_released.sh patch OUT_FOLDER  rewrites the reverse patch from commit 836a755
+# runs the bench on an earlier release's RTL, made from rtl/ by a reverse patch
+# usage: scripts/bench_released.sh run OUT_FOLDER [RELEASE]    the faults mended since fail, each on its own check
+#        scripts/bench_released.sh patch OUT_FOLDER [RELEASE]  rewrites the reverse patch from the release's commit
+# RELEASE is 1.1 (the default) or 2.0. BENCH_RTL names the RTL folder in place of rtl/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mode=$1
 out=$2
-patch_file=tests/cases/release-1.1-rtl.patch
-release_commit=836a755
+release=${3:-1.1}
+rtl=${BENCH_RTL:-rtl}
+case "$release" in
+  1.1)
+    patch_file=tests/cases/release-1.1-rtl.patch
+    release_commit=836a755
+    ;;
+  2.0)
+    patch_file=tests/cases/release-2.0-rtl.patch
+    release_commit=7d2c41c
+    ;;
+  *)
+    echo "BENCH RELEASED FAIL: no release $release, only 1.1 and 2.0"
+    exit 1
+    ;;
+esac
 
-# Release 1.1 is rtl/ of its commit with the rtl/ hunks of its REPORT queue patch.
+# Release 1.1 is rtl/ of its commit with the rtl/ hunks of its REPORT queue patch, and release 2.0 is
+# rtl/ of its commit.
 if [ "$mode" = patch ]; then
   rm -rf "$out/patch"
-  mkdir -p "$out/patch/2.0" "$out/patch/1.1"
-  cp -r rtl "$out/patch/2.0/"
-  git archive "$release_commit" rtl eco/report_queue.patch | tar -x -C "$out/patch/1.1" || exit 1
-  (cd "$out/patch/1.1" && git apply --include='rtl/*' eco/report_queue.patch) || exit 1
+  mkdir -p "$out/patch/new" "$out/patch/old"
+  cp -r "$rtl" "$out/patch/new/rtl"
+  if [ "$release" = 1.1 ]; then
+    git archive "$release_commit" rtl eco/report_queue.patch | tar -x -C "$out/patch/old" || exit 1
+    (cd "$out/patch/old" && git apply --include='rtl/*' eco/report_queue.patch) || exit 1
+    title="Reverse patch from release 2.0's rtl/ to release 1.1's (rtl/ of commit $release_commit with the rtl/ hunks of eco/report_queue.patch), written by git diff in make bench-released-patch"
+  else
+    git archive "$release_commit" rtl | tar -x -C "$out/patch/old" || exit 1
+    title="Reverse patch from rtl/ to release 2.0's (rtl/ of commit $release_commit), written by git diff in make bench-released-patch RELEASE=2.0"
+  fi
   {
-    echo "Reverse patch from release 2.0's rtl/ to release 1.1's (rtl/ of commit $release_commit with the rtl/ hunks of eco/report_queue.patch), written by git diff in make bench-released-patch"
+    echo "$title"
     echo
-    (cd "$out/patch" && git diff --no-index --src-prefix=a/ --dst-prefix=b/ 2.0/rtl 1.1/rtl) \
-      | sed -E 's#(a|b)/(2\.0|1\.1)/rtl/#\1/rtl/#g'
-  } > "$patch_file"
-  grep -q '^diff --git a/rtl/' "$patch_file" || { echo "BENCH RELEASED FAIL: no difference between rtl/ and release 1.1"; exit 1; }
+    (cd "$out/patch" && git diff --no-index --src-prefix=a/ --dst-prefix=b/ new/rtl old/rtl) \
+      | sed -E 's#(a|b)/(new|old)/rtl/#\1/rtl/#g'
+  } > "$out/patch/rtl.patch"
+  if ! grep -q '^diff --git a/rtl/' "$out/patch/rtl.patch"; then
+    echo "BENCH RELEASED FAIL: no difference between $rtl and release $release, $patch_file left as it is"
+    exit 1
+  fi
+  cp "$out/patch/rtl.patch" "$patch_file"
   echo "wrote $patch_file"
   exit 0
 fi
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-rm -rf "$out"
-mkdir -p "$out"
-cp -r rtl "$out/"
-if ! patch -d "$out" -p1 --no-backup-if-mismatch -s < "$patch_file"; then
-  echo "BENCH RELEASED FAIL: $patch_file does not apply to rtl/"
+if [ ! -f "$patch_file" ]; then
+  echo "BENCH RELEASED FAIL: $patch_file is missing; make bench-released-patch RELEASE=$release writes it from commit $release_commit"
   exit 1
 fi
-
-# Built at -O0, because the testbench's main process is one function that takes minutes to compile
-# optimized. tb/icg_cell.sv stands in for the kit's clock-gate cell.
-sources=(tb/icg_cell.sv models/*.sv)
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
-  sources+=("$out/rtl/$(basename "$file")")
-done
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module souris_mrtt_tb \
-    --output-groups 4 --output-split-cfuncs 1000 --Mdir "$out/obj" -o bench --build-jobs "${BENCH_JOBS:-4}" \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
-    "${sources[@]}" tb/souris_mrtt_tb.sv > "$out/build.log" 2>&1; then
-  tail -n 20 "$out/build.log"
-  echo "BENCH RELEASED FAIL: the bench does not build against release 1.1"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+rm -rf "$out"
+mkdir -p "$out/released"
+cp -r "$rtl" "$out/released/rtl"
+if ! patch -d "$out/released" -p1 --no-backup-if-mismatch -s < "$patch_file"; then
+  echo "BENCH RELEASED FAIL: $patch_file does not apply to $rtl"
+  exit 1
+fi
+if ! scripts/bench_build.sh "$out/released/rtl" "$out/bench"; then
+  echo "BENCH RELEASED FAIL: the bench does not build against release $release"
   exit 1
 fi
 
 # plusargs, then the BENCH FAIL text a run must stop on (empty for a run that passes), then lines its log
-# must also hold, separated by |
-runs=(
-  "+test=report_queue +reports=2||"
-  "+test=report_queue +reports=3||"
-  "+test=report_advance||"
-  "+test=report_order|misses against the CLEAR rule|CLEAR behind a held report: REPORT 2 .* never came out|CLEAR behind an accumulation: REPORT 1 .* never came out"
-  "+test=ring_recovery|ring_out_valid rose on byte 1 of a frame|slots from 200: the occasion still waits for slot 100|slot 300 recorded after the passes: the occasion ended ahead|slots 98 and 99: the occasion ended ahead"
-)
-for byte in 2 3 4 5 6 7; do
-  runs+=("+test=ring_framing +from_byte=$byte|ring_out_valid rose on byte $byte of a frame|")
-done
+# must also hold, separated by |. A run with +lag_cols=5 takes the bench built with LAG_COLS = 5.
+runs=()
+if [ "$release" = 1.1 ]; then
+  runs+=(
+    "+test=report_queue +reports=2||"
+    "+test=report_queue +reports=3||"
+    "+test=report_advance||"
+    "+test=report_order|misses against the CLEAR rule|CLEAR behind a held report: REPORT 2 .* never came out|CLEAR behind an accumulation: REPORT 1 .* never came out"
+    "+test=ring_recovery|ring_out_valid rose on byte 1 of a frame|slots from 200: the occasion still waits for slot 100|slot 300 recorded after the passes: the occasion ended ahead|slots 98 and 99: the occasion ended ahead"
+  )
+  for byte in 2 3 4 5 6 7; do
+    runs+=("+test=ring_framing +from_byte=$byte|ring_out_valid rose on byte $byte of a frame|")
+  done
+else
+  if ! scripts/bench_build.sh "$out/released/rtl" "$out/bench-lag5" 5; then
+    echo "BENCH RELEASED FAIL: the bench does not build against release $release with LAG_COLS = 5"
+    exit 1
+  fi
+  closed="RE stream: beat taken at the pin in cycle n+1, n being the last beat of profile 0 of occasion stream_close 0 (no START since)"
+  judged="TA command applied off its slot with SLOT_COUNT 40 in force since its write"
+  declare -A stops=(
+    ["+test=stream_close"]="$closed"
+    ["+test=slot_count +after=power_up"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
+    ["+test=slot_count +after=core_reset"]="$judged: occasion slot_count 2 .*(difference 19744, 16 x N_TA 1234)"
+    ["+test=slot_count +after=start"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
+  )
+  while read -r plusargs; do
+    runs+=("$plusargs|${stops[$plusargs]:-}|")
+  done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  runs+=("+test=stream_close +lag_cols=5|$closed|")
+fi
 
 name_of() {
   echo "$1" | sed 's/^+//; s/ +/,/g'
@@ -72,9 +110,11 @@ name_of() {
 
 for entry in "${runs[@]}"; do
   plusargs=${entry%%|*}
+  bench=$out/bench/obj/bench
+  [[ "$plusargs" == *"+lag_cols=5"* ]] && bench=$out/bench-lag5/obj/bench
   while [ "$(jobs -rp | wc -l)" -ge "${BENCH_JOBS:-4}" ]; do wait -n; done
   # shellcheck disable=SC2086
-  timeout 600 "$out/obj/bench" $plusargs "+period_ns=$period" > "$out/$(name_of "$plusargs").log" 2>&1 &
+  timeout 600 "$bench" $plusargs "+period_ns=$period" > "$out/$(name_of "$plusargs").log" 2>&1 &
 done
 wait
 
@@ -89,9 +129,9 @@ for entry in "${runs[@]}"; do
   first_fail=$(grep -m 1 'BENCH FAIL' "$log")
   if [ -z "$stop" ]; then
     if [ "$last" = "BENCH PASS" ] && [ -z "$first_fail" ]; then
-      echo "PASS  $name on release 1.1"
+      echo "PASS  $name on release $release"
     else
-      echo "FAIL  $name does not pass on release 1.1: ${first_fail:-$last}"
+      echo "FAIL  $name does not pass on release $release: ${first_fail:-$last}"
       failed=1
     fi
     continue
@@ -102,8 +142,10 @@ for entry in "${runs[@]}"; do
     [ -n "$line" ] && ! grep -q "$line" "$log" && good=0
   done
   if [ "$good" -eq 1 ] && [ "$last" != "BENCH PASS" ]; then
-    echo "FAILS $name, as it must on release 1.1:"
+    echo "FAILS $name, as it must on release $release:"
     grep -E "expected refused|never came out|no report word waits|still waits|ended ahead|BENCH FAIL" "$log" | sed 's/^/      /'
+    grep -v '^- ' "$log" | tail -n 6 > "$out/$name.tail"
+
   else
     echo "FAIL  $name does not fail on its fault's check: ${first_fail:-$last}"
     failed=1
@@ -111,7 +153,11 @@ for entry in "${runs[@]}"; do
 done
 
 if [ "$failed" -ne 0 ]; then
-  echo "BENCH RELEASED FAIL: not every run behaves as expected on release 1.1"
+  echo "BENCH RELEASED FAIL: not every run behaves as expected on release $release"
   exit 1
 fi
-echo "BENCH RELEASED PASS: the fixed faults fail on release 1.1 and the REPORT queue runs pass"
+if [ "$release" = 1.1 ]; then
+  echo "BENCH RELEASED PASS: the fixed faults fail on release 1.1 and the REPORT queue runs pass"
+else
+  echo "BENCH RELEASED PASS: the stream-close and SLOT_COUNT runs fail on release 2.0 and every other bench run passes"
+fi

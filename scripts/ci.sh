@@ -57,6 +57,8 @@ step fourstate make fourstate
 step fourstate-fault make fourstate-fault
 step function signoff run signoff/souris_mrtt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 step bench-released make bench-released
+step bench-released-2.0 make bench-released-2.0
+step bench-stream-close make bench-stream-close
 
 wait "$flow"
 for name in place early check-floorplan; do
