@@ -468,7 +468,7 @@ module souris_mrtt_tb;
     string rule;
     rule = "re_tready must be 0 from the cycle after a profile's last beat until the ingest takes the next profile";
     if (ingest_occasion == "") return {"RE stream: beat taken at the pin before any START; ", rule};
-    return {$sformatf("RE stream: beat taken at the pin %0d cycles after the last beat of profile %0d of occasion %s (%s); ",
+    return {$sformatf("RE stream: beat taken at the pin in cycle n+%0d, n being the last beat of profile %0d of occasion %s (%s); ",
                       core_cycle - ingest_profile_end, ingest_profile - 1, ingest_occasion, since), rule};
   endfunction
 
