@@ -1182,7 +1182,8 @@ module souris_mrtt_tb;
   localparam logic [31:0] SHORT_SLOT_COUNT = 32'd100;
   logic [31:0] saved_slot_count = 32'd10240;
 
-  // An empty START copies SLOT_COUNT 100 into the core. The ring keeps 100 across the core reset that follows.
+  // SLOT_COUNT 100 and an empty START, so that an occasion is counted ahead of the core reset. The ring
+  // keeps 100 across the core reset that follows.
   task automatic load_short_slot_count();
     logic [31:0] value;
     logic [31:0] control;
@@ -1217,16 +1218,50 @@ module souris_mrtt_tb;
     end
   endtask
 
-  // With the default SLOT_COUNT a command for slot 70 is ahead of slot 10, so nine of them overflow the
-  // queue. A copy still at 100 would count slot 70 as 40 slots past and apply every command at once.
-  task automatic check_default_slot_count(input string what);
+  // The head of the TA queue is due while (current slot - its slot) mod SLOT_COUNT is below SLOT_COUNT / 2.
+  // From slot 10, commands for slot count / 2 + 11 lie one slot inside that window and all apply at once,
+  // and nine for slot count / 2 + 10 lie one slot outside it and overflow the queue. Among the SLOT_COUNTs
+  // above both slots only count and count - 1 give both outcomes.
+  task automatic check_slot_count_judged(input logic [19:0] count, input string what);
+    logic [31:0] value;
+    logic [19:0] due_slot;
+    logic [19:0] held_slot;
+    string rule;
+    due_slot = count / 2 + 20'd11;
+    held_slot = count / 2 + 20'd10;
+    rule = $sformatf("%s: the timeline does not judge with the register's SLOT_COUNT %0d", what, count);
+    read_status(value);
+    if ((value & STATUS_TA_OVERFLOW) != 0) fail($sformatf("%s: TA overflow set ahead of the check, STATUS %h", what, value));
+
+    // one slot inside the window
     event_queue.push_back(slot_start(20'd10));
-    for (int k = 0; k < 12; k++) event_queue.push_back(64'h0);
-    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd70, 22'(5000 + k)));
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(due_slot, 22'(5000 + k)));
     wait_events_sent();
-    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, $sformatf("%s: core SLOT_COUNT not at its default", what));
-    ring_write(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
+    ring_cycles(20);
+    read_status(value);
+    if ((value & STATUS_TA_OVERFLOW) != 0) begin
+      fail($sformatf("%s: nine TA commands for slot %0d, %0d slots past at slot 10, overflowed the queue: STATUS %h",
+                     rule, due_slot, count / 2 - 1, value));
+    end
+
+    // one slot outside the window
+    for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(held_slot, 22'(6000 + k)));
+    wait_events_sent();
+    wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW,
+                      $sformatf("%s: nine TA commands for slot %0d, %0d slots ahead at slot 10, did not overflow the queue",
+                                rule, held_slot, count / 2));
+
+    // the held commands apply at their slot
+    event_queue.push_back(slot_start(held_slot));
+    wait_events_sent();
     clear_results();
+  endtask
+
+  // after a core reset the register still holds 100, and the timeline judges with it
+  task automatic check_slot_count_kept(input string what);
+    ring_expect(REG_SLOT_COUNT, SHORT_SLOT_COUNT);
+    check_slot_count_judged(SHORT_SLOT_COUNT[19:0], what);
+    ring_write(REG_SLOT_COUNT, saved_slot_count, ANSWER_ACK);
   endtask
 
   // A core reset while rpt_ready holds a word, with the next word staged behind it. rpt_ready rises
@@ -1280,6 +1315,8 @@ module souris_mrtt_tb;
   task automatic ring_reset_test_mode();
     logic [7:0] bytes [$];
     ring_write(REG_REPORT_RANGE, 32'h0000_2A15, ANSWER_ACK);
+    ring_write(REG_SLOT_COUNT, SHORT_SLOT_COUNT, ANSWER_ACK);
+    check_slot_count_judged(SHORT_SLOT_COUNT[19:0], "SLOT_COUNT written ahead of the ring reset in test mode");
     test_mode = 1'b1;
     ring_cycles(4);
 
@@ -1303,6 +1340,7 @@ module souris_mrtt_tb;
     test_mode = 1'b0;
     check_reset_ended("ring reset in test mode");
     for (int k = 0; k < RW_COUNT; k++) ring_expect(RW_ADDRESS[k], RW_DEFAULT[k]);
+    check_slot_count_judged(20'd10240, "ring reset in test mode with SLOT_COUNT 100");
   endtask
 
   task automatic power_up();
@@ -1520,11 +1558,11 @@ module souris_mrtt_tb;
     finish_occasion();
     run_report();
 
-    // core reset with a report word held, the occasion count and PERF set, and SLOT_COUNT 100 in the core
+    // core reset with a report word held, the occasion count and PERF set, and SLOT_COUNT 100 in the register
     load_short_slot_count();
     report_across_core_reset();
     check_core_defaults("core reset during a held report");
-    check_default_slot_count("core reset during a held report");
+    check_slot_count_kept("core reset during a held report");
 
     // one-cycle core resets at several phases of clk_ring, after an odd number of STARTs
     for (int phase = 0; phase < 5; phase++) begin
@@ -1639,7 +1677,7 @@ module souris_mrtt_tb;
     end
 
     // test mode: the core reset clears the sticky TA overflow flag, the occasion count, the PERF registers
-    // and the configuration copy. The slots stay below the SLOT_COUNT of 100 in the core.
+    // and the configuration copy, but not SLOT_COUNT. The slots stay below the SLOT_COUNT of 100.
     load_short_slot_count();
     event_queue.push_back(slot_start(20'd10));
     for (int k = 0; k < 9; k++) event_queue.push_back(ta_absolute(20'd40, 22'(4000 + k)));
@@ -1647,7 +1685,7 @@ module souris_mrtt_tb;
     wait_status_check(STATUS_TA_OVERFLOW, STATUS_TA_OVERFLOW, "TA overflow before the core reset in test mode");
     core_reset_test_mode();
     check_core_defaults("core reset in test mode");
-    check_default_slot_count("core reset in test mode");
+    check_slot_count_kept("core reset in test mode");
   endtask
 
   task automatic test_reset_ring();
@@ -1710,6 +1748,16 @@ module souris_mrtt_tb;
     expected_count = value[15:8];
     run_empty_occasion();
     check_reset_ended("ring reset before START");
+
+    // SLOT_COUNT is in force at the timeline after its write, with no START, and a ring reset returns
+    // the register and the timeline to 10240
+    ring_write(REG_SLOT_COUNT, SHORT_SLOT_COUNT, ANSWER_ACK);
+    ring_expect(REG_SLOT_COUNT, SHORT_SLOT_COUNT);
+    check_slot_count_judged(SHORT_SLOT_COUNT[19:0], "SLOT_COUNT written with no START");
+    ring_reset(4);
+    check_reset_ended("ring reset with SLOT_COUNT 100");
+    ring_expect(REG_SLOT_COUNT, 32'd10240);
+    check_slot_count_judged(20'd10240, "ring reset with SLOT_COUNT 100");
 
     // long ring reset with a core reset inside: the core stays in reset until the ring reset has ended
     ring_write(REG_REPORT_RANGE, 32'h0000_2A15, ANSWER_ACK);
