@@ -97,6 +97,8 @@ else
     ["+test=slot_count +after=power_up"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
     ["+test=slot_count +after=core_reset"]="$judged: occasion slot_count 2 .*(difference 19744, 16 x N_TA 1234)"
     ["+test=slot_count +after=start"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
+    ["+test=reset_core"]="core reset during a held report: the timeline does not judge with the register's SLOT_COUNT 100"
+    ["+test=reset_ring"]="SLOT_COUNT written with no START: the timeline does not judge with the register's SLOT_COUNT 100"
   )
   while read -r plusargs; do
     runs+=("$plusargs|${stops[$plusargs]:-}|")
@@ -159,5 +161,5 @@ fi
 if [ "$release" = 1.1 ]; then
   echo "BENCH RELEASED PASS: the fixed faults fail on release 1.1 and the REPORT queue runs pass"
 else
-  echo "BENCH RELEASED PASS: the stream-close and SLOT_COUNT runs fail on release 2.0 and every other bench run passes"
+  echo "BENCH RELEASED PASS: the stream-close and SLOT_COUNT runs and the SLOT_COUNT checks of reset_core and reset_ring fail on release 2.0, and every other bench run passes"
 fi
