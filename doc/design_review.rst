@@ -202,21 +202,18 @@ bench, and each row names the runs that failed on them.
        leaves the occasion count, the PERF registers or the core's copy of
        the configuration at their old values, because the gate is not opened
        by the reset, or it stays open one cycle after the reset and counts a
-       phantom occasion or copies the ring's configuration again. A copy left
-       at an old SLOT_COUNT changes which TA commands are due until the next
-       START.
+       phantom occasion or copies the ring's configuration again.
      - None needed. u_perf_gate and the configuration gate of u_cdc take the
        core reset as their reset input, and the reset branch of both
        register groups has priority over the load.
      - reset_core run: after a core reset that cuts a held report and after
-       a core reset in test mode, STATUS counts no occasion, the PERF
-       registers read 0, and nine TA commands for a slot that a SLOT_COUNT of
-       100 would count as passed overflow the queue. Fails with either gate's
-       reset input tied to 0 or held one cycle past the reset, and with the
-       configuration gate not opened by a test-mode reset. Without these
-       checks every run passed with u_perf_gate not opened by the reset, or
-       with the configuration gate held open one cycle past it. The other two
-       faults were caught only at power-up.
+       a core reset in test mode, STATUS counts no occasion and the PERF
+       registers read 0. Fails with u_perf_gate's reset input tied to 0 or
+       held one cycle past the reset. Since release 2.1 the timeline takes
+       SLOT_COUNT from its own transfer, so no run observes the
+       configuration copy between a core reset and the next START, which
+       reloads it before any unit reads it: the bench passes with the
+       configuration gate's reset input tied to 0.
    * - G2
      - medium
      - A core reset while rpt_ready holds a report word, with the next word
@@ -429,3 +426,63 @@ them in rtl/ and is laid out again. Each case fails on release 1.1's RTL in
      - ring_recovery run, no current slot with slots from 200, a miss row
        recorded after its passes, and slots 98, 99 and 101. On release 1.1
        the engine keeps waiting for slot 100 and writes the unrecorded miss.
+
+Release 2.0 reading
+-------------------
+
+Release 2.0's RTL was read against the requirements and the interface
+chapter, and its floorplan against the requirements, after release 2.0. The
+three cases below are defects of releases 1.0 to 2.0. Release 2.1 fixes them
+in rtl/ and the floorplan and is laid out again. B1 and B2 fail on release
+2.0's RTL in ``make bench-released-2.0`` and pass on release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - Occasion A of one comb-2 row, with occasion B's beats right behind its
+       1,024 beats and re_tvalid held at 1. The skid's ready followed the
+       ingest's open_gate, which fell only after the ingest had taken the last
+       beat from the pin register, so re_tready stayed 1 for two cycles after
+       A's last beat and B's beats 0 and 1 waited in the skid. A core reset
+       before B's START emptied the skid, and B then discarded its other
+       1,022 beats as beats before profile 0 and stayed busy.
+     - The ingest counts each profile's beats at the skid's pin register
+       from its first beat, and the skid's ready falls in the cycle after
+       the last one has crossed the port, between profiles too (interface,
+       RE stream).
+     - stream_close run at LAG_COLS 3 and 5 (make bench-stream-close), with
+       a monitor of every port transfer. On release 2.0 a beat crosses in
+       cycle n + 1.
+   * - B2
+     - medium
+     - SLOT_COUNT 40 written, no START since power-up, slot start 38, an
+       absolute TA command for slot 2 and an occasion at slot 1. The timeline
+       took SLOT_COUNT from the START copy of the configuration, which a core
+       reset set to 10240, so the command was applied in slot 38 and the
+       occasion's Rx-Tx was 19,744 Tc/16 too large, with no flag.
+     - SLOT_COUNT crosses to the core by its own handshake on every change
+       and after each reset, and the core leaves reset only once it has
+       arrived (interface, Timing events).
+     - slot_count runs after power-up, a core reset and an empty START, and
+       the SLOT_COUNT checks of the reset_core and reset_ring runs. On
+       release 2.0 the report is 16 x 1,234 Tc/16 off.
+   * - B3
+     - medium
+     - The three M7 bands were each a ninth of the core width rounded down
+       to the M7 pitch and held 1,074 tracks, 13 fewer than a third of the
+       die's 3,260 M7 track positions. The floorplan check compared the band
+       width with a third of the core width within 2% either side.
+     - Each band is 363 M7 pitches wide, so the bands hold 1,089 tracks. The
+       floorplan check and the M7 band check count the tracks held and fail
+       on any shortfall.
+     - check-floorplan and its fault check-floorplan-fault in CI, and the
+       own check m7-bands with m7-bands-fault, whose band one track short
+       of the third fails.
