@@ -75,6 +75,7 @@
       "+test=stream_close",
       "+test=slot_count +after=power_up",
       "+test=slot_count +after=core_reset",
+      "+test=slot_count +after=core_reset_now",
       "+test=slot_count +after=start"
     ]
   },

@@ -92,10 +92,12 @@ else
   fi
   closed="RE stream: beat taken at the pin in cycle n+1, n being the last beat of profile 0 of occasion stream_close 0 (no START since)"
   judged="TA command applied off its slot with SLOT_COUNT 40 in force since its write"
+  judged_now="TA command applied off its slot with SLOT_COUNT 40 in force from the first cycle out of core reset"
   declare -A stops=(
     ["+test=stream_close"]="$closed"
     ["+test=slot_count +after=power_up"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
     ["+test=slot_count +after=core_reset"]="$judged: occasion slot_count 2 .*(difference 19744, 16 x N_TA 1234)"
+    ["+test=slot_count +after=core_reset_now"]="$judged_now: occasion slot_count 3 .*(difference 19744, 16 x N_TA 1234)"
     ["+test=slot_count +after=start"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
     ["+test=reset_core"]="core reset during a held report: the timeline does not judge with the register's SLOT_COUNT 100"
     ["+test=reset_ring"]="SLOT_COUNT written with no START: the timeline does not judge with the register's SLOT_COUNT 100"

@@ -2914,23 +2914,68 @@ module souris_mrtt_tb;
 
   // TA commands against SLOT_COUNT
 
-  // SLOT_COUNT goes in alone, and the events that rely on it follow SLOT_COUNT_SETTLE cycles after its write
-  task automatic run_slot_count_occasion(input int j);
+  // The events of the occasion wait at the port through a core reset, so the first is taken in the first
+  // cycle with tev_ready at 1 and the others in the cycles after it. The ring stays up, and SLOT_COUNT
+  // is in force ahead of the reset.
+  task automatic core_reset_into_events();
+    wait_idle("core reset with the events waiting");
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    core_cycles(CORE_ENTRY_CYCLES + 1);
+    for (int k = 0; k < before_count; k++) event_queue.push_back(case_events_before[k]);
+    core_cycles(8);
+    rst_core_n = 1'b1;
+
+    // sampled a quarter period after the falling edge, as the RE stream transfers are
+    do begin
+      @(negedge clk_core);
+      #(core_period_ns / 4.0);
+    end while (tev_ready !== 1'b1);
+    for (int k = 0; k < before_count; k++) begin
+      if (k > 0) begin
+        @(negedge clk_core);
+        #(core_period_ns / 4.0);
+      end
+      if (tev_ready !== 1'b1 || tev_valid !== 1'b1 || tev_data !== case_events_before[k]) begin
+        fail($sformatf("cycle %0d with tev_ready at 1 after the core reset: tev_ready %b, tev_valid %b, tev_data %h, expected event %0d (%h) taken",
+                       k + 1, tev_ready, tev_valid, tev_data, k, case_events_before[k]));
+      end
+    end
+    wait_events_sent();
+    check_reset_ended("core reset with the events waiting");
+    after_core_reset();
+  endtask
+
+  // SLOT_COUNT goes in alone, and the events that rely on it follow SLOT_COUNT_SETTLE cycles after its
+  // write, or follow a core reset at once
+  task automatic run_slot_count_occasion(input int j, input bit at_once = 1'b0);
     logic [31:0] count;
     logic [39:0] got;
     logic [39:0] want;
     longint limit;
     logic [31:0] value;
+    string since;
     string rule;
 
     load_occasion(j);
-    if (occasion_flags[2]) core_reset_while_idle();
-    if (occasion_flags[0]) clear_results();
     count = 32'd10240;
     for (int k = 0; k < config_count; k++) if (case_config[k][47:32] == REG_SLOT_COUNT) count = case_config[k][31:0];
-    ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
-    core_cycles(SLOT_COUNT_SETTLE);
-    send_events_before();
+    if (at_once) begin
+      if (!occasion_flags[2]) fail($sformatf("occasion %s %0d does not follow a core reset in the model", case_name, j));
+      ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
+      core_cycles(SLOT_COUNT_SETTLE);
+      core_reset_into_events();
+      if (occasion_flags[0]) clear_results();
+      since = "from the first cycle out of core reset";
+    end else begin
+      if (occasion_flags[2]) core_reset_while_idle();
+      if (occasion_flags[0]) clear_results();
+      ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
+      core_cycles(SLOT_COUNT_SETTLE);
+      send_events_before();
+      since = "since its write";
+    end
     for (int k = 0; k < config_count; k++) ring_write(case_config[k][47:32], case_config[k][31:0], ANSWER_ACK);
     start_occasion('0);
     finish_occasion();
@@ -2953,8 +2998,8 @@ module souris_mrtt_tb;
       got = report_captured[k & ~1][39:0];
       want = case_report[k & ~1][39:0];
       rule = "a command is due only once (current slot - apply slot) mod SLOT_COUNT is below SLOT_COUNT / 2";
-      fail({$sformatf("TA command applied off its slot with SLOT_COUNT %0d in force since its write: occasion %s %0d reports Rx-Tx %0d Tc/16, expected %0d (difference %0d, 16 x N_TA %0d); ",
-                      count, case_name, j, $signed(got), $signed(want), $signed(got - want), $signed(got - want) / 16), rule});
+      fail({$sformatf("TA command applied off its slot with SLOT_COUNT %0d in force %s: occasion %s %0d reports Rx-Tx %0d Tc/16, expected %0d (difference %0d, 16 x N_TA %0d); ",
+                      count, since, case_name, j, $signed(got), $signed(want), $signed(got - want), $signed(got - want) / 16), rule});
     end
   endtask
 
@@ -2962,13 +3007,14 @@ module souris_mrtt_tb;
     string after;
     if (!$value$plusargs("after=%s", after)) after = "power_up";
     load_meta("slot_count");
-    if (occasion_total != 3) fail($sformatf("case slot_count has %0d occasions, expected 3", occasion_total));
+    if (occasion_total != 4) fail($sformatf("case slot_count has %0d occasions, expected 4", occasion_total));
     case (after)
       "power_up": run_slot_count_occasion(0);
       "core_reset": begin
         run_slot_count_occasion(1);
         run_slot_count_occasion(2);
       end
+      "core_reset_now": run_slot_count_occasion(3, 1'b1);
       "start": begin
         run_empty_occasion();
         run_slot_count_occasion(0);

@@ -856,7 +856,7 @@ def stream_close(rng):
 def slot_count(rng):
     # With SLOT_COUNT 40 the command for slot 2 waits at slot 38, so the occasion at slot 1 takes N_TA 0.
     # The occasion stands alone after power-up, after a core reset that follows an occasion at SLOT_COUNT
-    # 40, and after a START at the default.
+    # 40, after a START at the default, and after a core reset with its events at once.
     count = 40
     before = begin_slot(38) + [ta_absolute(2, 1234)] + SETTLE + begin_slot(39)
     after = begin_slot(0) + begin_slot(1)
@@ -869,7 +869,15 @@ def slot_count(rng):
     rows = [make_row(0, 4, 2, 7, 41, 1701, 26.1, rng=rng)]
     earlier = make_occasion(rows, 30, [], [ta_absolute(30, 777)] + SETTLE + begin_slot(29) + begin_slot(30),
                             tag=0x8, report_range=(40, 41), clear=True, slot_count=count, core_reset=True)
-    return [rule(), earlier, rule(core_reset=True)]
+    first = rule()
+    again = rule(core_reset=True)
+
+    # The bench sends these three back to back from the first cycle out of core reset, so they carry no
+    # settling words. A copy keeps the rows of the occasion before and leaves the generator's draws as
+    # they were for the other occasions.
+    now = copy.deepcopy(again)
+    now["events_before"] = [slot_start(38), ta_absolute(2, 1234), slot_start(39)]
+    return [first, earlier, again, now]
 
 
 CASE_BUILDERS = {
