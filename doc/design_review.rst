@@ -471,7 +471,8 @@ in rtl/ and the floorplan and is laid out again. B1 and B2 fail on release
      - SLOT_COUNT crosses to the core by its own handshake on every change
        and after each reset, and the core leaves reset only once it has
        arrived (interface, Timing events).
-     - slot_count runs after power-up, a core reset and an empty START, and
+     - slot_count runs after power-up, an empty START and a core reset, with
+       the events sent 64 cycles after the reset and from its first cycle, and
        the SLOT_COUNT checks of the reset_core and reset_ring runs. On
        release 2.0 the report is 16 x 1,234 Tc/16 off.
    * - B3
