@@ -83,15 +83,23 @@ its occasion.
 The RE stream is stalled (re_tready = 0) except while the ingest takes a
 profile. After START the ingest accepts beats and discards them until a beat
 arrives with re_tuser[4] = 1 and the configured occasion tag. That beat is the
-first beat of profile 0. Each later profile begins the same way, after the
-passes of the previous profile: beats before its first beat are discarded and
-set the sticky stream error flag. A re_tlast on a beat where the ingest does
-not expect the end of a symbol, or missing where it does, also sets the stream
-error flag. The ingest still counts beats by the configured comb sizes and
-ignores re_tlast for framing.
+first beat of profile 0. Beats discarded before profile 0 set no flag. Each
+later profile begins the same way, after the passes of the previous profile,
+and beats discarded before its first beat set the sticky stream error flag. A
+re_tlast on a beat where the ingest does not expect the end of a symbol, or
+missing where it does, also sets the stream error flag. The ingest still
+counts beats by the configured comb sizes and ignores re_tlast for framing.
 
-re_tready can fall at any beat of a profile (for example while the ingest
-writes a row's tail words), and a source must hold re_tvalid, re_tdata,
+re_tready is 0 from the cycle after the last beat of a profile has been
+transferred. No further beat is transferred until the ingest opens for the
+next profile, after the passes of this one, or for the next occasion, after
+its START. Beats of a next profile or occasion therefore stay at the source,
+through a core reset as well. While one beat of the profile is left to cross
+the port, re_tready is 1 for single cycles only, so a source that pauses before
+the last beat sees re_tready toggle.
+
+re_tready can also fall at any other beat of a profile (for example while the
+ingest writes a row's tail words), and a source must hold re_tvalid, re_tdata,
 re_tlast and re_tuser until the beat is taken.
 
 Timing events

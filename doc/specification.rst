@@ -44,7 +44,7 @@ Unit               Clock      Function
 ring node          clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
 ring CDC           both       reset handshake, command toggles, configuration copy, status transfer
 sequencer          clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
-ingest             clk_core   stream slave, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
+ingest             clk_core   stream slave, profile beat count, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
 RE banks           clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
 row feeders        clk_core   one per row, one bank read per cycle, REs in subcarrier order
 lag NCOs           clk_core   one per lag column, phase accumulator and quarter-wave table
@@ -65,6 +65,30 @@ and the fill.
 
 Ingest
 ------
+
+Stream port
+~~~~~~~~~~~
+
+The RE stream enters through a skid buffer: a pin register loaded in every
+cycle, two entries behind it and a registered ready. The pin register feeds
+the ingest directly while the entries are empty. Because a beat may already
+be in the pin register and another one may cross the port in the cycle in
+which ready falls, ready stays 1 only while both would fit into the entries
+without a further pop. It falls at the edge at which a core reset starts, so no
+beat is taken in reset. The timing-event port uses the same skid buffer, with
+its output always taken.
+
+The ingest counts each profile's beats as they reach the pin register. At the
+start of a profile it loads the beat count from the comb sizes of the enabled
+rows, 1,024 beats a row for combs 2 and 4, 1,026 for comb 6 and 1,028 for
+comb 12. It counts from the profile's first beat (re_tuser[4] = 1 with the
+occasion tag), so the beats that it discards are not counted. Once the count
+has reached 0, ready stays 0 until the next profile's count is loaded, so no
+beat crosses the port after a profile's last beat. While one beat is left,
+ready is 1 for single cycles only, because a beat that crosses the port is
+seen in the pin register only a cycle later. The count and its flag run on the
+free-running clock and are reset to 0 by a core reset, which keeps the port
+closed until the next START.
 
 Gold sequence
 ~~~~~~~~~~~~~
