@@ -153,6 +153,20 @@ is written or changed by it, not even a miss. The core sets the sticky
 late-start flag, and the occasion completes, is counted in STATUS and writes
 the PERF registers.
 
+The timeline judges TA commands, slot records and the occasion slot with the
+SLOT_COUNT that the register holds, which the ring sends to the core after
+every write and after each reset. A write is in force at most 3 clk_ring
+cycles and 4 clk_core cycles after byte 7 of its frame has arrived (at most 2
+clk_ring and 4 clk_core cycles after the acknowledged byte 7 has left), for
+every event that the port takes from then on. The core has answered the
+transfer at most 5 clk_ring cycles after byte 7, before a further frame can
+end, so a second write never waits for the first and is in force as soon.
+After a core reset the register's value is in force from the end of the
+reset. A ring reset returns the register to 10240, which the ring sends once
+the ring reset has ended. The core keeps the earlier value until then, and
+10240 is in force at most 1 clk_ring cycle and 4 clk_core cycles after the
+ring reset ends.
+
 Report stream
 -------------
 
@@ -241,7 +255,7 @@ Address   Name            Access  Lock     Fields
 16'h0018  REPORT_RANGE    RW      report   [5:0] first ID, [13:8] last ID
 16'h0020  OCC_CTRL        RW      busy     [3:0] row enables, [7:4] occasion tag, [11:8] profiles minus 1, [15:12] RE shift, [19:16] power shift
 16'h0024  OCC_SLOT        RW      busy     [19:0] occasion slot, [27:20] slot in frame
-16'h0028  SLOT_COUNT      RW      busy     [19:0] SLOT_COUNT, default 10240
+16'h0028  SLOT_COUNT      RW      busy     [19:0] SLOT_COUNT, default 10240, sent to the core on every write (see Timing events)
 16'h002C  ZOOM            RW      busy     [15:0] lag phase base, [31:16] lag phase step
 16'h0030  THRESHOLD       RW      busy     [3:0] peak factor, [11:4] noise factor
 16'h0034  LAG_SCALE       RW      busy     [15:0] Tc/16 per lag
@@ -298,7 +312,8 @@ results-bank write, or to the cycle in which its results are dropped. Each count
 Commands
 --------
 
-START copies the configuration into the core and starts an occasion. CLEAR
+START copies the configuration, apart from SLOT_COUNT, into the core and
+starts an occasion. CLEAR
 marks every results entry invalid and clears the sticky flags. REPORT sends the
 valid entries of REPORT_RANGE on the report stream.
 
@@ -334,7 +349,9 @@ A core reset aborts the occasion, empties the TA queue, sets N_TA to 0, forgets
 the current slot and the slot records, marks every results entry invalid, clears the
 sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults, and a REPORT that waits in
-the result unit is dropped. The ring keeps its registers and reports the core
+the result unit is dropped. The core leaves reset only once the ring has sent
+it SLOT_COUNT, so that the register's value is in force from the end of the
+reset. The ring keeps its registers and reports the core
 as busy, in STATUS bit 0 and bit 7, until the core has left reset and sent its
 status. A START in that window is refused.
 
@@ -346,7 +363,8 @@ acknowledged. COMMAND writes are refused until bit 7 has fallen again.
 
 A ring reset returns the ring registers to their defaults, holds
 ring_out_valid at 0 and drops any pending command. The core keeps its copy of
-the configuration and any running occasion runs to its end. A REPORT that
+the configuration and its SLOT_COUNT, which changes to 10240 only after the
+ring reset (see Timing events), and any running occasion runs to its end. A REPORT that
 already waits in the result unit still runs, unless a REPORT acknowledged
 after the ring reset reaches the result unit first, in which case only the
 later one runs. After the ring reset that waiting REPORT no longer shows as
@@ -373,7 +391,16 @@ the first whole frame that begins after a ring reset has ended is served.
 Earlier releases
 ----------------
 
-This chapter describes release 2.0. Release 1.1 differs in three points:
+This chapter describes the RTL that follows release 2.0. Release 2.0 differs
+in two points:
+
+* re_tready can stay 1 after the last beat of a profile, so the RE skid buffer
+  can take beats of the next profile or occasion, and a core reset drops them.
+* The core's SLOT_COUNT is the one copied at START, and 10240 after a core
+  reset, so TA commands and slot records outside an occasion are judged with
+  the value of the last START.
+
+Release 1.1 differs from release 2.0 in three further points:
 
 * CLEAR is not refused while a REPORT is pending. A CLEAR acknowledged while a
   REPORT waits in the result unit acts in the cycle in which that REPORT

@@ -17,7 +17,8 @@ Occasion flow
 
 An occasion runs in profiles. A profile is one antenna and one PRS repetition
 of one full comb set of symbols for every enabled TRP row. The ring's START
-command copies the configuration into the core, and the sequencer then runs:
+command copies the configuration, apart from SLOT_COUNT, into the core, and
+the sequencer then runs:
 
 1. Ingest. The profile's REs are descrambled, rounded to 8-bit I/Q and written
    into the RE banks of their rows.
@@ -42,7 +43,7 @@ Units
 Unit               Clock      Function
 =================  =========  ====================================================
 ring node          clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
-ring CDC           both       reset handshake, command toggles, configuration copy, status transfer
+ring CDC           both       reset handshake, command toggles, configuration copy, SLOT_COUNT transfer, status transfer
 sequencer          clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
 ingest             clk_core   stream slave, profile beat count, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
 RE banks           clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
@@ -419,7 +420,17 @@ shift      both       10.0 ns       as above
 =========  =========  ============  ==================
 
 The two clocks are asynchronous. Every crossing is a two-flop synchronizer
-wrapper or held data qualified by a synchronized toggle.
+wrapper or held data qualified by a synchronized toggle. The configuration and
+the report range stay still in the ring while their command is pending, and
+the core copies them on the command's toggle. The status and SLOT_COUNT each
+cross by a toggle handshake of their own, the status from core to ring and
+SLOT_COUNT from ring to core. For SLOT_COUNT the ring loads slot_held and
+toggles slot_request whenever the register differs from slot_held, and after
+each reset of either domain, once the previous toggle has been answered. The
+core synchronizes the toggle, loads its copy of SLOT_COUNT from slot_held and
+returns the toggle as slot_taken, which the ring synchronizes as the answer.
+slot_held therefore stays still while its toggle is in flight. The timeline
+judges every event with that copy, because it works outside occasions as well.
 
 Each reset pin is synchronized in its own domain by a two-flop synchronizer
 and applied synchronously, because no ASAP7 scan flop has an asynchronous
@@ -434,6 +445,11 @@ The two domains answer each other's resets by a four-phase handshake:
    received copies while the flag is seen, and returns the flag as its answer.
 3. The domain in reset stays in reset, after its pin is released, until it has
    seen its answer rise and fall again.
+
+The core also waits for SLOT_COUNT. The SLOT_COUNT receiver is reset by the
+core's reset pin alone, so the value that the ring sends after a core reset
+can arrive while the core is held, and the core stays in reset (slot_wait)
+until it has arrived.
 
 So neither side leaves reset while a toggle of the other side is still
 unsettled, whatever the reset length or clock phase. The core sends its
@@ -468,13 +484,15 @@ Registers                               Instance     Gate           Enable      
 configuration (cfg), report range       u_ring       u_cfg_gate     write_accepted              ring reset  298
 configuration copy (core_cfg)           u_cdc        u_cfg_gate     start_event                 core reset  286
 held status (status_held)               u_cdc        u_status_gate  status_send                 none        76
+held SLOT_COUNT (slot_held)             u_cdc        u_slot_gate    slot_send                   none        20
 RE skid entries (entry_data)            u_re_skid    u_entry_gate   push                        none        140
 timing-event skid entries (entry_data)  u_tev_skid   u_entry_gate   push                        none        128
 report output (rpt_data)                u_result     u_report_gate  rpt_load and stage_valid    none        64
 occasions_done and perf_* figures       u_sequencer  u_perf_gate    complete                    core reset  69
 ======================================  ===========  =============  ==========================  ==========  =========
 
-The ring node's gate is the only one on clk_ring. A group that has no reset
+The gates of the ring node and of the held SLOT_COUNT are the only ones on
+clk_ring. A group that has no reset
 value has the reset input of its gate tied to 0, so it is clocked in exactly
 the cycles of its enable, during reset as well. The enable of the report gate
 includes rpt_ready and is timed from that port's input budget. The skid pin
@@ -635,8 +653,9 @@ finding or a failing test.
 One change has been made since, for a failing check. The power-ratios check
 measured idle at 18.40% of full load (limit 15%), and its breakdown (run
 record power-1) put 4.34 of the 4.63 mW of idle power in clock power that no
-gate switched off. The seven register groups of the Clock gating section were
-then put behind gates of their own, with every port cycle-for-cycle unchanged.
+gate switched off. The register groups of the Clock gating section, all but
+the held SLOT_COUNT, were then put behind gates of their own, with every port
+cycle-for-cycle unchanged.
 
 Release 1.1 added the change of the Report queue section, for REPORTs that
 the bench showed lost, as a gate-level ECO on the routed layout of release
@@ -648,3 +667,8 @@ releases:
 * the byte position of the ring node keeps counting through a ring reset
   (Clocks and resets),
 * an occasion whose slot passes unrecorded is dropped (Results).
+
+After release 2.0 the RTL changes in two points, which the interface
+describes under Earlier releases: the RE stream closes after each profile's
+last beat (Stream port), and SLOT_COUNT reaches the core by a handshake of its
+own (Clocks and resets).
