@@ -590,11 +590,12 @@ Layers and power grid
 ---------------------
 
 Signals and clocks use M2 to M7. M8 and M9 carry only the power mesh, whose M9
-straps are the supply pins. A third of the M7 tracks belongs to the modem's
-RF-interface buses: three vertical bands of 22.9 um, one centred in each third
-of the core width, at x = 24.000 to 46.912, 92.864 to 115.776 and 161.664 to
-184.576 um from the die origin. They are M7 routing blockages, and no M7
-wire, strap or via lies inside them.
+straps are the supply pins. At least a third of the M7 tracks belongs to the
+modem's RF-interface buses. They run in three vertical bands of 363 M7 tracks
+each (23.232 um), one centred in each third of the core width, which hold
+1,089 of the 3,260 M7 tracks over the die. The integration notes give their
+edges. The bands are M7 routing blockages, and no M7 wire, strap or via lies
+inside them.
 
 ========  ============  =========  ==========  ====================================
 Layer     Width (um)    Pitch      Direction   Use
