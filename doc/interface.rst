@@ -206,9 +206,10 @@ Register ring
 
 The ring carries frames of eight bytes. ring_in_valid is 1 for every byte of a
 frame, and the eight bytes of a frame come on consecutive cycles of clk_ring.
-A cycle with ring_in_valid at 0 ends any partial frame, which is forwarded
-unchanged and not acted on. After eight valid bytes the next valid byte starts
-a new frame.
+A cycle with ring_in_valid at 0 ends any partial frame, which is forwarded and
+not acted on. Bytes 3 to 6 of a partial read for this node may carry the
+register's value, and every other byte of a partial frame leaves unchanged.
+After eight valid bytes the next valid byte starts a new frame.
 
 ======  ======================================================================
 Byte    Contents
@@ -228,7 +229,7 @@ arrived, with ring_out_valid equal to the arriving ring_in_valid, except
 around a ring reset (see Resets). A frame is
 for this block when its node ID equals 6'h15 and its command is a read or a
 write. Other frames pass unchanged. For a read, bytes 3 to 6 leave carrying the
-register's value. For a write, the register is written when byte 6 has
+register's value. For a write, the register is written when byte 7 has
 arrived. Byte 7 leaves with the incoming status ORed with this block's answer:
 acknowledged for a completed access, refused for a refused write, error for an
 address outside the map or a write to a read-only register. A refused or
@@ -238,8 +239,9 @@ returns 0.
 Registers
 ---------
 
-All registers are 32 bits wide and live in the ring domain. Fields not listed
-read 0. Defaults apply after a ring reset. Configuration registers (lock "busy")
+All registers are 32 bits wide, and fields not listed read 0. The
+configuration registers and REPORT_RANGE are held in the ring domain and take
+their defaults at a ring reset. Configuration registers (lock "busy")
 refuse writes while the core is busy, while a START is pending, or while the
 core is in reset. REPORT_RANGE refuses writes while a report is pending.
 
@@ -296,6 +298,10 @@ STATUS  Meaning
 [15:8]  occasions completed, modulo 256
 ======  ===================================================================
 
+The sticky flags, STATUS[15:8] and the PERF registers show the core's figures.
+A core reset sets them to 0, and after a ring reset they read 0 until the core
+has sent its status (STATUS bit 0 reads 1 until then).
+
 A command is pending from its COMMAND write until the core's status shows
 that the core has taken it. The core takes START and CLEAR as they arrive,
 and a REPORT when the result unit starts it. The sticky flags are set in the
@@ -351,9 +357,9 @@ sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults, and a REPORT that waits in
 the result unit is dropped. The core leaves reset only once the ring has sent
 it SLOT_COUNT, so that the register's value is in force from the end of the
-reset. The ring keeps its registers and reports the core
-as busy, in STATUS bit 0 and bit 7, until the core has left reset and sent its
-status. A START in that window is refused.
+reset. The ring keeps its configuration registers and REPORT_RANGE and
+reports the core as busy, in STATUS bit 0 and bit 7, until the core has left
+reset and sent its status. A START in that window is refused.
 
 A core reset also drops every START, CLEAR and REPORT that is still pending in
 the ring, and none of them acts in the core. The three pending bits read 0 from
@@ -361,8 +367,13 @@ the ring cycle after STATUS bit 7 rises. A command whose COMMAND write ended in
 the ring cycle just before bit 7 rose is dropped as well, although it was
 acknowledged. COMMAND writes are refused until bit 7 has fallen again.
 
-A ring reset returns the ring registers to their defaults, holds
-ring_out_valid at 0 and drops any pending command. The core keeps its copy of
+A ring reset returns the configuration registers and REPORT_RANGE to their
+defaults and holds ring_out_valid at 0, from the fourth or fifth clk_ring edge
+after rst_ring_n falls. It drops a pending command that has not yet reached the
+core, that is one acknowledged less than 3 clk_ring cycles before the
+registers return to their defaults (one acknowledged 2 cycles before may still
+reach the core). A command that has reached the core acts whole, and a START
+runs with the configuration it copied. The core keeps its copy of
 the configuration and its SLOT_COUNT, which changes to 10240 only after the
 ring reset (see Timing events), and any running occasion runs to its end. A REPORT that
 already waits in the result unit still runs, unless a REPORT acknowledged
@@ -381,7 +392,7 @@ cycle with ring_in_valid at 0, which the node upstream provides by holding
 ring_out_valid at 0 in its own ring reset.
 
 The reset inputs may be asserted at any time and for any length of time of
-at least one cycle of their own clock. A core reset ends only once the ring
+at least two cycles of their own clock. A core reset ends only once the ring
 domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
 itself in reset, a reset is held until the other reset ends. After a reset
