@@ -133,10 +133,21 @@ first cycle in which the head of the queue is not due, so every command due
 at that slot is applied before the record. A slot start that arrives while an
 earlier one waits for its record records the earlier one at once.
 
+The timeline takes each event in the cycle after the port has taken it, and
+applies commands from the second cycle after a slot start. A slot start taken
+in cycle n is therefore recorded in cycle n + 2 when the queue is empty, and
+in cycle n + 11 when it holds eight commands due at that slot. Each command
+that arrives after the slot start and before its record can delay the record
+by up to two cycles. Slot starts must be at least 16 clk_core cycles apart,
+with at most three TA commands in the 16 cycles after each slot start. A
+command that arrives less than 16 cycles after a slot start may then be
+applied before or after that slot's record.
+
 The last four records (slot number, N_TA) are kept. The occasion's N_TA is the
 one recorded for its occasion slot. At START the records are searched for the
-occasion slot. When it is found, its N_TA is taken. When it is not found and
-the occasion slot is still ahead (no slot start since reset, or
+occasion slot. When it is found, its N_TA is taken, and when two records hold
+it, as a SLOT_COUNT of 3 or less allows, the newer counts. When it is not
+found and the occasion slot is still ahead (no slot start since reset, or
 (occasion slot - current slot) mod SLOT_COUNT between 1 and SLOT_COUNT / 2 - 1),
 the N_TA is taken at the record of that slot. A slot that has started but is
 not yet recorded counts as ahead. Otherwise the slot began too long ago: the
@@ -229,12 +240,13 @@ arrived, with ring_out_valid equal to the arriving ring_in_valid, except
 around a ring reset (see Resets). A frame is
 for this block when its node ID equals 6'h15 and its command is a read or a
 write. Other frames pass unchanged. For a read, bytes 3 to 6 leave carrying the
-register's value. For a write, the register is written when byte 7 has
-arrived. Byte 7 leaves with the incoming status ORed with this block's answer:
-acknowledged for a completed access, refused for a refused write, error for an
-address outside the map or a write to a read-only register. A refused or
-erroneous write changes nothing, and a read of an address outside the map
-returns 0.
+register's value. A read returns one sample of the register, taken when byte 2
+has arrived. For a write, the register is written when byte 7 has arrived.
+Byte 7 leaves with the incoming status ORed with this block's answer, which
+sets exactly one of bits 0 to 2 for each of its accesses: acknowledged for a
+completed access, refused for a refused write, error for an address outside
+the map or a write to a read-only register. A refused or erroneous write
+changes nothing, and a read of an address outside the map returns 0.
 
 Registers
 ---------
@@ -274,7 +286,8 @@ Address   Name            Access  Lock     Fields
 ========  ==============  ======  =======  =====================================
 
 The comb field codes the comb size K: 0 for 2, 1 for 4, 2 for 6 and 3 for 12.
-A comb offset of K or more is taken modulo K. All other defaults are 0.
+RW registers read back as written, and a comb offset of K or more is taken
+modulo K where it is used. All other defaults are 0.
 
 COMMAND is a write that issues each command whose bit is 1. The write is
 refused, and issues nothing, when any command it asks for cannot be issued:
@@ -300,14 +313,23 @@ STATUS  Meaning
 
 The sticky flags, STATUS[15:8] and the PERF registers show the core's figures.
 A core reset sets them to 0, and after a ring reset they read 0 until the core
-has sent its status (STATUS bit 0 reads 1 until then).
+has sent its status (STATUS bit 0 reads 1 until then). They follow a change in
+the core at most 7 clk_ring cycles later.
 
 A command is pending from its COMMAND write until the core's status shows
-that the core has taken it. The core takes START and CLEAR as they arrive,
-and a REPORT when the result unit starts it. The sticky flags are set in the
-core, and cleared by a core reset and by CLEAR. A flag that is set in the
-cycle in which the core takes CLEAR stays set. An occasion with no enabled row completes at
-once and is counted, with profile and ingest cycles of 0. The PERF registers are written by the core at the
+that the core has taken it, at most 7 clk_ring cycles after the core takes it.
+The core takes START and CLEAR as they arrive, at most 2 clk_ring cycles after
+the acknowledged byte 7 has left, so they stay pending for at most 8 clk_ring
+cycles after it. The core takes a REPORT when the result unit starts it. The
+sticky flags are set in the core, and cleared by a core reset and by CLEAR. A
+flag that is set in the cycle in which the core takes CLEAR stays set.
+
+An occasion with no enabled row completes at once and is counted, with
+profile and ingest cycles of 0. It is judged against its occasion slot all the
+same, so when that slot began too long ago it is refused as late like any
+other occasion, sets the late-start flag and is not counted. An accepted one
+does not wait for the record of its slot, and a slot that then passes
+unrecorded sets no flag. The PERF registers are written by the core at the
 end of every occasion. Profile cycles run from the start of the last profile's
 first pass, one cycle before its first RE-bank read, to the end of its drain,
 two cycles after the last profile-bank write. Ingest cycles run from the first
@@ -319,9 +341,11 @@ Commands
 --------
 
 START copies the configuration, apart from SLOT_COUNT, into the core and
-starts an occasion. CLEAR
-marks every results entry invalid and clears the sticky flags. REPORT sends the
-valid entries of REPORT_RANGE on the report stream.
+starts an occasion. CLEAR clears the sticky flags when the core takes it and
+marks every results entry invalid once the result unit is idle. A flag that is
+set in between stays set, such as the late-start flag of an occasion whose
+results are dropped while the CLEAR waits. REPORT sends the valid entries of
+REPORT_RANGE on the report stream.
 
 Requests that meet
 ------------------
@@ -330,7 +354,7 @@ Requests that meet
 Requests                                Outcome
 ======================================  ====================================================
 results accumulation and report drain   never overlap; whichever the result unit takes first runs to its end, and an accumulation wins a tie
-CLEAR and accumulation or report        CLEAR waits until the result unit is idle, then acts in one cycle
+CLEAR and accumulation or report        the sticky flags clear when the core takes CLEAR, and the entries are marked invalid in one cycle once the result unit is idle, so a late-start flag set by an occasion dropped in between stays set
 CLEAR and a waiting REPORT              CLEAR is refused in the ring while the REPORT is pending, so it is acknowledged only after the REPORT has started and then waits until that report ends
 CLEAR and REPORT in one COMMAND write   CLEAR acts first, and the report finds no valid entry
 sticky flag set and CLEAR together      the flag is set and stays set
@@ -357,15 +381,17 @@ sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults, and a REPORT that waits in
 the result unit is dropped. The core leaves reset only once the ring has sent
 it SLOT_COUNT, so that the register's value is in force from the end of the
-reset. The ring keeps its configuration registers and REPORT_RANGE and
-reports the core as busy, in STATUS bit 0 and bit 7, until the core has left
-reset and sent its status. A START in that window is refused.
+reset. The ring keeps its configuration registers and REPORT_RANGE. STATUS
+bit 7 reads 1 from the start of the core reset until at most 2 clk_ring cycles
+before its end, and bit 0 reads 1 until the core has left reset and sent its
+status. A START in that window is refused.
 
 A core reset also drops every START, CLEAR and REPORT that is still pending in
 the ring, and none of them acts in the core. The three pending bits read 0 from
 the ring cycle after STATUS bit 7 rises. A command whose COMMAND write ended in
 the ring cycle just before bit 7 rose is dropped as well, although it was
-acknowledged. COMMAND writes are refused until bit 7 has fallen again.
+acknowledged. COMMAND writes are refused until bit 7 has fallen again, and a
+CLEAR or REPORT acknowledged after that acts once the core has left reset.
 
 A ring reset returns the configuration registers and REPORT_RANGE to their
 defaults and holds ring_out_valid at 0, from the fourth or fifth clk_ring edge
@@ -395,9 +421,12 @@ The reset inputs may be asserted at any time and for any length of time of
 at least two cycles of their own clock. A core reset ends only once the ring
 domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
-itself in reset, a reset is held until the other reset ends. After a reset
-ends, the ports accept transfers from the first cycle, and a ring access in
-the first whole frame that begins after a ring reset has ended is served.
+itself in reset, a reset is held until the other reset ends. Otherwise the
+core reset ends at most 5 clk_ring cycles after rst_core_n rises, a wait for
+SLOT_COUNT included, and the ring reset at most 9 clk_ring cycles after
+rst_ring_n rises. After a reset ends, the ports accept transfers from the
+first cycle, and a ring access in the first whole frame that begins after a
+ring reset has ended is served.
 
 Earlier releases
 ----------------

@@ -397,13 +397,14 @@ its results. Otherwise the sequencer opens the ingest, runs PASSES passes, drain
 the shadows and repeats for each profile, then runs the first-path unit and
 the result unit. An occasion with no enabled row ends at once.
 
-The correlation sets the throughput: PASSES x 2,048 cycles, plus the array
-fill and the drain of the last pass, which takes under 50 cycles. With
-LAG_COLS = 3 a profile takes 22 passes, 45,056 cycles plus the drain, which is
-32,800 cycles when scaled to 16 passes, against the bound of 33,500. With 4
-columns it is 16 passes (32,768 cycles) and with 5 columns 13 passes
-(26,624 cycles). The ingest is a separate phase paced by the stream,
-about 1,024 beats a row, because the RE banks hold exactly one profile. The
+The correlation sets the throughput at PASSES x 2,048 cycles a profile, and
+with four rows the array fill and the drain of the last pass add 54 cycles
+with three columns and 72 with five. With LAG_COLS = 3 a profile takes 22
+passes, 45,110 cycles, which is 32,807 cycles when scaled to 16 passes,
+against the bound of 33,500. With 4 columns it is 16 passes (32,768 cycles
+before the fill and drain) and with 5 columns 13 passes (26,696 cycles). The
+ingest is a separate phase paced by the stream, about 1,024 beats a row,
+because the RE banks hold exactly one profile. The
 sustained rate for four rows is therefore one profile every
 PASSES x 2,048 + 4,100 cycles or so. The testbench measures these figures
 through the PERF registers.
