@@ -83,15 +83,23 @@ its occasion.
 The RE stream is stalled (re_tready = 0) except while the ingest takes a
 profile. After START the ingest accepts beats and discards them until a beat
 arrives with re_tuser[4] = 1 and the configured occasion tag. That beat is the
-first beat of profile 0. Each later profile begins the same way, after the
-passes of the previous profile: beats before its first beat are discarded and
-set the sticky stream error flag. A re_tlast on a beat where the ingest does
-not expect the end of a symbol, or missing where it does, also sets the stream
-error flag. The ingest still counts beats by the configured comb sizes and
-ignores re_tlast for framing.
+first beat of profile 0. Beats discarded before profile 0 set no flag. Each
+later profile begins the same way, after the passes of the previous profile,
+and beats discarded before its first beat set the sticky stream error flag. A
+re_tlast on a beat where the ingest does not expect the end of a symbol, or
+missing where it does, also sets the stream error flag. The ingest still
+counts beats by the configured comb sizes and ignores re_tlast for framing.
 
-re_tready can fall at any beat of a profile (for example while the ingest
-writes a row's tail words), and a source must hold re_tvalid, re_tdata,
+re_tready is 0 from the cycle after the last beat of a profile has been
+transferred. No further beat is transferred until the ingest opens for the
+next profile, after the passes of this one, or for the next occasion, after
+its START. Beats of a next profile or occasion therefore stay at the source,
+through a core reset as well. While one beat of the profile is left to cross
+the port, re_tready is 1 for single cycles only, so a source that pauses before
+the last beat sees re_tready toggle.
+
+re_tready can also fall at any other beat of a profile (for example while the
+ingest writes a row's tail words), and a source must hold re_tvalid, re_tdata,
 re_tlast and re_tuser until the beat is taken.
 
 Timing events
@@ -125,10 +133,21 @@ first cycle in which the head of the queue is not due, so every command due
 at that slot is applied before the record. A slot start that arrives while an
 earlier one waits for its record records the earlier one at once.
 
+The timeline takes each event in the cycle after the port has taken it, and
+applies commands from the second cycle after a slot start. A slot start taken
+in cycle n is therefore recorded in cycle n + 2 when the queue is empty, and
+in cycle n + 11 when it holds eight commands due at that slot. Each command
+that arrives after the slot start and before its record can delay the record
+by up to two cycles. Slot starts must be at least 16 clk_core cycles apart,
+with at most three TA commands in the 16 cycles after each slot start. A
+command that arrives less than 16 cycles after a slot start may then be
+applied before or after that slot's record.
+
 The last four records (slot number, N_TA) are kept. The occasion's N_TA is the
 one recorded for its occasion slot. At START the records are searched for the
-occasion slot. When it is found, its N_TA is taken. When it is not found and
-the occasion slot is still ahead (no slot start since reset, or
+occasion slot. When it is found, its N_TA is taken, and when two records hold
+it, as a SLOT_COUNT of 3 or less allows, the newer counts. When it is not
+found and the occasion slot is still ahead (no slot start since reset, or
 (occasion slot - current slot) mod SLOT_COUNT between 1 and SLOT_COUNT / 2 - 1),
 the N_TA is taken at the record of that slot. A slot that has started but is
 not yet recorded counts as ahead. Otherwise the slot began too long ago: the
@@ -144,6 +163,20 @@ keeps the wait. The occasion's results are then dropped, and no results entry
 is written or changed by it, not even a miss. The core sets the sticky
 late-start flag, and the occasion completes, is counted in STATUS and writes
 the PERF registers.
+
+The timeline judges TA commands, slot records and the occasion slot with the
+SLOT_COUNT that the register holds, which the ring sends to the core after
+every write and after each reset. A write is in force at most 3 clk_ring
+cycles and 4 clk_core cycles after byte 7 of its frame has arrived (at most 2
+clk_ring and 4 clk_core cycles after the acknowledged byte 7 has left), for
+every event that the port takes from then on. The core has answered the
+transfer at most 5 clk_ring cycles after byte 7, before a further frame can
+end, so a second write never waits for the first and is in force as soon.
+After a core reset the register's value is in force from the end of the
+reset. A ring reset returns the register to 10240, which the ring sends once
+the ring reset has ended. The core keeps the earlier value until then, and
+10240 is in force at most 1 clk_ring cycle and 4 clk_core cycles after the
+ring reset ends.
 
 Report stream
 -------------
@@ -184,9 +217,10 @@ Register ring
 
 The ring carries frames of eight bytes. ring_in_valid is 1 for every byte of a
 frame, and the eight bytes of a frame come on consecutive cycles of clk_ring.
-A cycle with ring_in_valid at 0 ends any partial frame, which is forwarded
-unchanged and not acted on. After eight valid bytes the next valid byte starts
-a new frame.
+A cycle with ring_in_valid at 0 ends any partial frame, which is forwarded and
+not acted on. Bytes 3 to 6 of a partial read for this node may carry the
+register's value, and every other byte of a partial frame leaves unchanged.
+After eight valid bytes the next valid byte starts a new frame.
 
 ======  ======================================================================
 Byte    Contents
@@ -206,18 +240,20 @@ arrived, with ring_out_valid equal to the arriving ring_in_valid, except
 around a ring reset (see Resets). A frame is
 for this block when its node ID equals 6'h15 and its command is a read or a
 write. Other frames pass unchanged. For a read, bytes 3 to 6 leave carrying the
-register's value. For a write, the register is written when byte 6 has
-arrived. Byte 7 leaves with the incoming status ORed with this block's answer:
-acknowledged for a completed access, refused for a refused write, error for an
-address outside the map or a write to a read-only register. A refused or
-erroneous write changes nothing, and a read of an address outside the map
-returns 0.
+register's value. A read returns one sample of the register, taken when byte 2
+has arrived. For a write, the register is written when byte 7 has arrived.
+Byte 7 leaves with the incoming status ORed with this block's answer, which
+sets exactly one of bits 0 to 2 for each of its accesses: acknowledged for a
+completed access, refused for a refused write, error for an address outside
+the map or a write to a read-only register. A refused or erroneous write
+changes nothing, and a read of an address outside the map returns 0.
 
 Registers
 ---------
 
-All registers are 32 bits wide and live in the ring domain. Fields not listed
-read 0. Defaults apply after a ring reset. Configuration registers (lock "busy")
+All registers are 32 bits wide, and fields not listed read 0. The
+configuration registers and REPORT_RANGE are held in the ring domain and take
+their defaults at a ring reset. Configuration registers (lock "busy")
 refuse writes while the core is busy, while a START is pending, or while the
 core is in reset. REPORT_RANGE refuses writes while a report is pending.
 
@@ -233,7 +269,7 @@ Address   Name            Access  Lock     Fields
 16'h0018  REPORT_RANGE    RW      report   [5:0] first ID, [13:8] last ID
 16'h0020  OCC_CTRL        RW      busy     [3:0] row enables, [7:4] occasion tag, [11:8] profiles minus 1, [15:12] RE shift, [19:16] power shift
 16'h0024  OCC_SLOT        RW      busy     [19:0] occasion slot, [27:20] slot in frame
-16'h0028  SLOT_COUNT      RW      busy     [19:0] SLOT_COUNT, default 10240
+16'h0028  SLOT_COUNT      RW      busy     [19:0] SLOT_COUNT, default 10240, sent to the core on every write (see Timing events)
 16'h002C  ZOOM            RW      busy     [15:0] lag phase base, [31:16] lag phase step
 16'h0030  THRESHOLD       RW      busy     [3:0] peak factor, [11:4] noise factor
 16'h0034  LAG_SCALE       RW      busy     [15:0] Tc/16 per lag
@@ -250,7 +286,8 @@ Address   Name            Access  Lock     Fields
 ========  ==============  ======  =======  =====================================
 
 The comb field codes the comb size K: 0 for 2, 1 for 4, 2 for 6 and 3 for 12.
-A comb offset of K or more is taken modulo K. All other defaults are 0.
+RW registers read back as written, and a comb offset of K or more is taken
+modulo K where it is used. All other defaults are 0.
 
 COMMAND is a write that issues each command whose bit is 1. The write is
 refused, and issues nothing, when any command it asks for cannot be issued:
@@ -274,12 +311,25 @@ STATUS  Meaning
 [15:8]  occasions completed, modulo 256
 ======  ===================================================================
 
+The sticky flags, STATUS[15:8] and the PERF registers show the core's figures.
+A core reset sets them to 0, and after a ring reset they read 0 until the core
+has sent its status (STATUS bit 0 reads 1 until then). They follow a change in
+the core at most 7 clk_ring cycles later.
+
 A command is pending from its COMMAND write until the core's status shows
-that the core has taken it. The core takes START and CLEAR as they arrive,
-and a REPORT when the result unit starts it. The sticky flags are set in the
-core, and cleared by a core reset and by CLEAR. A flag that is set in the
-cycle in which the core takes CLEAR stays set. An occasion with no enabled row completes at
-once and is counted, with profile and ingest cycles of 0. The PERF registers are written by the core at the
+that the core has taken it, at most 7 clk_ring cycles after the core takes it.
+The core takes START and CLEAR as they arrive, at most 2 clk_ring cycles after
+the acknowledged byte 7 has left, so they stay pending for at most 8 clk_ring
+cycles after it. The core takes a REPORT when the result unit starts it. The
+sticky flags are set in the core, and cleared by a core reset and by CLEAR. A
+flag that is set in the cycle in which the core takes CLEAR stays set.
+
+An occasion with no enabled row completes at once and is counted, with
+profile and ingest cycles of 0. It is judged against its occasion slot all the
+same, so when that slot began too long ago it is refused as late like any
+other occasion, sets the late-start flag and is not counted. An accepted one
+does not wait for the record of its slot, and a slot that then passes
+unrecorded sets no flag. The PERF registers are written by the core at the
 end of every occasion. Profile cycles run from the start of the last profile's
 first pass, one cycle before its first RE-bank read, to the end of its drain,
 two cycles after the last profile-bank write. Ingest cycles run from the first
@@ -290,9 +340,12 @@ results-bank write, or to the cycle in which its results are dropped. Each count
 Commands
 --------
 
-START copies the configuration into the core and starts an occasion. CLEAR
-marks every results entry invalid and clears the sticky flags. REPORT sends the
-valid entries of REPORT_RANGE on the report stream.
+START copies the configuration, apart from SLOT_COUNT, into the core and
+starts an occasion. CLEAR clears the sticky flags when the core takes it and
+marks every results entry invalid once the result unit is idle. A flag that is
+set in between stays set, such as the late-start flag of an occasion whose
+results are dropped while the CLEAR waits. REPORT sends the valid entries of
+REPORT_RANGE on the report stream.
 
 Requests that meet
 ------------------
@@ -301,7 +354,7 @@ Requests that meet
 Requests                                Outcome
 ======================================  ====================================================
 results accumulation and report drain   never overlap; whichever the result unit takes first runs to its end, and an accumulation wins a tie
-CLEAR and accumulation or report        CLEAR waits until the result unit is idle, then acts in one cycle
+CLEAR and accumulation or report        the sticky flags clear when the core takes CLEAR, and the entries are marked invalid in one cycle once the result unit is idle, so a late-start flag set by an occasion dropped in between stays set
 CLEAR and a waiting REPORT              CLEAR is refused in the ring while the REPORT is pending, so it is acknowledged only after the REPORT has started and then waits until that report ends
 CLEAR and REPORT in one COMMAND write   CLEAR acts first, and the report finds no valid entry
 sticky flag set and CLEAR together      the flag is set and stays set
@@ -326,19 +379,29 @@ A core reset aborts the occasion, empties the TA queue, sets N_TA to 0, forgets
 the current slot and the slot records, marks every results entry invalid, clears the
 sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults, and a REPORT that waits in
-the result unit is dropped. The ring keeps its registers and reports the core
-as busy, in STATUS bit 0 and bit 7, until the core has left reset and sent its
+the result unit is dropped. The core leaves reset only once the ring has sent
+it SLOT_COUNT, so that the register's value is in force from the end of the
+reset. The ring keeps its configuration registers and REPORT_RANGE. STATUS
+bit 7 reads 1 from the start of the core reset until at most 2 clk_ring cycles
+before its end, and bit 0 reads 1 until the core has left reset and sent its
 status. A START in that window is refused.
 
 A core reset also drops every START, CLEAR and REPORT that is still pending in
 the ring, and none of them acts in the core. The three pending bits read 0 from
 the ring cycle after STATUS bit 7 rises. A command whose COMMAND write ended in
 the ring cycle just before bit 7 rose is dropped as well, although it was
-acknowledged. COMMAND writes are refused until bit 7 has fallen again.
+acknowledged. COMMAND writes are refused until bit 7 has fallen again, and a
+CLEAR or REPORT acknowledged after that acts once the core has left reset.
 
-A ring reset returns the ring registers to their defaults, holds
-ring_out_valid at 0 and drops any pending command. The core keeps its copy of
-the configuration and any running occasion runs to its end. A REPORT that
+A ring reset returns the configuration registers and REPORT_RANGE to their
+defaults and holds ring_out_valid at 0, from the fourth or fifth clk_ring edge
+after rst_ring_n falls. It drops a pending command that has not yet reached the
+core, that is one acknowledged less than 3 clk_ring cycles before the
+registers return to their defaults (one acknowledged 2 cycles before may still
+reach the core). A command that has reached the core acts whole, and a START
+runs with the configuration it copied. The core keeps its copy of
+the configuration and its SLOT_COUNT, which changes to 10240 only after the
+ring reset (see Timing events), and any running occasion runs to its end. A REPORT that
 already waits in the result unit still runs, unless a REPORT acknowledged
 after the ring reset reaches the result unit first, in which case only the
 later one runs. After the ring reset that waiting REPORT no longer shows as
@@ -355,17 +418,29 @@ cycle with ring_in_valid at 0, which the node upstream provides by holding
 ring_out_valid at 0 in its own ring reset.
 
 The reset inputs may be asserted at any time and for any length of time of
-at least one cycle of their own clock. A core reset ends only once the ring
+at least two cycles of their own clock. A core reset ends only once the ring
 domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
-itself in reset, a reset is held until the other reset ends. After a reset
-ends, the ports accept transfers from the first cycle, and a ring access in
-the first whole frame that begins after a ring reset has ended is served.
+itself in reset, a reset is held until the other reset ends. Otherwise the
+core reset ends at most 5 clk_ring cycles after rst_core_n rises, a wait for
+SLOT_COUNT included, and the ring reset at most 9 clk_ring cycles after
+rst_ring_n rises. After a reset ends, the ports accept transfers from the
+first cycle, and a ring access in the first whole frame that begins after a
+ring reset has ended is served.
 
 Earlier releases
 ----------------
 
-This chapter describes release 2.0. Release 1.1 differs in three points:
+This chapter describes the RTL that follows release 2.0. Release 2.0 differs
+in two points:
+
+* re_tready can stay 1 after the last beat of a profile, so the RE skid buffer
+  can take beats of the next profile or occasion, and a core reset drops them.
+* The core's SLOT_COUNT is the one copied at START, and 10240 after a core
+  reset, so TA commands and slot records outside an occasion are judged with
+  the value of the last START.
+
+Release 1.1 differs from release 2.0 in three further points:
 
 * CLEAR is not refused while a REPORT is pending. A CLEAR acknowledged while a
   REPORT waits in the result unit acts in the cycle in which that REPORT

@@ -17,7 +17,8 @@ Occasion flow
 
 An occasion runs in profiles. A profile is one antenna and one PRS repetition
 of one full comb set of symbols for every enabled TRP row. The ring's START
-command copies the configuration into the core, and the sequencer then runs:
+command copies the configuration, apart from SLOT_COUNT, into the core, and
+the sequencer then runs:
 
 1. Ingest. The profile's REs are descrambled, rounded to 8-bit I/Q and written
    into the RE banks of their rows.
@@ -42,9 +43,9 @@ Units
 Unit               Clock      Function
 =================  =========  ====================================================
 ring node          clk_ring   forwards frames, decodes accesses, holds the registers and the status mirror
-ring CDC           both       reset handshake, command toggles, configuration copy, status transfer
+ring CDC           both       reset handshake, command toggles, configuration copy, SLOT_COUNT transfer, status transfer
 sequencer          clk_core   occasion state machine, profile and pass counters, row and column enables, performance counters
-ingest             clk_core   stream slave, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
+ingest             clk_core   stream slave, profile beat count, Gold sequence, descrambling, rounding, destaggered write addressing, tail buffer
 RE banks           clk_core   eight fakeram_256x64 behind one wrapper each, banks 2t and 2t+1 for row t
 row feeders        clk_core   one per row, one bank read per cycle, REs in subcarrier order
 lag NCOs           clk_core   one per lag column, phase accumulator and quarter-wave table
@@ -65,6 +66,30 @@ and the fill.
 
 Ingest
 ------
+
+Stream port
+~~~~~~~~~~~
+
+The RE stream enters through a skid buffer: a pin register loaded in every
+cycle, two entries behind it and a registered ready. The pin register feeds
+the ingest directly while the entries are empty. Because a beat may already
+be in the pin register and another one may cross the port in the cycle in
+which ready falls, ready stays 1 only while both would fit into the entries
+without a further pop. It falls at the edge at which a core reset starts, so no
+beat is taken in reset. The timing-event port uses the same skid buffer, with
+its output always taken.
+
+The ingest counts each profile's beats as they reach the pin register. At the
+start of a profile it loads the beat count from the comb sizes of the enabled
+rows, 1,024 beats a row for combs 2 and 4, 1,026 for comb 6 and 1,028 for
+comb 12. It counts from the profile's first beat (re_tuser[4] = 1 with the
+occasion tag), so the beats that it discards are not counted. Once the count
+has reached 0, ready stays 0 until the next profile's count is loaded, so no
+beat crosses the port after a profile's last beat. While one beat is left,
+ready is 1 for single cycles only, because a beat that crosses the port is
+seen in the pin register only a cycle later. The count and its flag run on the
+free-running clock and are reset to 0 by a core reset, which keeps the port
+closed until the next START.
 
 Gold sequence
 ~~~~~~~~~~~~~
@@ -372,13 +397,14 @@ its results. Otherwise the sequencer opens the ingest, runs PASSES passes, drain
 the shadows and repeats for each profile, then runs the first-path unit and
 the result unit. An occasion with no enabled row ends at once.
 
-The correlation sets the throughput: PASSES x 2,048 cycles, plus the array
-fill and the drain of the last pass, which takes under 50 cycles. With
-LAG_COLS = 3 a profile takes 22 passes, 45,056 cycles plus the drain, which is
-32,800 cycles when scaled to 16 passes, against the bound of 33,500. With 4
-columns it is 16 passes (32,768 cycles) and with 5 columns 13 passes
-(26,624 cycles). The ingest is a separate phase paced by the stream,
-about 1,024 beats a row, because the RE banks hold exactly one profile. The
+The correlation sets the throughput at PASSES x 2,048 cycles a profile, and
+with four rows the array fill and the drain of the last pass add 54 cycles
+with three columns and 72 with five. With LAG_COLS = 3 a profile takes 22
+passes, 45,110 cycles, which is 32,807 cycles when scaled to 16 passes,
+against the bound of 33,500. With 4 columns it is 16 passes (32,768 cycles
+before the fill and drain) and with 5 columns 13 passes (26,696 cycles). The
+ingest is a separate phase paced by the stream, about 1,024 beats a row,
+because the RE banks hold exactly one profile. The
 sustained rate for four rows is therefore one profile every
 PASSES x 2,048 + 4,100 cycles or so. The testbench measures these figures
 through the PERF registers.
@@ -395,7 +421,17 @@ shift      both       10.0 ns       as above
 =========  =========  ============  ==================
 
 The two clocks are asynchronous. Every crossing is a two-flop synchronizer
-wrapper or held data qualified by a synchronized toggle.
+wrapper or held data qualified by a synchronized toggle. The configuration and
+the report range stay still in the ring while their command is pending, and
+the core copies them on the command's toggle. The status and SLOT_COUNT each
+cross by a toggle handshake of their own, the status from core to ring and
+SLOT_COUNT from ring to core. For SLOT_COUNT the ring loads slot_held and
+toggles slot_request whenever the register differs from slot_held, and after
+each reset of either domain, once the previous toggle has been answered. The
+core synchronizes the toggle, loads its copy of SLOT_COUNT from slot_held and
+returns the toggle as slot_taken, which the ring synchronizes as the answer.
+slot_held therefore stays still while its toggle is in flight. The timeline
+judges every event with that copy, because it works outside occasions as well.
 
 Each reset pin is synchronized in its own domain by a two-flop synchronizer
 and applied synchronously, because no ASAP7 scan flop has an asynchronous
@@ -410,6 +446,11 @@ The two domains answer each other's resets by a four-phase handshake:
    received copies while the flag is seen, and returns the flag as its answer.
 3. The domain in reset stays in reset, after its pin is released, until it has
    seen its answer rise and fall again.
+
+The core also waits for SLOT_COUNT. The SLOT_COUNT receiver is reset by the
+core's reset pin alone, so the value that the ring sends after a core reset
+can arrive while the core is held, and the core stays in reset (slot_wait)
+until it has arrived.
 
 So neither side leaves reset while a toggle of the other side is still
 unsettled, whatever the reset length or clock phase. The core sends its
@@ -444,13 +485,15 @@ Registers                               Instance     Gate           Enable      
 configuration (cfg), report range       u_ring       u_cfg_gate     write_accepted              ring reset  298
 configuration copy (core_cfg)           u_cdc        u_cfg_gate     start_event                 core reset  286
 held status (status_held)               u_cdc        u_status_gate  status_send                 none        76
+held SLOT_COUNT (slot_held)             u_cdc        u_slot_gate    slot_send                   none        20
 RE skid entries (entry_data)            u_re_skid    u_entry_gate   push                        none        140
 timing-event skid entries (entry_data)  u_tev_skid   u_entry_gate   push                        none        128
 report output (rpt_data)                u_result     u_report_gate  rpt_load and stage_valid    none        64
 occasions_done and perf_* figures       u_sequencer  u_perf_gate    complete                    core reset  69
 ======================================  ===========  =============  ==========================  ==========  =========
 
-The ring node's gate is the only one on clk_ring. A group that has no reset
+The gates of the ring node and of the held SLOT_COUNT are the only ones on
+clk_ring. A group that has no reset
 value has the reset input of its gate tied to 0, so it is clocked in exactly
 the cycles of its enable, during reset as well. The enable of the report gate
 includes rpt_ready and is timed from that port's input budget. The skid pin
@@ -548,11 +591,12 @@ Layers and power grid
 ---------------------
 
 Signals and clocks use M2 to M7. M8 and M9 carry only the power mesh, whose M9
-straps are the supply pins. A third of the M7 tracks belongs to the modem's
-RF-interface buses: three vertical bands of 22.9 um, one centred in each third
-of the core width, at x = 24.000 to 46.912, 92.864 to 115.776 and 161.664 to
-184.576 um from the die origin. They are M7 routing blockages, and no M7
-wire, strap or via lies inside them.
+straps are the supply pins. At least a third of the M7 tracks belongs to the
+modem's RF-interface buses. They run in three vertical bands of 363 M7 tracks
+each (23.232 um), one centred in each third of the core width, which hold
+1,089 of the 3,260 M7 tracks over the die. The integration notes give their
+edges. The bands are M7 routing blockages, and no M7 wire, strap or via lies
+inside them.
 
 ========  ============  =========  ==========  ====================================
 Layer     Width (um)    Pitch      Direction   Use
@@ -611,8 +655,9 @@ finding or a failing test.
 One change has been made since, for a failing check. The power-ratios check
 measured idle at 18.40% of full load (limit 15%), and its breakdown (run
 record power-1) put 4.34 of the 4.63 mW of idle power in clock power that no
-gate switched off. The seven register groups of the Clock gating section were
-then put behind gates of their own, with every port cycle-for-cycle unchanged.
+gate switched off. The register groups of the Clock gating section, all but
+the held SLOT_COUNT, were then put behind gates of their own, with every port
+cycle-for-cycle unchanged.
 
 Release 1.1 added the change of the Report queue section, for REPORTs that
 the bench showed lost, as a gate-level ECO on the routed layout of release
@@ -624,3 +669,8 @@ releases:
 * the byte position of the ring node keeps counting through a ring reset
   (Clocks and resets),
 * an occasion whose slot passes unrecorded is dropped (Results).
+
+After release 2.0 the RTL changes in two points, which the interface
+describes under Earlier releases: the RE stream closes after each profile's
+last beat (Stream port), and SLOT_COUNT reaches the core by a handshake of its
+own (Clocks and resets).
