@@ -431,7 +431,7 @@ ring reset has ended is served.
 Earlier releases
 ----------------
 
-This chapter describes the RTL that follows release 2.0. Release 2.0 differs
+This chapter describes release 2.1. Release 2.0 differs
 in two points:
 
 * re_tready can stay 1 after the last beat of a profile, so the RE skid buffer

@@ -670,7 +670,7 @@ releases:
   (Clocks and resets),
 * an occasion whose slot passes unrecorded is dropped (Results).
 
-After release 2.0 the RTL changes in two points, which the interface
+Release 2.1 changes the RTL in two points, which the interface
 describes under Earlier releases: the RE stream closes after each profile's
 last beat (Stream port), and SLOT_COUNT reaches the core by a handshake of its
 own (Clocks and resets).
