@@ -71,12 +71,7 @@
       "+test=collisions",
       "+test=results",
       "+test=report_order",
-      "+test=ring_recovery",
-      "+test=stream_close",
-      "+test=slot_count +after=power_up",
-      "+test=slot_count +after=core_reset",
-      "+test=slot_count +after=core_reset_now",
-      "+test=slot_count +after=start"
+      "+test=ring_recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,22 +90,32 @@ else
     echo "BENCH RELEASED FAIL: the bench does not build against release $release with LAG_COLS = 5"
     exit 1
   fi
+  # sparse_rows and ta_queue stop in the parts they end with, stream_close and slot_count, once their own
+  # occasions have passed. The slot_count runs outside design.json show that each of its checks fails here.
   closed="RE stream: beat taken at the pin in cycle n+1, n being the last beat of profile 0 of occasion stream_close 0 (no START since)"
   judged="TA command applied off its slot with SLOT_COUNT 40 in force since its write"
   judged_now="TA command applied off its slot with SLOT_COUNT 40 in force from the first cycle out of core reset"
+  off="(difference 19744, 16 x N_TA 1234)"
   declare -A stops=(
-    ["+test=stream_close"]="$closed"
-    ["+test=slot_count +after=power_up"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
-    ["+test=slot_count +after=core_reset"]="$judged: occasion slot_count 2 .*(difference 19744, 16 x N_TA 1234)"
-    ["+test=slot_count +after=core_reset_now"]="$judged_now: occasion slot_count 3 .*(difference 19744, 16 x N_TA 1234)"
-    ["+test=slot_count +after=start"]="$judged: occasion slot_count 0 .*(difference 19744, 16 x N_TA 1234)"
+    ["+test=sparse_rows"]="$closed"
+    ["+test=ta_queue"]="$judged (no START since a ring and core reset): occasion slot_count 0 .*$off"
     ["+test=reset_core"]="core reset during a held report: the timeline does not judge with the register's SLOT_COUNT 100"
     ["+test=reset_ring"]="SLOT_COUNT written with no START: the timeline does not judge with the register's SLOT_COUNT 100"
   )
+  declare -A before=(
+    ["+test=sparse_rows"]="^sparse_rows: [0-9]* report words checked$"
+    ["+test=ta_queue"]="^ta_queue: [0-9]* occasions, [0-9]* report words checked$"
+  )
   while read -r plusargs; do
-    runs+=("$plusargs|${stops[$plusargs]:-}|")
+    runs+=("$plusargs|${stops[$plusargs]:-}|${before[$plusargs]:-}")
   done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-  runs+=("+test=stream_close +lag_cols=5|$closed|")
+  runs+=(
+    "+test=stream_close +lag_cols=5|$closed|"
+    "+test=slot_count +after=power_up|$judged (no START since power-up): occasion slot_count 0 .*$off|"
+    "+test=slot_count +after=core_reset|$judged (no START since a core reset): occasion slot_count 2 .*$off|slot_count 1 (first START after a core reset): Rx-Tx as expected"
+    "+test=slot_count +after=core_reset_now|$judged_now (events queued through the reset): occasion slot_count 3 .*$off|"
+    "+test=slot_count +after=start|$judged (one START since power-up, at SLOT_COUNT 10240): occasion slot_count 0 .*$off|"
+  )
 fi
 
 name_of() {
@@ -147,7 +157,7 @@ for entry in "${runs[@]}"; do
   done
   if [ "$good" -eq 1 ] && [ "$last" != "BENCH PASS" ]; then
     echo "FAILS $name, as it must on release $release:"
-    grep -E "expected refused|never came out|no report word waits|still waits|ended ahead|BENCH FAIL" "$log" | sed 's/^/      /'
+    grep -E "expected refused|never came out|no report word waits|still waits|ended ahead|report words checked|BENCH FAIL" "$log" | sed 's/^/      /'
     grep -v '^- ' "$log" | tail -n 6 > "$out/$name.tail"
 
   else
@@ -163,5 +173,5 @@ fi
 if [ "$release" = 1.1 ]; then
   echo "BENCH RELEASED PASS: the fixed faults fail on release 1.1 and the REPORT queue runs pass"
 else
-  echo "BENCH RELEASED PASS: the stream-close and SLOT_COUNT runs and the SLOT_COUNT checks of reset_core and reset_ring fail on release 2.0, and every other bench run passes"
+  echo "BENCH RELEASED PASS: sparse_rows and ta_queue fail on release 2.0 in their stream_close and slot_count parts, reset_core and reset_ring on their SLOT_COUNT checks, the stream_close and slot_count runs outside design.json on their own checks, and every other bench run passes"
 fi

@@ -467,7 +467,7 @@ module souris_mrtt_tb;
   function automatic string closed_stream(input string since);
     string rule;
     rule = "re_tready must be 0 from the cycle after a profile's last beat until the ingest takes the next profile";
-    if (ingest_occasion == "") return {"RE stream: beat taken at the pin before any START; ", rule};
+    if (ingest_occasion == "") return {"RE stream: beat taken at the pin before any START the monitor saw; ", rule};
     return {$sformatf("RE stream: beat taken at the pin in cycle n+%0d, n being the last beat of profile %0d of occasion %s (%s); ",
                       core_cycle - ingest_profile_end, ingest_profile - 1, ingest_occasion, since), rule};
   endfunction
@@ -1919,6 +1919,8 @@ module souris_mrtt_tb;
     read_status(value);
     if (overflow_expected && !value[4]) fail($sformatf("STATUS %h: TA overflow flag lost without CLEAR", value));
     if (!overflow_seen && !value[4]) fail("STATUS never showed TA overflow, although the case fills the queue");
+    $display("ta_queue: %0d occasions, %0d report words checked", occasion_total, report_words);
+    slot_count_sequence();
   endtask
 
   task automatic test_collisions();
@@ -2900,16 +2902,30 @@ module souris_mrtt_tb;
     check_profile_figure();
   endtask
 
-  // A and B back to back with a core reset between them, then three profiles that pause before each last beat
-  task automatic test_stream_close();
+  // A and B back to back with a core reset between them, then three profiles that pause before each last beat.
+  // The port monitor starts here, with the core idle, so the beats it counts are those of this case.
+  task automatic stream_close_sequence();
+    int unsigned source_before;
+    wait_idle("stream_close");
+    source_before = beats_taken;
+    pin_transfers = 0;
+    ingest_state = INGEST_SHUT;
+    ingest_occasion = "";
     stream_rule_check = 1'b1;
     load_meta("stream_close");
     if (occasion_total != 4) fail($sformatf("case stream_close has %0d occasions, expected 4", occasion_total));
     run_occasion_pair(0, 1'b0);
     run_occasion_pair(2, 1'b1);
-    $display("stream_close: %0d beats taken at the pin, %0d at the source", pin_transfers, beats_taken);
-    if (pin_transfers != beats_taken) fail($sformatf("%0d transfers at the pin, %0d beats taken by the source",
-                                                     pin_transfers, beats_taken));
+    $display("stream_close: %0d beats taken at the pin, %0d at the source", pin_transfers, beats_taken - source_before);
+    if (pin_transfers != beats_taken - source_before) begin
+      fail($sformatf("%0d transfers at the pin, %0d beats taken by the source", pin_transfers, beats_taken - source_before));
+    end
+  endtask
+
+  task automatic test_sparse_rows();
+    run_case("sparse_rows");
+    $display("sparse_rows: %0d report words checked", report_words);
+    stream_close_sequence();
   endtask
 
   // TA commands against SLOT_COUNT
@@ -2948,8 +2964,8 @@ module souris_mrtt_tb;
   endtask
 
   // SLOT_COUNT goes in alone, and the events that rely on it follow SLOT_COUNT_SETTLE cycles after its
-  // write, or follow a core reset at once
-  task automatic run_slot_count_occasion(input int j, input bit at_once = 1'b0);
+  // write, or follow a core reset at once. The message names what came before the occasion.
+  task automatic run_slot_count_occasion(input int j, input string history, input bit at_once = 1'b0);
     logic [31:0] count;
     logic [39:0] got;
     logic [39:0] want;
@@ -2998,29 +3014,70 @@ module souris_mrtt_tb;
       got = report_captured[k & ~1][39:0];
       want = case_report[k & ~1][39:0];
       rule = "a command is due only once (current slot - apply slot) mod SLOT_COUNT is below SLOT_COUNT / 2";
-      fail({$sformatf("TA command applied off its slot with SLOT_COUNT %0d in force %s: occasion %s %0d reports Rx-Tx %0d Tc/16, expected %0d (difference %0d, 16 x N_TA %0d); ",
-                      count, since, case_name, j, $signed(got), $signed(want), $signed(got - want), $signed(got - want) / 16), rule});
+      fail({$sformatf("TA command applied off its slot with SLOT_COUNT %0d in force %s (%s): occasion %s %0d reports Rx-Tx %0d Tc/16, expected %0d (difference %0d, 16 x N_TA %0d); ",
+                      count, since, history, case_name, j, $signed(got), $signed(want), $signed(got - want), $signed(got - want) / 16), rule});
     end
+    $display("slot_count %0d (%s): Rx-Tx as expected", j, history);
+  endtask
+
+  // both reset pins low together, as at power-up
+  task automatic reset_both(input string what);
+    logic [31:0] value;
+    wait_idle(what);
+    @(negedge clk_ring);
+    ring_probing = 1'b1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    enter_core_reset();
+    enter_ring_reset();
+    ring_cycles(12);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    check_reset_ended(what);
+    wait_idle(what);
+    read_status(value);
+    if (value !== 32'h0) fail($sformatf("STATUS %h after %s, expected 0", value, what));
+    after_core_reset();
+  endtask
+
+  task automatic load_slot_count();
+    load_meta("slot_count");
+    if (occasion_total != 4) fail($sformatf("case slot_count has %0d occasions, expected 4", occasion_total));
   endtask
 
   task automatic test_slot_count();
     string after;
     if (!$value$plusargs("after=%s", after)) after = "power_up";
-    load_meta("slot_count");
-    if (occasion_total != 4) fail($sformatf("case slot_count has %0d occasions, expected 4", occasion_total));
+    load_slot_count();
     case (after)
-      "power_up": run_slot_count_occasion(0);
+      "power_up": run_slot_count_occasion(0, "no START since power-up");
       "core_reset": begin
-        run_slot_count_occasion(1);
-        run_slot_count_occasion(2);
+        run_slot_count_occasion(1, "first START after a core reset");
+        run_slot_count_occasion(2, "no START since a core reset");
       end
-      "core_reset_now": run_slot_count_occasion(3, 1'b1);
+      "core_reset_now": run_slot_count_occasion(3, "events queued through the reset", 1'b1);
       "start": begin
         run_empty_occasion();
-        run_slot_count_occasion(0);
+        run_slot_count_occasion(0, "one START since power-up, at SLOT_COUNT 10240");
       end
       default: fail($sformatf("unknown +after=%s", after));
     endcase
+  endtask
+
+  // The four slot_count variants in the order the model runs the case. A reset of both domains stands in
+  // for power-up, since the run has issued STARTs by then.
+  task automatic slot_count_sequence();
+    load_slot_count();
+    reset_both("ring and core reset ahead of slot_count");
+    run_slot_count_occasion(0, "no START since a ring and core reset");
+    run_slot_count_occasion(1, "first START after a core reset");
+    run_slot_count_occasion(2, "no START since a core reset");
+    run_slot_count_occasion(3, "events queued through the reset", 1'b1);
+
+    // the next START finds the default SLOT_COUNT
+    reset_both("ring and core reset ahead of an empty START");
+    run_empty_occasion();
+    run_slot_count_occasion(0, "one START since a ring and core reset, at SLOT_COUNT 10240");
   endtask
 
   initial begin
@@ -3043,7 +3100,7 @@ module souris_mrtt_tb;
       "workload": test_workload();
       "one_trp": run_case("one_trp");
       "idle": test_idle();
-      "sparse_rows": run_case("sparse_rows");
+      "sparse_rows": test_sparse_rows();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "backpressure": test_backpressure();
@@ -3054,7 +3111,7 @@ module souris_mrtt_tb;
       "report_advance": test_report_advance();
       "report_order": test_report_order();
       "ring_recovery": test_ring_recovery();
-      "stream_close": test_stream_close();
+      "stream_close": stream_close_sequence();
       "slot_count": test_slot_count();
       "ring_framing": begin
         int from;
