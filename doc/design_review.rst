@@ -458,7 +458,8 @@ in rtl/ and the floorplan and is laid out again. B1 and B2 fail on release
        from its first beat, and the skid's ready falls in the cycle after
        the last one has crossed the port, between profiles too (interface,
        RE stream).
-     - stream_close run at LAG_COLS 3 and 5 (make bench-stream-close), with
+     - The stream_close part at the end of the sparse_rows run, and the
+       stream_close run at LAG_COLS 3 and 5 (make bench-stream-close), with
        a monitor of every port transfer. On release 2.0 a beat crosses in
        cycle n + 1.
    * - B2
@@ -471,10 +472,12 @@ in rtl/ and the floorplan and is laid out again. B1 and B2 fail on release
      - SLOT_COUNT crosses to the core by its own handshake on every change
        and after each reset, and the core leaves reset only once it has
        arrived (interface, Timing events).
-     - slot_count runs after power-up, an empty START and a core reset, with
-       the events sent 64 cycles after the reset and from its first cycle, and
-       the SLOT_COUNT checks of the reset_core and reset_ring runs. On
-       release 2.0 the report is 16 x 1,234 Tc/16 off.
+     - The slot_count part at the end of the ta_queue run, after a reset of
+       both domains in place of power-up, a core reset with the events sent
+       64 cycles after it and from its first cycle, and an empty START; the
+       slot_count runs of make bench-released-2.0, the one after power-up
+       among them; and the SLOT_COUNT checks of the reset_core and
+       reset_ring runs. On release 2.0 the report is 16 x 1,234 Tc/16 off.
    * - B3
      - medium
      - The three M7 bands were each a ninth of the core width rounded down
