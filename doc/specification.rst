@@ -576,10 +576,11 @@ any of them is gated, so that the tree builder balances it, a change that uses
 it gets a clocked flop, and it draws clock power only when its neighbours do.
 The gate must open during its domain's reset, as every gate built with the
 reset in its enable does, so that a change can give the flop a synchronous
-reset through its D. Five gates stay shut in reset (the entry gates of both
-skid buffers, the status and SLOT_COUNT captures of the CDC and the report
-capture of the result unit), and a group among their flops takes the
-free-running clock of the nearest flops' domain instead. Flops behind those gates also left the
+reset through its D. The enables of five gates do not depend on the reset, so
+they are not known to open in it (the entry gates of both skid buffers, the
+status and SLOT_COUNT captures of the CDC and the report capture of the result
+unit), and a group among their flops takes the free-running clock of the
+nearest flops' domain instead. Flops behind those gates also left the
 formal comparison undecided (runs equiv-21-1 and equiv-21-2).
 On the free-running clocks the spare flops cost about 0.4 mW at TT in every
 mode, tree included, which put the idle power ratio over its limit (run
