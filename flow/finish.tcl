@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-load_corner_stage $build_dir/5_3_eco.odb
+load_corner_stage $build_dir/5_4_eco.odb
 
 # filler only: decap cells placed after routing can break spacing to the wires; a gap takes the
 # filler of its neighbours' threshold voltage

@@ -94,7 +94,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	cd $(PROJECT_DIR) && signoff run signoff/souris_mrtt.toml --early $< --out $(SIGNOFF_EARLY_OUT)
 
 # back end: spares, scan stitch, clock tree, routing and finishing on two corners, then stream, abstract and pictures
-.PHONY: spares stitch cts grt eco route gds abstract images views
+.PHONY: spares stitch cts grt eco eco-last route gds abstract images views
 
 # the platform's slow and fast library lists, with the macros' typical views in both
 platform_list = $(shell printf 'include $$(DESIGN_CONFIG)\ninclude $$(PLATFORM_DIR)/config.mk\nlist:\n\t@echo $$($(1)) $$(ADDITIONAL_LIBS)\n' | \
@@ -127,7 +127,11 @@ $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(CORN
 	$(FLOW_DIR)/extract.tcl $(addprefix $(PROJECT_DIR)/eco/,route_rounds.sh route_held.py apply_routes.py check_routes.tcl) FORCE
 	$(digest)
 
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
+$(FLOW_BUILD)/eco_last.digest: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/eco.tcl $(CORNER_SOURCES) \
+	$(FLOW_DIR)/extract.tcl $(addprefix $(PROJECT_DIR)/eco/,route_rounds.sh route_held.py apply_routes.py check_routes.tcl) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/finish.tcl $(CORNER_SOURCES) FORCE
 	$(digest)
 
 # spare cells for metal-only changes, placed among the globally placed cells
@@ -162,6 +166,18 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 	$(CORNER_STAGE) $(FLOW_DIR)/eco.tcl
+
+# The ECO stage once more, on its own result in a folder of its own. Where the held-wire route of the
+# first pass gives up and the router routes every net again, the new wires move hold by a few ps,
+# and nothing had timed them.
+eco-last: $(FLOW_BUILD)/5_4_eco.odb
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/eco_last.digest
+	rm -rf $(FLOW_BUILD)/eco_last
+	mkdir -p $(FLOW_BUILD)/eco_last
+	cp $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/eco_last/5_2_route.odb
+	$(subst FLOW_BUILD=$(FLOW_BUILD) ,FLOW_BUILD=$(FLOW_BUILD)/eco_last ,$(CORNER_STAGE)) $(FLOW_DIR)/eco.tcl
+	cp $(FLOW_BUILD)/eco_last/5_3_eco.odb $@
 
 route: $(FLOW_BUILD)/6_final.odb
 
