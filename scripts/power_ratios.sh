@@ -25,7 +25,10 @@ sources=(rtl/mrtt_pkg.sv "$out/sim_netlist.v" models/*.sv "$cells"/asap7sc7p5t_*
 digest=$(cat "${sources[@]}" | sha256sum | cut -d' ' -f1)
 if [ ! -x "$out/obj/simv" ] || [ "$(cat "$out/obj/digest" 2>/dev/null)" != "$digest" ]; then
   rm -rf "$out/obj"
+  # Built at -O0, because the testbench's main process is one function that gcc did not finish
+  # optimizing in over an hour.
   verilator --binary --timing --trace --trace-depth 2 -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
     --top-module souris_mrtt_tb -Mdir "$out/obj" -o simv "${sources[@]}" > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; fail "netlist simulation does not build"; }
   echo "$digest" > "$out/obj/digest"
