@@ -11,8 +11,8 @@ Sinks
 =========  =========  ===========  ======  ===================================
 Clock      Registers  Clock gates  SRAMs   Gated units
 =========  =========  ===========  ======  ===================================
-clk_core   9,093      61           10      PEs, feeders, NCOs and every unit
-clk_ring   472        1            none    configuration registers
+clk_core   9,210      61           10      PEs, feeders, NCOs and every unit
+clk_ring   498        2            none    configuration registers, SLOT_COUNT copy
 =========  =========  ===========  ======  ===================================
 
 Every register of a gated unit belongs to the root clock of its gate. The
@@ -23,8 +23,8 @@ The gate counts are those of the RTL. Of the 61 gates on clk_core, 55 gate
 the unit datapaths and the bank write bus, and six gate register groups on
 their own load (the configuration copy and held status of the CDC, the
 entries of both skid buffers, the report output register and the performance
-figures). The ring node's configuration registers are the only gated group on
-clk_ring. The groups and their enables are listed in the souris_mrtt
+figures). On clk_ring the ring node's configuration registers and the CDC's
+held copy of SLOT_COUNT are the two gated groups. The groups and their enables are listed in the souris_mrtt
 specification, section Clock gating.
 
 Buffers and wires

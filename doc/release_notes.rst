@@ -1,6 +1,106 @@
 souris_mrtt release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 is a base-layer revision of release 2.0. It fixes two faults of
+the RTL and widens the M7 bands to the modem's third of the tracks, on a new
+layout with release 2.0's die, ports, pin shapes and pin order, so that the
+modem top level takes it in the same slot. The design review's Release 2.0
+reading gives the failing cases (B1 to B3).
+
+Changes of behaviour
+~~~~~~~~~~~~~~~~~~~~
+
+======  ==================================================================
+Case    In release 2.1
+======  ==================================================================
+B1      re_tready falls in the cycle after the last beat of each profile
+        has crossed the port, and stays 0 until the ingest opens for the
+        next profile or occasion. Beats of a next occasion stay at the
+        source, through a core reset too (interface, RE stream).
+B2      The timeline judges TA commands, slot records and the occasion slot
+        with the SLOT_COUNT that the register holds, from a few cycles after
+        the write, and from the end of a core reset (interface, Timing
+        events).
+B3      The three M7 bands hold 363 tracks each, 1,089 of the die's 3,260
+        M7 track positions, at least the third (1,087) that the modem
+        reserves. Release 2.0's held 1,074 (integration notes,
+        RF-interface bands).
+======  ==================================================================
+
+The throughput is unchanged: a profile takes 45,110 cycles in 22 passes,
+32,807 when scaled to 16. The port budgets are those of release 2.0.
+
+Layout
+~~~~~~
+
+Run signoff-27-2 at commit f0a8eb9 gave SIGNOFF PASS with 28 checks passed
+on the layout of run 27 (runs/release-2.1-layout.rst):
+
+============================  ======================================================
+Figure                        Release 2.1 (release 2.0)
+============================  ======================================================
+setup, func, SS / TT / FF     +43.1 / +167.9 / +234.2 ps (+59.4 / +182.9 / +245.7)
+hold, func, SS / TT / FF      +21.8 / +15.7 / +8.3 ps (+11.4 / +13.8 / +8.4)
+setup, shift, SS / TT / FF    +658.5 / +757.9 / +810.4 ps (+633.0 / +740.6 / +797.3)
+port registers, clk_core      within 41.0 ps of the mean at SS (32.0)
+clock-pin slew at TT          37.0 ps (50.1)
+power at TT, IR drop          64.93 mW, VDD 1.43% and VSS 1.45% (64.82 mW, 1.66%)
+idle and one-TRP power        14.30% and 44.54% of 22.28 mW (14.00% and 44.31%)
+cells                         65,711 synthesized, 69,510 placed (65,766 and 69,025)
+spare cells                   1,105 in 85 groups: 1.62% of the logic cells and
+                              1.55% of their area, each function within
+                              17.2 um of every placed cell (17.5 um)
+utilization                   51.84% at the floorplan, 52.34% with the spares
+                              (51.76%, 52.26%)
+SLVT share                    17.34% (17.43%)
+scan                          9,878 flops on 20 chains, 170 spare flops among them
+                              (9,815)
+M7 bands                      1,089 tracks, 0 shapes inside (1,074)
+wire                          376,776 um, 681,401 vias (376,241 um)
+views                         runs/release-2.1-MANIFEST.txt, with the spare map
+                              souris_mrtt_spares.tsv
+============================  ======================================================
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff FLOW_THREADS=8`` from an empty build folder: run 27-1
+  (82f8ac6) through the ECO stage, and run 27-2 (f0a8eb9) from there
+  through the second ECO pass, finish, stream, abstract, the signoff run (signoff-27-2: SIGNOFF PASS, 28 passed), the views and
+  ``make integration`` (integration-27-2: INTEGRATION PASS) and the own
+  checks (own-27-2: scan-shift, four-state, SLVT share, outline, M7 bands,
+  pin map and spare check, all passed). Its power-ratios lane was stopped
+  after 85 minutes in which gcc had not compiled the netlist bench at -Os,
+  so ``make signoff`` ended with exit status 1. The netlist bench is now
+  built at -O0, and ``make power-ratios`` on the same layout passed
+  (own-27-3, commit 121bcb6).
+- The release run ``signoff run --release`` on a clean clone of 095ef2c with
+  that layout (release-5): SIGNOFF PASS with 29 checks passed, the record
+  check included.
+- ``make bench-released-2.0`` (bench-27-released-1): the stream-close part
+  of sparse_rows, the slot_count part of ta_queue, the SLOT_COUNT checks of
+  reset_core and reset_ring, the stream_close run at LAG_COLS 3 and 5 and
+  the four slot_count runs fail on release 2.0's RTL, and the other eight
+  runs pass there. All twelve runs pass on release 2.1's RTL (bench check of
+  signoff-27-2), and ``make bench-stream-close`` passes at LAG_COLS 3 and 5.
+- ``make m7-bands-fault``, ``make pin-map-fault`` and ``make
+  spare-check-fault`` fail as required on the final layout (faults-27-2),
+  and ``make check-floorplan-fault`` in CI.
+- CI on a clean clone, 14 steps in 13 min 7 s (ci-27-1).
+
+Known limits
+~~~~~~~~~~~~
+
+- The first ECO pass of run 27 ended its held-wire route with a marker
+  after three rounds and routed every signal net again. The second pass then
+  routed its nine nets with every other wire held.
+- No metal-only change with the spares has been made yet. One spare group
+  on clk_core has its flops on the free-running clock.
+- The other known limits are those of release 2.0.
+
 Release 2.0
 -----------
 

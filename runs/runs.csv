@@ -117,3 +117,14 @@ pin-map-fault-2,7fe53b6,own checks,,,,,,,"make pin-map-fault on the release abst
 spare-check-fault-3,7fe53b6,own checks,,,,,,,"make spare-check-fault on the release database: removed, untied, moved, observed and shut each fail as required"
 release-4,0ecb727,release,0.0594,0.0,0.0084,0,0,9866.7,"signoff run --release on a clean clone of 0ecb727 with the layout of run 25-1: SIGNOFF PASS, 29 passed, the record check within 2% of runs/signoff.csv on 20 figures"
 signoff-26-1,d874b6e,place to final,0.0594,0.0,0.0084,0,,,"make signoff FLOW_THREADS=8 from an empty build/ on a clean clone of d874b6e: placement setup +159.2 ps, spares and chains as 22-1, 5_1_grt.odb and 5_2_route.odb byte-identical to run 22-1's, the ECO stage's two rounds as 25-1 (3 markers, then none with 24 nets), 5_3_eco.odb and 6_final.odb byte-identical to run 25-1's (sha256 6b62ed72..., the manifest's database); signoff run SIGNOFF PASS, 28 passed, runs/signoff.csv rewritten unchanged; INTEGRATION PASS; own checks all pass (power-ratios idle 14.00%, one TRP 44.31%); make signoff exit status 0"
+bench-27-1,1474f70,bench,,,,,,,"the twelve bench runs on rtl/ with stream_close at the end of sparse_rows and the four slot_count cases at the end of ta_queue: all pass; make bench-stream-close passes at LAG_COLS 3 and 5"
+bench-27-released-1,1474f70,bench,,,,,,,"make bench-released-2.0 on release 2.0's RTL: sparse_rows fails in its stream-close part (a beat taken at the pin in cycle n+1), ta_queue in its slot_count part (Rx-Tx 19,744 Tc/16 off, 16 x N_TA 1234), reset_core and reset_ring on their SLOT_COUNT checks, stream_close at LAG_COLS 3 and 5 and the four slot_count runs each on its own message; the other eight runs pass"
+ci-27-1,1474f70,ci,,,,,,,".ci/run on a clean clone with an empty HOME, the layout run beside it: 14 steps pass in 13 min 7 s (function 256 s, bench-released 73 s, bench-released-2.0 159 s, bench-stream-close 150 s, place 727 s, early 50 s, check-floorplan and its fault 3 s each)"
+flow-27-1,82f8ac6,place to eco,0.0168,0.0,0.0141,0,0,,"make signoff FLOW_THREADS=8 from an empty build/: M7 bands of 363 tracks (1,089 of 3,260), floorplan 51.84%; grt setup +16.8 ps, hold +14.1 ps at SS, no overflow; detailed route 16 min, 0 violations; ECO stage: extracted setup +49.6 ps, hold -16.0 ps at FF, 23 hold buffers, 46 nets, held-wire route 7, 2 and 1 markers, then every signal net routed again (runs/release-2.1-layout.rst)"
+signoff-27-1,9090094,signoff,0.0431,0.0,-0.0014,0,,,"signoff run on the layout of flow-27-1: every check up to slack passes, slack fails on one hold miss of 1.4 ps at FF (g_row[3].u_feeder/data_odd_word[63] QN to u_power/lag[3] SI); stopped there, later checks not run"
+signoff-27-2,f0a8eb9,signoff,0.0431,0.0,0.0083,0,0,9932.1,"make signoff after make eco-last (extracted hold -1.4 ps at FF, 3 hold buffers, 9 nets in two held-wire rounds): signoff run --record SIGNOFF PASS, 28 passed; setup func +43.1 / +167.9 / +234.2 ps, hold +21.8 / +15.7 / +8.3 ps at SS / TT / FF; shift setup +658.5 / +757.9 / +810.4 ps; port skew clk_core 41.0 ps at SS; clock slew 37.0 ps at TT; 64.93 mW, IR VDD 1.43% VSS 1.45%; 65,711 synthesized and 69,510 placed cells; utilisation 54.03%; 376,776 um"
+own-27-2,f0a8eb9,own checks,,,,,,,"scripts/signoff.sh own checks on the release 2.1 layout: scan-shift 9,878 flops (170 spares) on 20 chains, fourstate 1,804 cycles, slvt 17.34%, outline 51.84% and 52.34% with spares, m7-bands 1,089 of 3,260 tracks and 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells 1.62% / 1.55%, reach 17.2 um, 28 gates above spare flops all opening in reset, all passed; power-ratios stopped after 85 min in which gcc did not finish compiling the netlist bench at -Os, so make signoff exited 1 (own-27-3)"
+integration-27-2,f0a8eb9,integration,,,,,,,"INTEGRATION PASS on the views of signoff-27-2: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps; runs/release-2.1-MANIFEST.txt"
+faults-27-2,f0a8eb9,own checks,,,,,,,"on the release 2.1 layout: make m7-bands-fault (a wire across a band, the stock abstract, and the last band narrowed by 3 pitches to 1,086 of 3,260 tracks), make pin-map-fault (re_tvalid moved, rpt_valid missing) and make spare-check-fault (removed, untied, moved, observed, shut) each fail as required"
+release-5,095ef2c,release,0.0431,0.0,0.0083,0,0,9932.1,"signoff run --release on a clean clone of 095ef2c with the layout of run 27-2: SIGNOFF PASS, 29 passed, the record check within 2% of runs/signoff.csv on 20 figures, 19 min 56 s; the manifest step of make views on the same clone then wrote runs/release-2.1-MANIFEST.txt (commit 095ef2c, clean; database sha256 1abc8406...)"
+own-27-3,121bcb6,own checks,,,,,,,"make power-ratios on the release 2.1 layout with the netlist bench built at -O0 (build 11 min, runs 19 min, 34 min in all): idle 14.30%, one TRP 44.54% of 22.28 mW standard-cell power, POWER RATIOS PASS"
