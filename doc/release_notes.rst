@@ -89,7 +89,7 @@ What was run
 - ``make m7-bands-fault``, ``make pin-map-fault`` and ``make
   spare-check-fault`` fail as required on the final layout (faults-27-2),
   and ``make check-floorplan-fault`` in CI.
-- CI on a clean clone, 14 steps in 13 min 7 s (ci-27-1).
+- CI on a clean clone, 14 steps in 14 min 30 s (ci-28-1, commit c206884).
 
 Known limits
 ~~~~~~~~~~~~

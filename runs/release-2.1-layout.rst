@@ -106,6 +106,18 @@ beat count, and the clk_ring chain grows from 481 to 508 flops. Setup at SS
 is 16 ps below release 2.0's on a new placement, and hold at FF the same
 within 0.1 ps.
 
+Run 28
+------
+
+``make route gds abstract FLOW_THREADS=8`` from an empty build folder on a
+clean clone of 095ef2c took 108 minutes. It followed run 27 step for step:
+the same ECO markers in the same three rounds, the full route, and the second
+pass's two rounds. Its 5_2_route.odb, 5_3_eco.odb, 5_4_eco.odb, 6_final.odb
+and 6_final.lef are byte-identical to run 27's, and its 6_final.gds has the
+content sha256 of runs/release-2.1-MANIFEST.txt once the time stamps are
+cleared (c34810c6...). The signoff run, the views and the own checks were not
+repeated on it.
+
 What was not run
 ----------------
 

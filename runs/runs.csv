@@ -128,3 +128,5 @@ integration-27-2,f0a8eb9,integration,,,,,,,"INTEGRATION PASS on the views of sig
 faults-27-2,f0a8eb9,own checks,,,,,,,"on the release 2.1 layout: make m7-bands-fault (a wire across a band, the stock abstract, and the last band narrowed by 3 pitches to 1,086 of 3,260 tracks), make pin-map-fault (re_tvalid moved, rpt_valid missing) and make spare-check-fault (removed, untied, moved, observed, shut) each fail as required"
 release-5,095ef2c,release,0.0431,0.0,0.0083,0,0,9932.1,"signoff run --release on a clean clone of 095ef2c with the layout of run 27-2: SIGNOFF PASS, 29 passed, the record check within 2% of runs/signoff.csv on 20 figures, 19 min 56 s; the manifest step of make views on the same clone then wrote runs/release-2.1-MANIFEST.txt (commit 095ef2c, clean; database sha256 1abc8406...)"
 own-27-3,121bcb6,own checks,,,,,,,"make power-ratios on the release 2.1 layout with the netlist bench built at -O0 (build 11 min, runs 19 min, 34 min in all): idle 14.30%, one TRP 44.54% of 22.28 mW standard-cell power, POWER RATIOS PASS"
+ci-28-1,c206884,ci,,,,,,,".ci/run on a clean clone with an empty HOME, a layout run beside it: 14 steps pass in 14 min 30 s (function 272 s, bench-released 75 s, bench-released-2.0 157 s, bench-stream-close 160 s, place 806 s, early 54 s, check-floorplan and its fault 3 s each)"
+flow-28-1,095ef2c,place to final,,,,,,,"make route gds abstract FLOW_THREADS=8 from an empty build/ on a clean clone of 095ef2c, 108 min: 5_2_route, 5_3_eco, 5_4_eco, 6_final.odb (sha256 1abc8406...) and 6_final.lef byte-identical to run 27's; 6_final.gds content sha256 with time stamps cleared c34810c6..., as the manifest; signoff, views and own checks not repeated"

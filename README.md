@@ -119,7 +119,7 @@ comparison; runs/release-2.1-layout.rst compares them further.
 | M7 bands | a third of the M7 tracks over the die, free of the block's shapes | 1,089 of 3,260 track positions (at least 1,087); 0 shapes in the bands and in the abstract | 1,074 tracks, 0 shapes | own check m7-bands, run own-27-2 |
 | Four-state | no unknown control output after reset | 1,804 cycles, none | the same | own check fourstate, run own-27-2 |
 | Views against flat timing | never optimistic; SDC views within 1 ps | Liberty never optimistic beyond 0.002 ps and pessimistic within its tolerance; SDC views within 1.0 ps | the same | make integration, run integration-27-2 |
-| CI | about 20 minutes | 14 steps pass in 13 min 7 s | 11 steps, 14 min 46 s | `.ci/run` on a clean clone, run ci-27-1 |
+| CI | about 20 minutes | 14 steps pass in 14 min 30 s | 11 steps, 14 min 46 s | `.ci/run` on a clean clone, run ci-28-1 |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv) with its record in
 runs/. runs/release-2.1-layout.rst records release 2.1's layout runs with
@@ -184,8 +184,12 @@ committed files.
 signoff/pending is empty. What was not run or stays weak:
 
 - The release layout comes from runs 27-1 and 27-2, which took the stages
-  before the second ECO pass over by content from one build folder. It has
-  not been rebuilt from an empty build/ at the final commit.
+  before the second ECO pass over by content from one build folder. Run 28,
+  `make route gds abstract FLOW_THREADS=8` from an empty build/ on a clean
+  clone of 095ef2c, rebuilt it in 108 minutes: its first and second ECO
+  passes' databases, 6_final.odb and the abstract are byte-identical to run
+  27's, and its GDS equals the manifest's with the time stamps cleared. The
+  signoff run, views and own checks were not run again on it.
 - The first ECO pass of run 27 routed every signal net again after its
   held-wire route kept a marker for three rounds, on a net beside a held
   clock net, and nothing timed those wires until the signoff run, which
