@@ -395,11 +395,12 @@ CLEAR or REPORT acknowledged after that acts once the core has left reset.
 
 A ring reset returns the configuration registers and REPORT_RANGE to their
 defaults and holds ring_out_valid at 0, from the fourth or fifth clk_ring edge
-after rst_ring_n falls. It drops a pending command that has not yet reached the
-core, that is one acknowledged less than 3 clk_ring cycles before the
-registers return to their defaults (one acknowledged 2 cycles before may still
-reach the core). A command that has reached the core acts whole, and a START
-runs with the configuration it copied. The core keeps its copy of
+after rst_ring_n falls. A pending command acknowledged 3 or more clk_ring
+cycles before the registers return to their defaults has reached the core and
+acts whole; one acknowledged 2 cycles before may act or be dropped, since it
+crosses to the core in the same clk_ring cycle as the ring reset; one
+acknowledged later is dropped. A START that acts runs with the configuration
+it copied. The core keeps its copy of
 the configuration and its SLOT_COUNT, which changes to 10240 only after the
 ring reset (see Timing events), and any running occasion runs to its end. A REPORT that
 already waits in the result unit still runs, unless a REPORT acknowledged
@@ -422,11 +423,14 @@ at least two cycles of their own clock. A core reset ends only once the ring
 domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
 itself in reset, a reset is held until the other reset ends. Otherwise the
-core reset ends at most 5 clk_ring cycles after rst_core_n rises, a wait for
-SLOT_COUNT included, and the ring reset at most 9 clk_ring cycles after
-rst_ring_n rises. After a reset ends, the ports accept transfers from the
-first cycle, and a ring access in the first whole frame that begins after a
-ring reset has ended is served.
+core reset ends at most 5 clk_ring and 5 clk_core cycles after rst_core_n
+rises, a wait for SLOT_COUNT included, which is less than 6 clk_ring cycles at
+this block's clock frequencies; the longest case is a pulse of two clk_core
+cycles, whose handshake with the ring is still under way as the pin rises.
+The ring reset ends at most 9 clk_ring cycles after rst_ring_n rises. After
+a reset ends, the ports accept transfers from the first cycle, and a ring
+access in the first whole frame that begins after a ring reset has ended is
+served.
 
 Earlier releases
 ----------------

@@ -222,6 +222,19 @@ signoff/pending is empty. What was not run or stays weak:
   leaves reset before SLOT_COUNT has arrived only because its TA command
   reaches the timeline in the second cycle of a six-cycle window, at one
   clock phase.
+- A core reset of a few clk_core cycles can end with the core's SLOT_COUNT
+  one write behind the register, where the interface (Timing events) has the
+  register's value in force from the end of the reset. When the SLOT_COUNT
+  handshake's request toggle stands at 1 as the reset begins, the core's
+  receiving side, which the pin alone resets, takes that toggle as an arrival
+  once the pin has risen and before the ring has cleared it, and so ends its
+  wait without the value that the ring sends after the reset. A SLOT_COUNT
+  write that the ring has not yet sent when STATUS bit 7 rises, such as one
+  acknowledged after rst_core_n fell, then comes into force up to about two
+  clk_ring cycles after the reset ends. This
+  was found by reading the RTL and seen in a simulation of the ring CDC alone
+  that is not part of the repository; no bench run covers it, and the RTL is
+  unchanged.
 - No run observes the core's configuration copy between a core reset and
   the next START, so the bench passes with that copy's gate left out of the
   reset (design review, G1).
