@@ -195,13 +195,19 @@ module mrtt_ring_cdc
     slot_held <= ring_cfg.slot_count;
   end
 
-  // the receiving side is reset by the pin alone, so the value can arrive while the core is held
-  mrtt_sync u_slot_request_sync (.clk(clk_core), .rst(core_rst_pin), .d(slot_request), .q(slot_arrived));
+  // The receiving side stays in reset until the ring has answered the core's flag, so it never takes a
+  // toggle sent before the reset: the ring clears slot_request while it sees core_flag. It leaves reset
+  // while slot_wait still holds the core, so the value sent after the reset arrives before the core is up.
+  logic slot_receive_rst;
+
+  assign slot_receive_rst = core_rst_pin || core_flag || core_answer_seen;
+
+  mrtt_sync u_slot_request_sync (.clk(clk_core), .rst(slot_receive_rst), .d(slot_request), .q(slot_arrived));
 
   assign slot_event = slot_arrived != slot_taken && !ring_flag_seen;
 
   always_ff @(posedge clk_core) begin
-    if (core_rst_pin || ring_flag_seen) begin
+    if (slot_receive_rst || ring_flag_seen) begin
       slot_taken <= 1'b0;
     end else if (slot_event) begin
       slot_taken <= slot_arrived;
