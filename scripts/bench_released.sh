@@ -2,7 +2,7 @@
 # runs the bench on an earlier release's RTL, made from rtl/ by a reverse patch
 # usage: scripts/bench_released.sh run OUT_FOLDER [RELEASE]    the faults mended since fail, each on its own check
 #        scripts/bench_released.sh patch OUT_FOLDER [RELEASE]  rewrites the reverse patch from the release's commit
-# RELEASE is 1.1 (the default) or 2.0. BENCH_RTL names the RTL folder in place of rtl/.
+# RELEASE is 1.1 (the default), 2.0 or 2.1. BENCH_RTL names the RTL folder in place of rtl/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,14 +19,18 @@ case "$release" in
     patch_file=tests/cases/release-2.0-rtl.patch
     release_commit=7d2c41c
     ;;
+  2.1)
+    patch_file=tests/cases/release-2.1-rtl.patch
+    release_commit=095ef2c
+    ;;
   *)
-    echo "BENCH RELEASED FAIL: no release $release, only 1.1 and 2.0"
+    echo "BENCH RELEASED FAIL: no release $release, only 1.1, 2.0 and 2.1"
     exit 1
     ;;
 esac
 
-# Release 1.1 is rtl/ of its commit with the rtl/ hunks of its REPORT queue patch, and release 2.0 is
-# rtl/ of its commit.
+# Release 1.1 is rtl/ of its commit with the rtl/ hunks of its REPORT queue patch, and releases 2.0 and
+# 2.1 are rtl/ of their commits.
 if [ "$mode" = patch ]; then
   rm -rf "$out/patch"
   mkdir -p "$out/patch/new" "$out/patch/old"
@@ -37,7 +41,7 @@ if [ "$mode" = patch ]; then
     title="Reverse patch from release 2.0's rtl/ to release 1.1's (rtl/ of commit $release_commit with the rtl/ hunks of eco/report_queue.patch), written by git diff in make bench-released-patch"
   else
     git archive "$release_commit" rtl | tar -x -C "$out/patch/old" || exit 1
-    title="Reverse patch from rtl/ to release 2.0's (rtl/ of commit $release_commit), written by git diff in make bench-released-patch RELEASE=2.0"
+    title="Reverse patch from rtl/ to release $release's (rtl/ of commit $release_commit), written by git diff in make bench-released-patch RELEASE=$release"
   fi
   {
     echo "$title"
@@ -85,6 +89,18 @@ if [ "$release" = 1.1 ]; then
   for byte in 2 3 4 5 6 7; do
     runs+=("+test=ring_framing +from_byte=$byte|ring_out_valid rose on byte $byte of a frame|")
   done
+elif [ "$release" = 2.1 ]; then
+  # ta_queue stops in its last slot_count part, the short core reset under the SLOT_COUNT write, once the
+  # occasions before it have passed, and so does the slot_count run of that part alone
+  short="TA command applied off its slot with SLOT_COUNT 40 in force from the end of a short core reset that began as it was written (events queued through a short reset): occasion slot_count 3 .*(difference 19744, 16 x N_TA 1234)"
+  while read -r plusargs; do
+    if [ "$plusargs" = "+test=ta_queue" ]; then
+      runs+=("$plusargs|$short|^ta_queue: [0-9]* occasions, [0-9]* report words checked$|^slot_count 3 (events queued through the reset): Rx-Tx as expected$")
+    else
+      runs+=("$plusargs||")
+    fi
+  done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  runs+=("+test=slot_count +after=core_reset_short|$short|")
 else
   if ! scripts/bench_build.sh "$out/released/rtl" "$out/bench-lag5" 5; then
     echo "BENCH RELEASED FAIL: the bench does not build against release $release with LAG_COLS = 5"
@@ -172,6 +188,8 @@ if [ "$failed" -ne 0 ]; then
 fi
 if [ "$release" = 1.1 ]; then
   echo "BENCH RELEASED PASS: the fixed faults fail on release 1.1 and the REPORT queue runs pass"
+elif [ "$release" = 2.1 ]; then
+  echo "BENCH RELEASED PASS: ta_queue and the slot_count run alone fail on release 2.1 in the short core reset under the SLOT_COUNT write, and every other bench run passes"
 else
   echo "BENCH RELEASED PASS: sparse_rows and ta_queue fail on release 2.0 in their stream_close and slot_count parts, reset_core and reset_ring on their SLOT_COUNT checks, the stream_close and slot_count runs outside design.json on their own checks, and every other bench run passes"
 fi

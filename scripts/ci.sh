@@ -58,6 +58,7 @@ step fourstate-fault make fourstate-fault
 step function signoff run signoff/souris_mrtt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 step bench-released make bench-released
 step bench-released-2.0 make bench-released-2.0
+step bench-released-2.1 make bench-released-2.1
 step bench-stream-close make bench-stream-close
 
 wait "$flow"

@@ -2942,8 +2942,14 @@ module souris_mrtt_tb;
     for (int k = 0; k < before_count; k++) event_queue.push_back(case_events_before[k]);
     core_cycles(8);
     rst_core_n = 1'b1;
+    expect_events_at_once("core reset with the events waiting");
+    check_reset_ended("core reset with the events waiting");
+    after_core_reset();
+  endtask
 
-    // sampled a quarter period after the falling edge, as the RE stream transfers are
+  // The queued events are taken in the first cycles with tev_ready at 1 after the core reset, one a cycle,
+  // sampled a quarter period after the falling edge, as the RE stream transfers are.
+  task automatic expect_events_at_once(input string what);
     do begin
       @(negedge clk_core);
       #(core_period_ns / 4.0);
@@ -2954,18 +2960,90 @@ module souris_mrtt_tb;
         #(core_period_ns / 4.0);
       end
       if (tev_ready !== 1'b1 || tev_valid !== 1'b1 || tev_data !== case_events_before[k]) begin
-        fail($sformatf("cycle %0d with tev_ready at 1 after the core reset: tev_ready %b, tev_valid %b, tev_data %h, expected event %0d (%h) taken",
-                       k + 1, tev_ready, tev_valid, tev_data, k, case_events_before[k]));
+        fail($sformatf("%s: cycle %0d with tev_ready at 1 after the core reset: tev_ready %b, tev_valid %b, tev_data %h, expected event %0d (%h) taken",
+                       what, k + 1, tev_ready, tev_valid, tev_data, k, case_events_before[k]));
       end
     end
     wait_events_sent();
-    check_reset_ended("core reset with the events waiting");
+  endtask
+
+  // A short core reset begins as the ring acknowledges a write of SLOT_COUNT: rst_core_n falls
+  // SHORT_RESET_LEAD_NS or less ahead of the clk_ring edge that takes byte 7 of the frame, before the
+  // ring sees the reset, and rises SHORT_RESET_CYCLES clk_core cycles after it fell. Ahead of it,
+  // 10240 is written and a core reset of LONG_RESET_CYCLES cycles follows, long enough for the ring to
+  // clear the SLOT_COUNT handshake and send the value again, so the handshake's request toggle stands
+  // at 1 when the short reset begins. The events wait at the port through the short reset.
+  localparam int SHORT_RESET_CYCLES = 3;
+  localparam int LONG_RESET_CYCLES = 60;
+  localparam realtime SHORT_RESET_LEAD_NS = 6.8;
+
+  // the end of a core reset after rst_core_n rises, as the interface states it, with the ring up
+  localparam int CORE_RESET_END_RING = 5;
+  localparam int CORE_RESET_END_CORE = 5;
+  bit write_under_reset_done = 1'b0;
+
+  task automatic core_reset_under_write(input logic [31:0] count);
+    int unsigned sent;
+    realtime arrival;
+    realtime ended;
+    longint limit;
+    string what;
+    what = $sformatf("core reset of %0d cycles under the write of SLOT_COUNT %0d", SHORT_RESET_CYCLES, count);
+    wait_idle("SLOT_COUNT 10240 ahead of a long core reset");
+    ring_write(REG_SLOT_COUNT, 32'd10240, ANSWER_ACK);
+    core_cycles(SLOT_COUNT_SETTLE);
+    core_reset(LONG_RESET_CYCLES);
+    check_reset_ended("long core reset ahead of the SLOT_COUNT write");
+    after_core_reset();
+
+    // The ring is idle, so the frame's bytes are the next eight that the bench sends. Byte 6 leaves at a
+    // clk_ring falling edge, and byte 7 follows one period later and arrives half a period after that.
+    if (ring_tx_queue.size() != 0) fail($sformatf("%s: %0d ring bytes wait ahead of the write", what, ring_tx_queue.size()));
+    write_under_reset_done = 1'b0;
+    sent = ring_tx_sent;
+    fork
+      begin
+        ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
+        write_under_reset_done = 1'b1;
+      end
+    join_none
+    wait (ring_tx_sent >= sent + 7);
+    arrival = $realtime + 1.5 * RING_PERIOD_NS;
+    while ($realtime < arrival - SHORT_RESET_LEAD_NS) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    enter_core_reset();
+    core_cycles(SHORT_RESET_CYCLES);
+    rst_core_n = 1'b1;
+    limit = core_cycle + CORE_ENTRY_CYCLES;
+    while (tev_ready !== 1'b0) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail($sformatf("%s: tev_ready did not fall", what));
+    end
+    for (int k = 0; k < before_count; k++) event_queue.push_back(case_events_before[k]);
+    expect_events_at_once(what);
+
+    // tev_ready rose at the rising clk_core edge half a period ahead of the monitor's core_up_time
+    ended = core_up_time - core_period_ns / 2.0 - core_pin_rise;
+    $display("%s: tev_ready rose %0.2f ns after rst_core_n rose (%0.2f clk_ring cycles), bound %0.2f ns", what, ended,
+             ended / RING_PERIOD_NS, CORE_RESET_END_RING * RING_PERIOD_NS + CORE_RESET_END_CORE * core_period_ns);
+    if (ended > CORE_RESET_END_RING * RING_PERIOD_NS + CORE_RESET_END_CORE * core_period_ns) begin
+      fail($sformatf("%s: the core reset ended %0.2f ns after rst_core_n rose, later than %0d clk_ring and %0d clk_core cycles",
+                     what, ended, CORE_RESET_END_RING, CORE_RESET_END_CORE));
+    end
+    while (!write_under_reset_done) @(negedge clk_ring);
+    check_reset_ended(what);
     after_core_reset();
   endtask
 
   // SLOT_COUNT goes in alone, and the events that rely on it follow SLOT_COUNT_SETTLE cycles after its
-  // write, or follow a core reset at once. The message names what came before the occasion.
-  task automatic run_slot_count_occasion(input int j, input string history, input bit at_once = 1'b0);
+  // write (ENTRY_SPACED), follow a core reset at once (ENTRY_AT_ONCE), or follow at once a short core
+  // reset that begins as the write is acknowledged (ENTRY_UNDER_WRITE). The message names what came
+  // before the occasion.
+  localparam int ENTRY_SPACED = 0;
+  localparam int ENTRY_AT_ONCE = 1;
+  localparam int ENTRY_UNDER_WRITE = 2;
+
+  task automatic run_slot_count_occasion(input int j, input string history, input int entry = ENTRY_SPACED);
     logic [31:0] count;
     logic [39:0] got;
     logic [39:0] want;
@@ -2977,13 +3055,19 @@ module souris_mrtt_tb;
     load_occasion(j);
     count = 32'd10240;
     for (int k = 0; k < config_count; k++) if (case_config[k][47:32] == REG_SLOT_COUNT) count = case_config[k][31:0];
-    if (at_once) begin
-      if (!occasion_flags[2]) fail($sformatf("occasion %s %0d does not follow a core reset in the model", case_name, j));
+    if (entry != ENTRY_SPACED && !occasion_flags[2]) begin
+      fail($sformatf("occasion %s %0d does not follow a core reset in the model", case_name, j));
+    end
+    if (entry == ENTRY_AT_ONCE) begin
       ring_write(REG_SLOT_COUNT, count, ANSWER_ACK);
       core_cycles(SLOT_COUNT_SETTLE);
       core_reset_into_events();
       if (occasion_flags[0]) clear_results();
       since = "from the first cycle out of core reset";
+    end else if (entry == ENTRY_UNDER_WRITE) begin
+      core_reset_under_write(count);
+      if (occasion_flags[0]) clear_results();
+      since = "from the end of a short core reset that began as it was written";
     end else begin
       if (occasion_flags[2]) core_reset_while_idle();
       if (occasion_flags[0]) clear_results();
@@ -3055,7 +3139,8 @@ module souris_mrtt_tb;
         run_slot_count_occasion(1, "first START after a core reset");
         run_slot_count_occasion(2, "no START since a core reset");
       end
-      "core_reset_now": run_slot_count_occasion(3, "events queued through the reset", 1'b1);
+      "core_reset_now": run_slot_count_occasion(3, "events queued through the reset", ENTRY_AT_ONCE);
+      "core_reset_short": run_slot_count_occasion(3, "events queued through a short reset", ENTRY_UNDER_WRITE);
       "start": begin
         run_empty_occasion();
         run_slot_count_occasion(0, "one START since power-up, at SLOT_COUNT 10240");
@@ -3064,7 +3149,8 @@ module souris_mrtt_tb;
     endcase
   endtask
 
-  // The four slot_count variants in the order the model runs the case. A reset of both domains stands in
+  // The four slot_count occasions in the order the model runs the case, and the last again behind a short
+  // core reset under its SLOT_COUNT write. A reset of both domains stands in
   // for power-up, since the run has issued STARTs by then.
   task automatic slot_count_sequence();
     load_slot_count();
@@ -3072,7 +3158,8 @@ module souris_mrtt_tb;
     run_slot_count_occasion(0, "no START since a ring and core reset");
     run_slot_count_occasion(1, "first START after a core reset");
     run_slot_count_occasion(2, "no START since a core reset");
-    run_slot_count_occasion(3, "events queued through the reset", 1'b1);
+    run_slot_count_occasion(3, "events queued through the reset", ENTRY_AT_ONCE);
+    run_slot_count_occasion(3, "events queued through a short reset", ENTRY_UNDER_WRITE);
 
     // the next START finds the default SLOT_COUNT
     reset_both("ring and core reset ahead of an empty START");
