@@ -508,11 +508,39 @@ foreach point $points {
   }
   set farthest [expr {max($farthest, $nearest)}]
 }
-set reach [expr {$farthest + $spread + $sample_slack}]
-puts [format "spares: sample points within %.1f um of a group centre, cells within %.1f um of their centre, reach at most %.1f um (rule %.0f um)" \
-  $farthest $spread $reach $spare_reach]
+puts [format "spares: sample points within %.1f um of a group centre, cells within %.1f um of their centre" \
+  $farthest $spread]
+
+# The rule is judged for each kind on its own: the farthest sample point from the nearest spare of
+# that kind, plus the slack from a sample point to any site near it. The sum of the two figures above
+# bounds it from above, but takes the worst point and the most spread group together, wherever they are.
+set kind_places [dict create]
+foreach inst $spare_cells {
+  regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+  set box [$inst getBBox]
+  dict lappend kind_places $kind [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set reach 0.0
+set reach_kind ""
+dict for {kind places} $kind_places {
+  set farthest_kind 0.0
+  foreach point $points {
+    lassign $point x y
+    set nearest 1e9
+    foreach place $places {
+      set nearest [expr {min($nearest, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
+    }
+    set farthest_kind [expr {max($farthest_kind, $nearest)}]
+  }
+  if {$farthest_kind + $sample_slack > $reach} {
+    set reach [expr {$farthest_kind + $sample_slack}]
+    set reach_kind $kind
+  }
+}
+puts [format "spares: every sample point within %.1f um of a spare of each kind, reach at most %.1f um (%s; rule %.0f um)" \
+  [expr {$reach - $sample_slack}] $reach $reach_kind $spare_reach]
 if {$reach > $spare_reach} {
-  utl::error FLW 90 "spares reach [format %.1f $reach] um"
+  utl::error FLW 90 "spares reach [format %.1f $reach] um ($reach_kind)"
 }
 
 report_design_area
