@@ -173,7 +173,7 @@ every event that the port takes from then on. The core has answered the
 transfer at most 5 clk_ring cycles after byte 7, before a further frame can
 end, so a second write never waits for the first and is in force as soon.
 After a core reset the register's value is in force from the end of the
-reset. A ring reset returns the register to 10240, which the ring sends once
+reset, that of a write acknowledged as the reset begins included. A ring reset returns the register to 10240, which the ring sends once
 the ring reset has ended. The core keeps the earlier value until then, and
 10240 is in force at most 1 clk_ring cycle and 4 clk_core cycles after the
 ring reset ends.
@@ -380,8 +380,9 @@ the current slot and the slot records, marks every results entry invalid, clears
 sticky flags and holds re_tready, tev_ready and rpt_valid at 0. The core's
 copy of the configuration returns to its defaults, and a REPORT that waits in
 the result unit is dropped. The core leaves reset only once the ring has sent
-it SLOT_COUNT, so that the register's value is in force from the end of the
-reset. The ring keeps its configuration registers and REPORT_RANGE. STATUS
+it SLOT_COUNT after clearing its side of the handshakes, so that the
+register's value is in force from the end of the reset; the core takes no
+SLOT_COUNT that the ring sent before it saw the reset. The ring keeps its configuration registers and REPORT_RANGE. STATUS
 bit 7 reads 1 from the start of the core reset until at most 2 clk_ring cycles
 before its end, and bit 0 reads 1 until the core has left reset and sent its
 status. A START in that window is refused.
@@ -424,8 +425,9 @@ domain has seen it and cleared its side of the handshakes, and a ring reset
 likewise ends only once the core has seen it. While the other domain is
 itself in reset, a reset is held until the other reset ends. Otherwise the
 core reset ends at most 5 clk_ring and 5 clk_core cycles after rst_core_n
-rises, a wait for SLOT_COUNT included, which is less than 6 clk_ring cycles at
-this block's clock frequencies; the longest case is a pulse of two clk_core
+rises, a wait for SLOT_COUNT included, with clk_core at least three times as
+fast as clk_ring. That is less than 6 clk_ring cycles at this block's clock
+frequencies; the longest case is a pulse of two clk_core
 cycles, whose handshake with the ring is still under way as the pin rises.
 The ring reset ends at most 9 clk_ring cycles after rst_ring_n rises. After
 a reset ends, the ports accept transfers from the first cycle, and a ring
@@ -435,8 +437,16 @@ served.
 Earlier releases
 ----------------
 
-This chapter describes release 2.1. Release 2.0 differs
-in two points:
+This chapter describes release 2.2. Release 2.1 differs in one point:
+
+* A core reset of a few clk_core cycles can end before the SLOT_COUNT that the
+  register holds has reached the core. When the ring had sent SLOT_COUNT to
+  the core since the last core reset, the core can take that earlier transfer
+  again and leave reset with it, and a write acknowledged as the reset began
+  comes into force up to about 2 clk_ring cycles after the reset ends, so the
+  first events after the reset can be judged with the value before the write.
+
+Release 2.0 differs from release 2.1 in two further points:
 
 * re_tready can stay 1 after the last beat of a profile, so the RE skid buffer
   can take beats of the next profile or occasion, and a core reset drops them.

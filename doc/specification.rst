@@ -447,10 +447,16 @@ The two domains answer each other's resets by a four-phase handshake:
 3. The domain in reset stays in reset, after its pin is released, until it has
    seen its answer rise and fall again.
 
-The core also waits for SLOT_COUNT. The SLOT_COUNT receiver is reset by the
-core's reset pin alone, so the value that the ring sends after a core reset
-can arrive while the core is held, and the core stays in reset (slot_wait)
-until it has arrived.
+The core also waits for SLOT_COUNT. The SLOT_COUNT receiver (the request
+synchronizer and slot_taken) is reset by the core's reset pin and while the
+core's in-reset flag or its answer is 1. The ring clears slot_request while it
+sees the flag, before that answer rises, so the receiver never takes a toggle
+sent before the reset. It leaves reset before the ring sends the value again,
+so that value arrives while the core is held, and the core stays in reset
+(slot_wait) until it has arrived. Every other receiving side is held in reset
+through the handshake by the domain's held reset, or has its event masked
+while the other domain's flag is seen, until the sending side has cleared its
+toggle.
 
 So neither side leaves reset while a toggle of the other side is still
 unsettled, whatever the reset length or clock phase. The core sends its
@@ -675,3 +681,8 @@ Release 2.1 changes the RTL in two points, which the interface
 describes under Earlier releases: the RE stream closes after each profile's
 last beat (Stream port), and SLOT_COUNT reaches the core by a handshake of its
 own (Clocks and resets).
+
+Release 2.2 changes the RTL in one point, which the interface describes
+under Earlier releases: the core's side of the SLOT_COUNT handshake stays in
+reset until the ring has answered the core's reset, so that a core reset
+ends only with the SLOT_COUNT that the ring sends after it (Resets).

@@ -130,3 +130,9 @@ release-5,095ef2c,release,0.0431,0.0,0.0083,0,0,9932.1,"signoff run --release on
 own-27-3,121bcb6,own checks,,,,,,,"make power-ratios on the release 2.1 layout with the netlist bench built at -O0 (build 11 min, runs 19 min, 34 min in all): idle 14.30%, one TRP 44.54% of 22.28 mW standard-cell power, POWER RATIOS PASS"
 ci-28-1,c206884,ci,,,,,,,".ci/run on a clean clone with an empty HOME, a layout run beside it: 14 steps pass in 14 min 30 s (function 272 s, bench-released 75 s, bench-released-2.0 157 s, bench-stream-close 160 s, place 806 s, early 54 s, check-floorplan and its fault 3 s each)"
 flow-28-1,095ef2c,place to final,,,,,,,"make route gds abstract FLOW_THREADS=8 from an empty build/ on a clean clone of 095ef2c, 108 min: 5_2_route, 5_3_eco, 5_4_eco, 6_final.odb (sha256 1abc8406...) and 6_final.lef byte-identical to run 27's; 6_final.gds content sha256 with time stamps cleared c34810c6..., as the manifest; signoff, views and own checks not repeated"
+bench-29-1,0403f2b,bench,,,,,,,"the slot_count occasion 3 behind a core reset of 3 clk_core cycles that begins 6.8 ns or less ahead of byte 7 of a SLOT_COUNT write of 40, after 10240 and a core reset of 60 cycles, on rtl/ (+test=slot_count +after=core_reset_short): BENCH PASS, tev_ready up 26.85 ns (5.37 clk_ring cycles) after rst_core_n rose, bound 29.71 ns; on release 2.1's RTL (rtl/ of 4e8f42b): BENCH FAIL, Rx-Tx 21,824 Tc/16 where 2,080 was expected (19,744, 16 x N_TA 1234), tev_ready up 20.25 ns after the pin rose"
+bench-29-released-1,0403f2b,bench,,,,,,,"make bench-released-2.1 (2 min 11 s): ta_queue fails in its last slot_count part (14 occasions and the first four slot_count occasions pass first) and +test=slot_count +after=core_reset_short fails, each with Rx-Tx 19,744 Tc/16 off (16 x N_TA 1234); the other eleven runs pass. make bench-released-2.0 with its reverse patch written again, and make bench-released (release 1.1), pass as before"
+bench-29-fault-1,0403f2b,bench,,,,,,,"make bench-reset-end-fault: with the ring's SLOT_COUNT send held two clk_ring cycles after core_flag_seen falls, the short-reset run fails on its bound check, the core reset ending 37.21 ns after rst_core_n rose (bound 29.71 ns)"
+function-29-1,0403f2b,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on rtl/ with the new bench: 5 passed; bench 16 of 16 items, mutants 5 survivors, numbered 18, 29, 97, 98 and 99 in this draw: the results-bank write bit, the negative Rx-Tx clamp constant, core_rst_pin in core_hold, first_path fetch and result fp_ready, the five kinds of runs/mutants-3-survivors.rst"
+flow-29-1,e9ea7c6,place,,,,,,,"make route gds abstract images picture FLOW_THREADS=8 from an empty build/ on a clean clone of e9ea7c6: synthesis to placement in 14 min; the spare stage stopped with FLW-0090: its check added the farthest sample point from a group centre (15.6 um) to the largest spread of a group's cells (3.8 um) and the 1.2 um slack, 20.6 um"
+spares-fault-29-1,45b3fb5,spares,,,,,,,"flow/spares.tcl of 45b3fb5 with its first cover group dropped (a copy that sets centres to lrange 1 end before legalization), run on flow-29-1's 3_place.odb at 4 threads: the per-kind check fails with FLW-0090, reach 20.3 um (tielo); the stage as committed reads 17.4 um (nand2) on the same placement"
