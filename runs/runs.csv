@@ -136,3 +136,4 @@ bench-29-fault-1,0403f2b,bench,,,,,,,"make bench-reset-end-fault: with the ring'
 function-29-1,0403f2b,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on rtl/ with the new bench: 5 passed; bench 16 of 16 items, mutants 5 survivors, numbered 18, 29, 97, 98 and 99 in this draw: the results-bank write bit, the negative Rx-Tx clamp constant, core_rst_pin in core_hold, first_path fetch and result fp_ready, the five kinds of runs/mutants-3-survivors.rst"
 flow-29-1,e9ea7c6,place,,,,,,,"make route gds abstract images picture FLOW_THREADS=8 from an empty build/ on a clean clone of e9ea7c6: synthesis to placement in 14 min; the spare stage stopped with FLW-0090: its check added the farthest sample point from a group centre (15.6 um) to the largest spread of a group's cells (3.8 um) and the 1.2 um slack, 20.6 um"
 spares-fault-29-1,45b3fb5,spares,,,,,,,"flow/spares.tcl of 45b3fb5 with its first cover group dropped (a copy that sets centres to lrange 1 end before legalization), run on flow-29-1's 3_place.odb at 4 threads: the per-kind check fails with FLW-0090, reach 20.3 um (tielo); the stage as committed reads 17.4 um (nand2) on the same placement"
+crossings-29-1,45b3fb5,signoff,,,,,,,"signoff run --record inside make signoff on flow-29-2's layout, before the crossing's gated_by named the new clear: crossings fails 6 of 7 (logic between stage 1 and 2 of u_cdc.u_slot_request_sync takes u_cdc.core_flag and u_cdc.u_core_answer_sync.q); signoff run --only crossings with both named under gated_by passes 7 of 7"

@@ -62,8 +62,8 @@ reason = "reset handshake: each in-reset flag and its returned answer pass a two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.start_toggle", "u_cdc.clear_toggle", "u_cdc.report_toggle", "u_cdc.status_request", "u_cdc.status_taken", "u_cdc.slot_request", "u_cdc.slot_taken"]
-gated_by = ["u_cdc.core_hold", "u_cdc.ring_hold"]
-reason = "command, status and SLOT_COUNT request and acknowledge toggles pass two-flop synchronizers that the handshake resets clear"
+gated_by = ["u_cdc.core_hold", "u_cdc.ring_hold", "u_cdc.core_flag", "u_cdc.u_core_answer_sync.q"]
+reason = "command, status and SLOT_COUNT request and acknowledge toggles pass two-flop synchronizers that the handshake resets clear; the SLOT_COUNT request synchronizer is also cleared while the core's in-reset flag or its answer is 1"
 
 [[crossing]]
 scheme = "qualified"
