@@ -137,3 +137,9 @@ function-29-1,0403f2b,function,,,,,,,"signoff run --only lock,design,bench,cover
 flow-29-1,e9ea7c6,place,,,,,,,"make route gds abstract images picture FLOW_THREADS=8 from an empty build/ on a clean clone of e9ea7c6: synthesis to placement in 14 min; the spare stage stopped with FLW-0090: its check added the farthest sample point from a group centre (15.6 um) to the largest spread of a group's cells (3.8 um) and the 1.2 um slack, 20.6 um"
 spares-fault-29-1,45b3fb5,spares,,,,,,,"flow/spares.tcl of 45b3fb5 with its first cover group dropped (a copy that sets centres to lrange 1 end before legalization), run on flow-29-1's 3_place.odb at 4 threads: the per-kind check fails with FLW-0090, reach 20.3 um (tielo); the stage as committed reads 17.4 um (nand2) on the same placement"
 crossings-29-1,45b3fb5,signoff,,,,,,,"signoff run --record inside make signoff on flow-29-2's layout, before the crossing's gated_by named the new clear: crossings fails 6 of 7 (logic between stage 1 and 2 of u_cdc.u_slot_request_sync takes u_cdc.core_flag and u_cdc.u_core_answer_sync.q); signoff run --only crossings with both named under gated_by passes 7 of 7"
+flow-29-2,45b3fb5,spares to final,0.0720,0.0,0.0035,0,0,,"make route gds abstract images picture FLOW_THREADS=8 in the build folder of flow-29-1 after the spare stage's per-kind check (31 min): spares every sample point within 16.2 um of a spare of each kind, reach 17.4 um (nand2); chains 19 x 493 or 494 on clk_core, 508 on clk_ring; tree 2,590 hold buffers, setup +47.7 ps at SS; grt no overflow, setup +17.8 ps, hold +25.1 ps at SS; detailed route 14 min, 0 violations; ECO stage extracted setup +72.0 / hold +8.4 ps at SS, +253.6 / +3.5 ps at FF, nothing repaired in either pass; 68,556 placed cells (runs/release-2.2-layout.rst)"
+signoff-29-1,8d3c0a2,signoff,0.0720,0.0,0.0038,0,0,9857.2,"signoff run --record inside make signoff on flow-29-2's layout: SIGNOFF FAIL, 27 passed, crossings failed on the SLOT_COUNT request synchronizer's new clear (crossings-29-1); every other check passed; make signoff exit status 1"
+signoff-29-2,29b15b2,signoff,0.0720,0.0,0.0038,0,0,9857.2,"signoff run --record alone on the same layout with the clear named under gated_by (21 min 31 s): SIGNOFF PASS, 28 passed; setup func +72.0 / +191.5 / +251.0 ps, hold +13.4 / +12.6 / +3.8 ps at SS / TT / FF; shift setup +685.5 / +765.2 / +808.8 ps; port skew clk_core 33.9 ps at SS; clock slew 41.8 ps at TT; 64.91 mW, IR VDD 1.51% VSS 1.54%; 65,523 synthesized and 68,556 placed cells; utilisation 53.78%; 375,367 um, 673,169 vias; DRC 0 in 63 windows, 42,141 stock markers; runs/signoff.csv rewritten"
+own-29-1,8d3c0a2,own checks,,,,,,,"scripts/signoff.sh own checks on the release 2.2 layout: scan-shift 9,878 flops (170 spares) on 20 chains, fourstate 1,804 cycles, slvt 18.07%, outline 51.78% and 52.28% with spares, m7-bands 1,089 of 3,260 tracks and 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells 1.64% of 67,451 / 1.56%, reach 17.2 um, 28 gates above spare flops all opening in reset, power-ratios idle 14.34%, one TRP 44.57% of 22.25 mW; all passed"
+integration-29-1,8d3c0a2,integration,,,,,,,"INTEGRATION PASS on the views of flow-29-2's layout written by make views inside make signoff: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps"
+faults-29-1,29b15b2,own checks,,,,,,,"on the release 2.2 layout: make pin-map-fault (re_tvalid moved, rpt_valid missing), make spare-check-fault DB=build/flow/6_final.odb (removed, untied, moved, observed, shut) and make m7-bands-fault DB=build/flow/6_final.odb LEF=build/flow/6_final.lef (a wire across a band, the stock abstract, the last band narrowed to 1,086 of 3,260 tracks) each fail as required"
