@@ -1,6 +1,96 @@
 souris_mrtt release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 is a base-layer revision of release 2.1. It mends one fault of
+the RTL on a new layout with release 2.1's die, ports, pin shapes and pin
+order, so that the modem top level takes it in the same slot.
+
+Changes of behaviour
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset ends only with the SLOT_COUNT that the ring sends after it has
+seen the reset, so the register's value is in force from the end of every
+core reset, that of a write acknowledged as the reset begins included
+(interface, Resets and Timing events). In release 2.1 a core reset of a few
+clk_core cycles could end with the value of the ring's last transfer before
+the reset, and such a write came into force up to about 2 clk_ring cycles
+after the reset ended, so TA commands taken in the first cycles could be
+judged with the earlier value.
+
+A core reset still ends within 5 clk_ring and 5 clk_core cycles after
+rst_core_n rises, with clk_core at least three times as fast as clk_ring,
+as in this block. The SLOT_COUNT write bound, the throughput (45,110 cycles
+a profile in 22 passes, 32,807 when scaled to 16) and the port budgets are
+those of release 2.1.
+
+Layout
+~~~~~~
+
+Run signoff-29-2 at commit 29b15b2 gave SIGNOFF PASS with 28 checks passed
+on the layout of run 29-2 (runs/release-2.2-layout.rst):
+
+============================  ======================================================
+Figure                        Release 2.2 (release 2.1)
+============================  ======================================================
+setup, func, SS / TT / FF     +72.0 / +191.5 / +251.0 ps (+43.1 / +167.9 / +234.2)
+hold, func, SS / TT / FF      +13.4 / +12.6 / +3.8 ps (+21.8 / +15.7 / +8.3)
+setup, shift, SS / TT / FF    +685.5 / +765.2 / +808.8 ps (+658.5 / +757.9 / +810.4)
+port registers, clk_core      within 33.9 ps of the mean at SS (41.0)
+clock-pin slew at TT          41.8 ps (37.0)
+power at TT, IR drop          64.91 mW, VDD 1.51% and VSS 1.54% (64.93 mW, 1.45%)
+idle and one-TRP power        14.34% and 44.57% of 22.25 mW (14.30% and 44.54%)
+cells                         65,523 synthesized, 68,556 placed (65,711 and 69,510)
+spare cells                   1,105 in 85 groups: 1.64% of the logic cells and
+                              1.56% of their area, each function within
+                              17.2 um of every placed cell (17.2 um)
+utilization                   51.78% at the floorplan, 52.28% with the spares
+                              (51.84%, 52.34%)
+SLVT share                    18.07% (17.34%)
+scan                          9,878 flops on 20 chains, 170 spare flops among them
+M7 bands                      1,089 tracks, 0 shapes inside
+wire                          375,367 um, 673,169 vias (376,776 um)
+views                         runs/release-2.2-MANIFEST.txt, with the spare map
+                              souris_mrtt_spares.tsv
+============================  ======================================================
+
+What was run
+~~~~~~~~~~~~
+
+- ``make route gds abstract images picture FLOW_THREADS=8`` from an empty
+  build folder on a clean clone: run 29-1 (e9ea7c6) through placement,
+  where the spare stage's check stopped it, and run 29-2 (45b3fb5) from the
+  spare stage on. ``make signoff`` then ran the signoff run (signoff-29-1:
+  27 passed, crossings failed on the synchronizer's new clear, which the
+  configuration did not yet name), the views and ``make integration``
+  (integration-29-1: INTEGRATION PASS) and the own checks (own-29-1).
+  ``signoff run --record`` at 29b15b2 gave SIGNOFF PASS (signoff-29-2).
+- The release run ``signoff run --release`` on a clean clone of 5640189 with
+  that layout (release-6): SIGNOFF PASS with 29 checks passed, the record
+  check included. The manifest step of ``make views`` on the same clone
+  wrote runs/release-2.2-MANIFEST.txt.
+- ``make pin-map-fault``, ``make spare-check-fault`` and ``make
+  m7-bands-fault`` fail as required on the final layout (faults-29-1).
+- ``make bench-released-2.1`` (bench-29-released-1): ta_queue and the
+  slot_count run behind a short core reset under the SLOT_COUNT write fail
+  on release 2.1's RTL, each with Rx-Tx 19,744 Tc/16 off (16 x N_TA 1234),
+  and the other eleven runs pass there. All twelve runs pass on release
+  2.2's RTL (bench check of signoff-29-2). ``make bench-reset-end-fault``
+  fails the bench's bound on the end of the core reset as required
+  (bench-29-fault-1).
+
+Known limits
+~~~~~~~~~~~~
+
+- No metal-only change with the spares has been made yet. Two spare groups
+  on clk_core have their flops on the free-running clock (one in release
+  2.1).
+- Hold at FF closes with +3.8 ps, 4.5 ps less than release 2.1's, on the
+  write data of an RE bank's SRAM, whose timing view is typical only.
+- The other known limits are those of release 2.0.
+
 Release 2.1
 -----------
 

@@ -143,3 +143,4 @@ signoff-29-2,29b15b2,signoff,0.0720,0.0,0.0038,0,0,9857.2,"signoff run --record 
 own-29-1,8d3c0a2,own checks,,,,,,,"scripts/signoff.sh own checks on the release 2.2 layout: scan-shift 9,878 flops (170 spares) on 20 chains, fourstate 1,804 cycles, slvt 18.07%, outline 51.78% and 52.28% with spares, m7-bands 1,089 of 3,260 tracks and 0 shapes, pin-map-check 270 ports 0 differences, spare-check 1,105 cells 1.64% of 67,451 / 1.56%, reach 17.2 um, 28 gates above spare flops all opening in reset, power-ratios idle 14.34%, one TRP 44.57% of 22.25 mW; all passed"
 integration-29-1,8d3c0a2,integration,,,,,,,"INTEGRATION PASS on the views of flow-29-2's layout written by make views inside make signoff: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps"
 faults-29-1,29b15b2,own checks,,,,,,,"on the release 2.2 layout: make pin-map-fault (re_tvalid moved, rpt_valid missing), make spare-check-fault DB=build/flow/6_final.odb (removed, untied, moved, observed, shut) and make m7-bands-fault DB=build/flow/6_final.odb LEF=build/flow/6_final.lef (a wire across a band, the stock abstract, the last band narrowed to 1,086 of 3,260 tracks) each fail as required"
+release-6,5640189,release,0.0720,0.0,0.0038,0,0,9857.2,"signoff run --release on a clean clone of 5640189 with the layout of run 29-2: SIGNOFF PASS, 29 passed, the record check 20 of 20 within 2% of runs/signoff.csv, 23 min 53 s; the manifest step of make views on the same clone then wrote runs/release-2.2-MANIFEST.txt (commit 5640189, clean; database sha256 2e1d31bb...)"
