@@ -382,10 +382,11 @@ copy of the configuration returns to its defaults, and a REPORT that waits in
 the result unit is dropped. The core leaves reset only once the ring has sent
 it SLOT_COUNT after clearing its side of the handshakes, so that the
 register's value is in force from the end of the reset; the core takes no
-SLOT_COUNT that the ring sent before it saw the reset. The ring keeps its configuration registers and REPORT_RANGE. STATUS
-bit 7 reads 1 from the start of the core reset until at most 2 clk_ring cycles
-before its end, and bit 0 reads 1 until the core has left reset and sent its
-status. A START in that window is refused.
+SLOT_COUNT that the ring sent before it saw the reset. The ring keeps its
+configuration registers and REPORT_RANGE. STATUS bit 7 reads 1 from the start
+of the core reset until at most 2 clk_ring cycles before its end, and bit 0
+reads 1 until the core has left reset and sent its status. A START in that
+window is refused.
 
 A core reset also drops every START, CLEAR and REPORT that is still pending in
 the ring, and none of them acts in the core. The three pending bits read 0 from
@@ -427,8 +428,8 @@ itself in reset, a reset is held until the other reset ends. Otherwise the
 core reset ends at most 5 clk_ring and 5 clk_core cycles after rst_core_n
 rises, a wait for SLOT_COUNT included, with clk_core at least three times as
 fast as clk_ring. That is less than 6 clk_ring cycles at this block's clock
-frequencies; the longest case is a pulse of two clk_core
-cycles, whose handshake with the ring is still under way as the pin rises.
+frequencies; the longest case is a pulse of two clk_core cycles, whose
+handshake with the ring is still under way as the pin rises.
 The ring reset ends at most 9 clk_ring cycles after rst_ring_n rises. After
 a reset ends, the ports accept transfers from the first cycle, and a ring
 access in the first whole frame that begins after a ring reset has ended is

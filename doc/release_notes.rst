@@ -80,6 +80,7 @@ What was run
   2.2's RTL (bench check of signoff-29-2). ``make bench-reset-end-fault``
   fails the bench's bound on the end of the core reset as required
   (bench-29-fault-1).
+- CI on a clean clone, 15 steps in 17 min 15 s (ci-30-1, commit e84aad1).
 
 Known limits
 ~~~~~~~~~~~~

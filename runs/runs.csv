@@ -144,3 +144,4 @@ own-29-1,8d3c0a2,own checks,,,,,,,"scripts/signoff.sh own checks on the release 
 integration-29-1,8d3c0a2,integration,,,,,,,"INTEGRATION PASS on the views of flow-29-2's layout written by make views inside make signoff: Liberty never optimistic beyond 0.002 ps, SDC views within 1.0 ps"
 faults-29-1,29b15b2,own checks,,,,,,,"on the release 2.2 layout: make pin-map-fault (re_tvalid moved, rpt_valid missing), make spare-check-fault DB=build/flow/6_final.odb (removed, untied, moved, observed, shut) and make m7-bands-fault DB=build/flow/6_final.odb LEF=build/flow/6_final.lef (a wire across a band, the stock abstract, the last band narrowed to 1,086 of 3,260 tracks) each fail as required"
 release-6,5640189,release,0.0720,0.0,0.0038,0,0,9857.2,"signoff run --release on a clean clone of 5640189 with the layout of run 29-2: SIGNOFF PASS, 29 passed, the record check 20 of 20 within 2% of runs/signoff.csv, 23 min 53 s; the manifest step of make views on the same clone then wrote runs/release-2.2-MANIFEST.txt (commit 5640189, clean; database sha256 2e1d31bb...)"
+ci-30-1,e84aad1,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 15 steps pass in 17 min 15 s (function 319 s, bench-released 114 s, bench-released-2.0 217 s, bench-released-2.1 143 s, bench-stream-close 225 s, place 871 s, early 78 s, check-floorplan and its fault 6 s each)"

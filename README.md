@@ -28,11 +28,11 @@ begins included (interface, Resets and Timing events). It keeps release
 2.1's die, pins and pin order. The release notes (doc/release_notes.rst)
 give every change.
 
-Release 2.2 is signed off. The release run `signoff run --release` on a clean clone of 5640189 gave
-SIGNOFF PASS with 29 checks passed, the record check included (run
-release-6). The layout is run 29-2's,
-whose signoff run gave SIGNOFF PASS with 28 checks passed (signoff-29-2,
-commit 29b15b2). signoff/pending is empty.
+Release 2.2 is signed off. The release run `signoff run --release` on a
+clean clone of 5640189 gave SIGNOFF PASS with 29 checks passed, the record
+check included (run release-6). The layout is run 29-2's, whose signoff run
+gave SIGNOFF PASS with 28 checks passed (signoff-29-2, commit 29b15b2).
+signoff/pending is empty.
 
 - The bench holds twelve runs. ta_queue ends with the slot_count occasions,
   the last of them behind a core reset of 3 clk_core cycles that begins as
@@ -55,14 +55,15 @@ commit 29b15b2). signoff/pending is empty.
   placement, where the spares reach every point within 17.4 um. The ECO
   stage found nothing to repair in either pass (runs/release-2.2-layout.rst).
 - `make signoff` then ran the signoff run, which failed crossings alone
-  (signoff-29-1, commit 8d3c0a2): the SLOT_COUNT request synchronizer's new
-  clear was not yet named under its crossing's gated_by. With it named,
-  `signoff run --record` passed (signoff-29-2). The own checks pass on the
+  (signoff-29-1, commit 8d3c0a2), so `make signoff` ended with exit status
+  1: the SLOT_COUNT request synchronizer's new clear was not yet named under
+  its crossing's gated_by. With it named, `signoff run --record` alone
+  passed (signoff-29-2). The own checks pass on the
   final database (own-29-1), the M7-band, pin-map and spare-check faults
   fail as required (faults-29-1), and `make integration` passes on views
   written from it (integration-29-1). runs/release-2.2-MANIFEST.txt was
-  written over those views by the manifest step of `make views` on the
-  clean clone of the release run.
+  written by `make views` on the clean clone of the release run, from the
+  same database.
 - No ECO or metal-change script was written for release 2.2: the fault was
   mended in rtl/ and laid out anew. The ECO tools of release 1.1 run at
   commit 836a755 (`make eco-all`), outside the build and CI of main.
@@ -121,7 +122,7 @@ compares them further.
 | M7 bands | a third of the M7 tracks over the die, free of the block's shapes | 1,089 of 3,260 track positions (at least 1,087); 0 shapes in the bands and in the abstract | the same | own check m7-bands, run own-29-1 |
 | Four-state | no unknown control output after reset | 1,804 cycles, none | the same | own check fourstate, run own-29-1 |
 | Views against flat timing | never optimistic; SDC views within 1 ps | Liberty never optimistic beyond 0.002 ps and pessimistic within its tolerance; SDC views within 1.0 ps | the same | make integration, run integration-29-1 |
-| CI | about 20 minutes | 15 steps, the bench on release 2.1's RTL added; not yet run at this commit | 14 steps, 14 min 30 s | `.ci/run` on a clean clone |
+| CI | about 20 minutes | 15 steps pass in 17 min 15 s, the bench on release 2.1's RTL added | 14 steps, 14 min 30 s | `.ci/run` on a clean clone of e84aad1, run ci-30-1 |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv) with its record in
 runs/. runs/release-2.2-layout.rst records release 2.2's layout runs with
